@@ -1,0 +1,226 @@
+========================
+Batzen-FST Design Review
+========================
+
+1. Review of the plan
+=====================
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it and recomputing its budgets. Every finding below was shown by
+a failing case and has been fixed in Batzen-FST Specification. Severity is
+high where the design would not work or would miss a requirement, medium
+where it would miss a target or a check, and low otherwise.
+
+The last column names the check that must cover each case, by its bench run
+and case where the run exists. Results are kept in the run records, and no
+case is claimed here to pass.
+
+The findings on the plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Credits came back only when a buffer entry drained. Four duplicate
+       inserts of one key took bank 0's credits to zero for good, its entries
+       then filled the pending buffer and ``ins_ready`` stayed low.
+     - high
+     - The bank returns a credit at the decision for an operation that posts
+       nothing, and at the drain otherwise, on the 2-bit ``rsp_credit``.
+     - Run basic: four inserts of one key, then writes to the same bank. Run
+       basic: full bucket and full stash, then writes to the same bank. Bank
+       pipeline model: credit conservation.
+   * - R2
+     - The 16-bit test "at or past the last tag" accepted any index up to 2^15
+       ahead. A queue whose consumer lagged by 35 to 69 us read as drained
+       while it still held the flow's packets, and the flow was reordered.
+     - high
+     - The drain test is taken against the newest decided tag, now with
+       24-bit extended tags and a stated horizon (case S3).
+     - Run migration: a report lagging by more than 2^15 tags does not drain.
+       Migration model: order property.
+   * - R3
+     - The last tag started at the newest tag of any flow, so the entry of an
+       idle flow on a quiet queue never closed. Eight such updates filled the
+       table, the ninth waited at the head of its bank, and within about 250
+       cycles the pending buffer held only that bank's entries.
+     - high
+     - A programmable idle time also drains an entry, and an entry that waits
+       never blocks the entries of other buckets.
+     - Run starvation: eight idle migrations, a ninth update and sustained
+       inserts. Migration model: deadlock check.
+   * - R4
+     - A second update of a migrating flow opened a second entry for the same
+       slot with the bank's old queue, so the flow moved twice without a
+       drain or ended on the earlier queue.
+     - medium
+     - One entry per slot. The later form of the fix is given in cases S1 and
+       S2.
+     - Run migration: a second update before the drain, an update after the
+       commit, two back-to-back updates of one key.
+   * - R5
+     - The sweep could read a bucket one cycle after an insert's read, while
+       the insert's write was still in the decision register, and its
+       full-row write erased the new flow or its migrating bit.
+     - high
+     - The sweep is an operation of the bank pipeline with the same merge.
+     - Bank testbench: an insert and an update, each followed by a sweep of
+       the same bucket in the next cycle. Run aging: inserts and updates while
+       the sweep runs. Bank pipeline model.
+   * - R6
+     - The kit's SRAM models OR each write into the row and go unknown after
+       a cycle without enable, so the init sweep left unknown valid bits and
+       reused ways read back wrong.
+     - high
+     - The project's own models of both macros, with replacing writes, are
+       used in every simulation.
+     - Four-state simulation after reset. Run aging: expired ways and stash
+       entries are reused. Run migration: committed queues are read back.
+   * - R7
+     - Four flows of one bucket timed out together and one visit expired all
+       four into the 2-entry queue, so two events were lost.
+     - high
+     - A visit expires at most as many ways as the queue has free entries,
+       and the sweep stays on the bucket.
+     - Run aging: expiry with ``exp_ready`` held low, then released.
+   * - R8
+     - With ``rst_n`` low and ``aresetn`` high, a secret write completed with
+       OKAY and was lost, and the table then ran on the default secret.
+     - high
+     - The AXI readies are low while the core is in reset or initializing, a
+       sticky status bit records the reset, and the table stays disabled until
+       enabled.
+     - Run reset_core: ``rst_n`` alone in mid-traffic with an AXI write during
+       it, and every access in the first cycle after it. Run reset_axi: the
+       same for ``aresetn``.
+   * - R9
+     - At 125 x 95 um the bank's free area was 4,853 um2, so 56% allowed
+       2,718 um2 of cells. Scan flip-flops, hold buffers and compares took
+       about 1,625 um2, which left 0.072 um2 for each remaining cell, below a
+       NAND2 (0.087 um2).
+     - medium
+     - The outlines are sized from the first synthesis with hold buffers,
+       taps, the tree and growth. The first estimates are 135 x 95 um for the
+       bank and 590 x 145 um for the top.
+     - First-synthesis cell counts and placed utilization of each level in
+       the run records.
+   * - R10
+     - Above a centred frontend only about 5 um remained at the top, about
+       180 horizontal tracks, while the secret alone needs 129 wires, and M7
+       is vertical so nothing crosses a partition sideways.
+     - medium
+     - The top's logic goes in the side strips, ``cfg_`` and ``evt_`` sit at
+       the north ends of the frontend's west and east edges, and banks 2 and
+       3 are mirrored so that all bank pins face the middle.
+     - Top placement with its congestion map and layout picture.
+   * - R11
+     - Two pending inserts of one key with different queues answered with the
+       second one's queue, while the bank installs the first and drops the
+       second as a duplicate.
+     - medium
+     - The oldest matching insert answers.
+     - Run basic: two pending inserts of one key, looked up before
+       installation.
+   * - R12
+     - With every lookup aimed at bank 0, no slot was left there for inserts
+       or drains.
+     - medium
+     - A write that has waited 16 cycles takes its bank's next slots.
+     - Run starvation: every lookup on bank 0 while bank 0 takes inserts.
+   * - R13
+     - Sign-off's ``utilisation_pct`` counts the macros and reads about 80%
+       for a bank at 56% of its free area.
+     - low
+     - The specification states its own formula and the project's script
+       measures it.
+     - Floorplan check in CI.
+   * - R14
+     - A spare latency stage added after the port traces are fixed changes a
+       partition port's cycle trace.
+     - low
+     - Spare stages may be used only before the first full pass fixes the
+       traces. Later fixes stay inside their cycle.
+     - Trace comparison of the restructured decision.
+
+2. Review of the migration changes
+==================================
+
+The fixes for R2 to R4 and the sweep were reviewed again in the same way.
+Each case below was held against the plan as it then stood, and the fix is
+part of the specification. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A migration entry was taken only at the update's response. With seven
+       entries busy, two updates dispatched back to back both counted on the last
+       free entry, and the second had no entry when its response came back,
+       although the bank had already set the migrating bit.
+     - high
+     - An update reserves a free entry when it is
+       dispatched. An update that finds no
+       free entry is dropped and counted, and sends nothing to the bank.
+     - Run migration: seven entries busy, then two updates race for the last
+       one.
+   * - S2
+     - An update of a flow whose entry was still open waited in the pending
+       buffer until the entry was freed. A stream of such updates filled the
+       buffer and inserts stopped.
+     - high
+     - Updates never wait. An update of an open migration replaces its new
+       queue, and one whose migration has drained is dropped and counted.
+     - Run migration: all eight entries busy, updates of a migrating flow
+       drop and inserts keep flowing. Run migration: a second update before
+       the drain replaces the new queue.
+   * - S3
+     - An idle migrating flow kept its last tag T while 65,436 lookups of
+       other flows were decided. A stale report of T - 100 then passed the
+       16-bit test, and the flow moved while one of its packets was still
+       queued.
+     - high
+     - Tags are extended to 24 bits, each entry keeps its last report, and
+       the horizon is stated.
+     - Run wrap: 65,436 lookups of other flows, then a stale report of
+       T - 100, then X = T - 1 and X = T. Migration model: tag wrap.
+   * - S4
+     - The plan did not say whether the drain index names the last packet
+       removed or the next one. Read one way, the entry drained while packet T
+       was still queued.
+     - high
+     - The index is the tag of the last packet removed, so X = T drains and
+       X = T - 1 does not.
+     - Run migration: X = T - 1 holds the entry, X = T drains it.
+   * - S5
+     - The sweep visited only the 256 buckets, so stash entries were never
+       refreshed or expired, and the stash filled with dead flows until
+       inserts into full buckets were dropped.
+     - medium
+     - The sweep visits the stash as its visit 256.
+     - Run aging: a bucket spilling into the stash, expired stash entries
+       reused.
+
+3. Budgets found sound
+======================
+
+The review also recomputed the budgets that it could not break. The one-cycle
+decision was estimated at about 780 ps at SS before routing, about 220 ps of
+slack at the planned density. The bank bus takes about 300 ps of the period,
+the top's port budgets leave 420 ps or more, and five hold buffers meet the
+SRAMs' 50 ps hold at FF. The write bandwidth is about 0.4 per bank-cycle
+against 0.06 needed, and the IR split of 2.0% and 1.0% holds with dense M7
+feeds. The revision was estimated at 200 to 280 cells against its limit of
+250, which is tight but was not shown to fail. These figures are estimates
+and have not been measured.

@@ -1,0 +1,809 @@
+========================
+Batzen-FST Specification
+========================
+
+1. Design
+=========
+
+Batzen-FST is the hardware-learned flow-steering table of a 400G SmartNIC,
+built in ASAP7 for a 1.0 GHz core clock. It holds 4,096 flows in four banks of
+256 four-way buckets, with an 8-entry stash beside each bank. A lookup from
+the receive parser carries a 120-bit key and a 16-bit tag and is answered in
+order with a 12-bit queue or a miss. Inserts and queue updates arrive from the
+transmit side. A flow whose queue is updated stays on its old queue until the
+queue manager reports that the last packet steered there has been consumed.
+
+Each cycle the table takes one lookup and one write operation to another bank.
+The sustained workload is 0.95 lookups per cycle with an insert every fourth
+cycle.
+
+The design is built as three levels, which are also the sign-off
+configurations. The levels are listed below.
+
+========  ======================  ==============================  =================  ============================================
+Level     Module                  Instances                       Planned cells      Macros
+========  ======================  ==============================  =================  ============================================
+bank      ``batzen_bank``         ``u_bank0`` to ``u_bank3``      20,000 each        4 ``fakeram_256x128``, 2 ``fakeram_256x64``
+frontend  ``batzen_frontend``     ``u_frontend``                  20,000             none
+top       ``batzen_fst``          the block                       10,000 of its own  the five partitions
+========  ======================  ==============================  =================  ============================================
+
+The frontend parameter ``PENDING_DEPTH`` sets the depth of the pending-insert
+buffer. It is 16 and may lie between 8 and 24. It moves the frontend's size
+more than any other choice and does not change throughput. It is set as the
+module default, because a hardened partition is instantiated with no
+parameter override. The bank's write buffer depth ``WB_DEPTH`` is a local
+parameter of 4.
+
+The ports, bank bus, expiry stream and register map are specified in
+Batzen-FST Interface.
+
+2. Pipeline
+===========
+
+A lookup passes the register stages below. Edge 0 is the clock edge at which
+the top accepts the lookup at its west port.
+
+====  ========  ====================================================
+Edge  Level     Register
+====  ========  ====================================================
+0     top       west port register (skid buffer)
+1     frontend  intake register
+2     frontend  hash and pending-insert search result
+3     frontend  dispatch register, drives the bank request bus
+4     bank      request register
+5     bank      SRAM read (all six macros sample the address)
+6     bank      decision register
+7     bank      response register, drives the bank response bus
+8     frontend  response intake
+9     frontend  decision merge register
+10    top       east port register, ``dec_valid`` at the pin
+====  ========  ====================================================
+
+The lookup latency without contention is therefore 10 cycles, against a limit
+of 14. An insert or update follows the same path to
+edge 2, where it is written into the pending-insert buffer, and is
+dispatched at edge 3 at the earliest.
+
+The bank latency is fixed. A request presented on the request bus in cycle t
+gives its response on the response bus in cycle t + 4, so responses return in
+dispatch order and the frontend needs no reorder buffer.
+
+The four spare stages may be used only until the port traces of the first
+full pass are fixed. After that a timing fix must stay inside its cycle
+(precomputation, duplicated drivers, SLVT within its share), because an added
+stage changes the cycle trace of a partition port.
+
+3. Bank
+=======
+
+3.1 Memories
+------------
+
+A bank holds 256 buckets of four ways in six single-port macros, each behind
+its wrapper. Bucket b is row b of every macro. The rows are laid out as
+follows.
+
+========================  =================  ==============================================
+Macro                     Instance role      Row b
+========================  =================  ==============================================
+``fakeram_256x128`` (4)   key macro w        [127:120] key parity, [119:0] key of way w
+``fakeram_256x64``        state macro        word w at [16w+15:16w] for way w
+``fakeram_256x64``        timestamp macro    word w at [16w+15:16w], tick of way w
+========================  =================  ==============================================
+
+The state word of a way has the fields below.
+
+======  ===============  =============================================
+Bits    Field            Meaning
+======  ===============  =============================================
+15      valid            the way holds a flow
+14      migrating        an update has moved the flow, commit pending
+13      queue parity     XOR of queue[11:0]
+12      zero             written 0
+11:0    queue            the flow's queue
+======  ===============  =============================================
+
+Key parity bit p (p = 0 to 7) is the even parity of key[15p+14:15p]. The
+timestamp word holds the tick of the last insert or of the last recorded hit.
+
+The macros have one address, ``ce_in`` and ``we_in`` and no write mask. A
+write replaces the whole row, a read returns the old row, and the read data is
+unknown after a cycle without ``ce_in``. Reads and writes therefore cannot
+share a cycle, and every write carries a full row. The kit's own simulation
+models OR each write into the row, so the project's models of both macros,
+with the same module names and ports and replacing writes, are used in every
+simulation.
+
+The stash holds 8 entries in flip-flops. Each entry has valid, migrating,
+key[119:0], queue[11:0], timestamp[15:0], bucket[7:0] and a hit bit. Stash
+entries carry no parity. A 1,024-bit hit map (256 buckets by 4 ways) records
+the ways hit by a lookup since the sweep last visited their bucket.
+
+A flow's place in the bank is named by a 4-bit slot. Slots 0 to 3 are ways 0
+to 3 of the bucket, and slots 8 to 15 are stash entries 0 to 7 (slot[3] set).
+Slots 4 to 7 never occur.
+
+3.2 Operations
+--------------
+
+The frontend sends four operations, which are decided in the one-cycle
+decision between edges 5 and 6. A key matches a way when the way is valid,
+its key parity and queue parity are good, and its key equals the request key.
+A key matches a stash entry when the entry is valid, holds the key and
+belongs to the request's bucket. The outcomes are as follows.
+
+==========  ==========================================================================
+Operation   Outcome
+==========  ==========================================================================
+LOOKUP      A match answers with the stored queue and slot and sets the slot's hit
+            bit. Nothing is written to the macros, and no credit is used.
+INSERT      A match is a duplicate and changes nothing. Otherwise the lowest free way
+            (valid 0) receives the key, its parity, the state word (valid 1,
+            migrating 0, queue parity, queue) and the current tick as timestamp,
+            and its hit bit is cleared. With no free way the lowest free stash entry
+            is written the same way. With neither the insert is dropped (FULL).
+UPDATE      A match sets the migrating bit (it stays set if already set) and answers
+            with the stored queue. The queue itself is not changed. A miss writes
+            nothing.
+COMMIT      The slot named by the request receives the new queue and its parity and
+            has its migrating bit cleared. Valid, key and timestamp are unchanged.
+==========  ==========================================================================
+
+A valid way with a key or queue parity error counts as a miss for every
+operation and as occupied for an insert, and raises ``evt_parity`` for one
+cycle. The aging sweep treats such a way like any other way, so that it
+expires and its slot is recovered. The sweep does not raise ``evt_parity``.
+
+3.3 Decision and hazard rule
+----------------------------
+
+Every operation's decision sees the writes of every operation decided before
+it. These are the two operations just ahead of it, whose writes are still in
+the decision register or on their way into the write buffer, and every entry
+still waiting in the write buffer. Writes to the same bucket are merged
+youngest first into the row read from the macros. The aging sweep is an
+operation of the same pipeline and takes part in the same merge.
+
+The decision cycle contains the four 128-bit key compares fed straight from
+the key macros, the stash compares, the valid merge and the pick (hit way,
+else first free way, else first free stash entry, else FULL). Everything that
+does not need the macro data is computed a cycle early in the request stage:
+the bucket matches against the decision register and the buffer entries, the
+merged state words of the buffered writes and the request's key parity. The
+decision cycle then sees only the macro outputs, the compares and 2:1
+selects.
+
+The decision is the expected critical path. It starts at the SRAM clock pin
+(218 ps from the typical-only view, plus its 10% derate) and runs through a
+128-bit compare, the merge and the pick at about 60% local utilization beside
+the macro pins. The estimate before routing is about 780 ps at SS, which
+leaves about 220 ps of slack. The decision must keep at least 100 ps of setup
+slack after routing, so that the revision in section 12 fits in the same
+cycle.
+
+3.4 Write buffer and credits
+----------------------------
+
+A write to a way posts one entry into the write buffer of ``WB_DEPTH`` = 4
+entries. The entry holds the full rows of every macro that it touches (key
+macro w, state macro, timestamp macro). A write to the stash updates the
+flip-flops at the decision and posts nothing. Lookups never write.
+
+The oldest buffer entry drains into its macros in every cycle in which no
+operation reads the macros. A cycle reads the macros when a request or a sweep
+visit is in the request register.
+
+The frontend holds 3 credits for each bank and spends one for every INSERT,
+UPDATE or COMMIT that it dispatches. The fourth buffer entry is reserved for the
+bank's own sweep. The bank returns each credit on ``rsp_credit``, as the
+table below shows.
+
+=====================================================  ============  =====================
+Outcome                                                Posts entry   Credit returned
+=====================================================  ============  =====================
+INSERT duplicate, INSERT FULL                          no            at the decision
+INSERT into a way, ECO eviction                        yes           at the drain
+INSERT into the stash                                  no            at the decision
+UPDATE miss                                            no            at the decision
+UPDATE hit on a way, migrating bit new or already set  yes           at the drain
+UPDATE or COMMIT on a stash entry                      no            at the decision
+COMMIT on a way                                        yes           at the drain
+=====================================================  ============  =====================
+
+A credit returned at the decision appears on ``rsp_credit`` in the cycle of
+the operation's response. A credit returned at the drain appears in the cycle
+after the drain. Both can fall in one cycle, so ``rsp_credit`` counts 0, 1 or
+2.
+
+3.5 Aging sweep
+---------------
+
+While ``cfg_age_enable`` is 1, the bank ages its flows by a sweep. A sweep
+visit enters the request register in a cycle with no request, when no earlier
+visit is still in the pipeline or in the write buffer. It reads the bucket
+through all six macros and is merged like any other operation. Visits 0 to
+255 cover the buckets in order, visit 256 covers the stash, and the sweep
+then starts again at bucket 0. When aging is disabled the sweep stops and
+keeps its position.
+
+For each valid way, or valid stash entry, the visit applies the rules below in
+order.
+
+1. If its hit bit is set, the timestamp becomes the current tick and the hit
+   bit is cleared.
+2. Otherwise, if it is not migrating and (now_tick - timestamp) mod 2^16 is
+   greater than ``cfg_timeout``, it expires. Its valid bit is cleared and an
+   event is pushed into the expiry queue.
+
+A visit expires at most as many ways as the 2-entry expiry queue has free
+entries at its decision (0, 1 or 2), lowest slot first, and may push two
+events in one cycle. If anything in the bucket is left to expire, the sweep
+visits the same bucket again. Otherwise it moves on. A visit that changes
+nothing posts nothing, and a stash visit never posts. A way that is migrating
+never expires. Note that with ``exp_ready`` held low the sweep stays on one
+bucket for as long as it holds an expired flow.
+
+With no requests and nothing left to expire, a bank must complete a sweep
+round of 257 visits within 2,048 cycles.
+
+The event carries the bucket, slot, queue, stored timestamp and key[21:0] of
+the expired flow. Its format is given in Batzen-FST Interface.
+
+3.6 Initialization
+------------------
+
+After a core reset each bank runs an init sweep of 256 cycles. It writes an
+all-zero row at every address of all six macros, clears the hit map and
+clears the stash valid bits. ``bank_ready`` is 0 during reset and the init
+sweep. No request is sent to a bank while its ``bank_ready`` is 0.
+
+4. Frontend
+===========
+
+4.1 Toeplitz hash
+-----------------
+
+Each key is hashed with the Toeplitz hash of receive-side scaling. Only the
+top ten bits of the 32-bit hash are built, so only the first 129 bits of the
+secret are held. Lookups and inserts each have their own hash unit.
+
+The input stream bit i (i = 0 to 119) is key[119 - i], so the stream starts
+with the most significant bit of the source address. The secret stream bit k
+(k = 0 to 128) is S_k, with S_0 the first bit of the key in the usual RSS byte
+order. Inside the design the secret is the vector ``cfg_secret[128:0]`` with
+``cfg_secret[128 - k]`` = S_k. The ten hash bits are
+
+    h[9 - j] = XOR over i = 0 to 119 of (in_i AND S_(i+j)),  for j = 0 to 9,
+
+which are the top ten bits of the 32-bit RSS hash. The bank is h[9:8] and the
+bucket is h[7:0]. The mapping of S onto the SECRET registers and their reset
+value are given in Batzen-FST Interface.
+
+The reset secret gives the results below. The first key is the IPv4 TCP
+example of the RSS verification suite with the protocol byte left at 0, whose
+32-bit hash is 0x51CCC178 (Microsoft, "Verifying the RSS Hash Calculation").
+
+==================================  =======  ====  ======
+Key                                 h[9:0]   Bank  Bucket
+==================================  =======  ====  ======
+0x420995BBA18E64500AEA06E6000000    0x147    1     71
+0x420995BBA18E64500AEA06E6060012    0x173    1     115
+==================================  =======  ====  ======
+
+4.2 Pending-insert buffer
+-------------------------
+
+The pending-insert buffer holds ``PENDING_DEPTH`` entries of inserts and
+updates in arrival order, each with its operation, key, queue, bank, bucket
+and wait count. An entry is written at edge 2 and leaves the buffer when it
+is dispatched or dropped. ``ins_ready`` is low when the buffer cannot take one
+more entry.
+
+Every lookup searches the buffer at edge 2 by key among the INSERT entries.
+When the bank misses and the search matched, the oldest matching insert
+supplies the queue, because it is the one that the bank will install. A
+later insert of the same key will be a duplicate. A queue therefore changes
+only through an update followed by its drain and commit.
+
+4.3 Dispatch rules
+------------------
+
+Each cycle the dispatch stage sends at most one lookup and at most one write
+operation (INSERT, UPDATE or COMMIT), and the write must go to a different
+bank than the lookup. Lookups are dispatched in acceptance order and need no credit. A
+write needs a credit for its bank and that bank's ``bank_ready``.
+
+Pending entries of one bucket (same bank and bucket) are dispatched in arrival
+order,
+which also keeps every key's operations in order. Among the pending entries
+that can be dispatched, the oldest goes first, so an entry that waits for a credit
+never blocks the entries of other buckets. A COMMIT from the migration table
+has priority over every pending entry, and among several drained entries the
+lowest entry index commits first.
+
+A write operation that cannot be dispatched counts its waiting cycles from the cycle
+in which it became the oldest operation of its bucket. Once it has waited 16
+cycles, lookups to its bank are held (the lookup stream stops when its head
+goes to that bank) until the write has been dispatched. This keeps a lookup stream
+aimed at one bank from starving that bank's writes, and also gives the bank
+idle cycles to drain its buffer. The rule applies to commits as well.
+
+4.4 Migration table
+-------------------
+
+The migration table has 8 entries. Each entry holds its state, bank, bucket,
+slot, old queue, new queue, the last tag T, the last report R and the tick of
+the last lookup steered to the old queue. The states are listed below.
+
+============  =====================================================================
+State         Meaning
+============  =====================================================================
+FREE          unused
+RESERVED      an update has been dispatched and its response is awaited
+OPEN          the flow is steered to its old queue until the old queue drains
+DRAINED       the flow is steered to its new queue and its commit waits
+COMMITTING    the commit has been dispatched and its response is awaited
+============  =====================================================================
+
+An update reserves a FREE entry, recording its bank and bucket, when it is
+dispatched. If no entry is FREE when the update is chosen, it is dropped
+and counted, leaves the buffer and sends nothing to the bank. Updates never
+wait in the buffer for a migration entry. The update's response is handled as
+follows.
+
+* A miss releases the reservation and is counted as an update miss.
+* A hit with ``rsp_migrating`` = 0 opens the entry. Its slot comes from the
+  response, the old queue is ``rsp_queue``, the new queue is the update's
+  queue, T is N (the newest decided tag, section 4.5), no report has been seen
+  and the last-steer tick is the current tick.
+* A hit with ``rsp_migrating`` = 1 means the flow is already migrating. The
+  reservation is released, and the entry with the same bank, bucket and slot
+  is looked up. If it is OPEN, its new queue is replaced by the update's
+  queue. If it is DRAINED or COMMITTING, or if no entry is found, the update
+  is dropped and counted.
+
+The lookup of an entry by a response must see an entry opened by a response
+one cycle earlier, so that of two back-to-back updates of one key the second
+finds the first's entry and replaces its new queue.
+
+A lookup whose bank response hits a slot held by an OPEN entry (same bank,
+bucket and slot) is answered with the entry's old queue. T becomes the
+lookup's extended tag and the last-steer tick becomes the current tick. A
+lookup that hits a slot held by a DRAINED or COMMITTING entry is answered
+with the new queue. A lookup response one cycle after the response that
+opened an entry must see that entry.
+
+A DRAINED entry dispatches a COMMIT of its bank, bucket, slot and new queue as a
+write operation and becomes COMMITTING. The commit's response frees the entry.
+
+4.5 Drain reports and sequence numbers
+--------------------------------------
+
+Tags are the parser's receive sequence, so they increase by one per packet in
+arrival order. The frontend extends them to 24 bits. N is the extended tag of
+the newest decided lookup. At every decision, N increases by
+(tag - N[15:0]) mod 2^16. N is 0 after reset. T and R are kept as 24-bit
+extended values.
+
+A drain report (queue X_q, index X) names the tag of the last packet removed
+from queue X_q. It applies to every OPEN entry whose old queue is X_q. The
+entry extends the index from a base B,
+
+    X_ext = B + ((X - B[15:0]) mod 2^16),
+
+where B is T - 49,151 for the first report that the entry sees and the
+previous report R for every later one. The entry then sets R to X_ext, and
+becomes DRAINED when X_ext - T, read as a signed 24-bit number, is at least 0.
+A report with X = T therefore drains the entry, because packet T has been
+removed, and a report with X = T - 1 does not. Reports for entries in any
+other state change nothing.
+
+The extension is exact within the following horizon.
+
+1. At the first report, the old queue's last removed tag is less than 49,152
+   tags behind T (about 52 us at 0.95 lookups per ns) and at most 16,384 tags
+   ahead of it.
+2. Successive reports of the old queue advance by less than 65,536 tags.
+3. T and R stay less than 2^23 (8,388,608) tags apart.
+
+A report more than 16,384 tags ahead of T in item 1, or outside item 2, reads
+65,536 tags too low. The entry then drains late, by the idle rule or by a
+later report, and never early. A report more than 49,151 tags behind T in
+item 1, or outside item 3, may read as passed while packets of the flow are
+still queued, so the queue manager must stay within those limits.
+
+An OPEN entry also drains when (now_tick - last-steer tick) mod 2^16 is
+greater than ``cfg_migration_idle``. The driver sets this longer than the
+queue manager's longest residence, so that an idle flow, or a queue that stops
+reporting, cannot hold an entry forever.
+
+4.6 Decision merge
+------------------
+
+The decision merge at edge 9 combines the bank response, the migration table
+and the pending search, as the table below shows.
+
+====================  ===========================  ==================================
+Bank response         Migration entry of the slot  Decision
+====================  ===========================  ==================================
+hit                   none, FREE or RESERVED       the bank's queue
+hit                   OPEN                         the old queue
+hit                   DRAINED or COMMITTING        the new queue
+miss, pending match   any                          the oldest matching insert's queue
+miss, no match        any                          miss, queue 0
+====================  ===========================  ==================================
+
+While ``cfg_enable`` is 0, lookups are accepted and answered in order as
+misses with the same latency. They are not sent to the banks, so they set no
+hit bit, but they still advance N. Inserts and updates are not accepted
+(``ins_ready`` is low), while entries already in the buffer are still
+dispatched.
+``lkp_ready`` and ``ins_ready`` are low while the frontend is in reset or any
+``bank_ready`` is 0.
+
+5. Top
+======
+
+The top holds the port stages, the AXI4-Lite slave and its registers, the
+48-bit event counters, the tick generator, the expiry arbiter, the reset
+synchronizers and the bank buses.
+
+The west port stages are 2-entry skid buffers for ``lkp_`` and ``ins_`` with
+registered ready. The east stages are an output register for ``dec_`` and an
+input register for ``drn_``. The expiry output queue on the north edge has 2
+entries.
+
+The bank buses are wires with repeaters only. Every partition input is
+captured in a register next to its pin, and every partition output is driven
+by a register next to its pin, so a bank-bus path is one register-to-register
+cycle across the top.
+
+The tick generator increments the 16-bit ``now_tick`` every TICK_PRESCALE + 1
+cycles of ``clk`` (1 us at the reset value). An operation records the bank's
+copy of ``now_tick`` in its decision cycle, which lags the top's count by one
+cycle.
+
+The expiry arbiter takes the four banks' expiry streams in round-robin order
+into the output queue and adds the bank index in bits 63:62.
+
+Configuration is held in ``clk``-domain registers written through the
+synchronous ``aclk`` interface, so an AXI reset alone leaves the tables and
+configuration intact. Each access passes from ``aclk`` to ``clk`` and back by
+registered toggle handshakes.
+
+6. Clocking
+===========
+
+Two clocks enter the top, and the partitions see only ``clk``. The clocks are
+listed below.
+
+=========  ========  ======  ======================================
+Clock      Port      Period  Use
+=========  ========  ======  ======================================
+``clk``    ``clk``   1.0 ns  every partition and the top's core logic
+``aclk``   ``aclk``  2.0 ns  the AXI4-Lite slave, top only
+=========  ========  ======  ======================================
+
+``aclk`` is divided from ``clk`` outside the block, and its rising edges
+coincide with every other rising edge of ``clk`` at the pins. The clocks are
+timed together as synchronous clocks, with no false path or clock group
+between them. A transfer between them needs registers on each side and no
+synchronizer. A path from ``clk`` to ``aclk`` or back has 1.0 ns, and a path
+within ``aclk`` has 2.0 ns.
+
+The design has two modes. In ``func``, ``clk`` runs at 1.0 ns, ``aclk`` at
+2.0 ns and ``scan_en`` is 0. In ``shift``, both clocks run at 10 ns from the
+tester and ``scan_en`` is 1.
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Setup is
+closed at SS (0.63 V, 100 C) and hold is checked at SS and FF. Cells and nets
+carry 5% derates early and late, and the macros, which have only a typical
+view, carry 10%.
+
+Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_L`` and every
+output carries 5 fF.
+
+7. Resets
+=========
+
+7.1 Reset structure
+-------------------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
+are active low and asynchronous at the pins. Each passes through its own
+two-stage synchronizer in its own domain at the top. Every flip-flop then uses
+a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+The top sends a registered core reset to each partition's ``rst_n`` port, and
+each partition captures it in a register next to the pin. Only valid bits,
+state and counters are reset. Data registers are not, and are gated by their
+valid bits.
+
+7.2 Minimum lengths
+-------------------
+
+A reset shorter than its minimum is outside the specification. The pipeline
+from a pin to the partitions delays a reset but does not shorten it, so the
+minimum is set by what must see the reset, not by the number of stages. The
+items for ``rst_n`` are listed below in ``clk`` cycles.
+
+======  ===============================================================================
+Cycles  Item
+======  ===============================================================================
+1       assertion missed by the first synchronizer stage
+1       one edge with the reset low at every ``clk`` register
+1       reset visible long enough to be sampled by an ``aclk`` edge
+2       an AXI request sent in the last ``aclk`` cycle before the ``aclk`` side saw the
+        reset must still find the ``clk`` side of the handshake in reset
+5       total
+======  ===============================================================================
+
+The minimum length of ``rst_n`` is 8 ``clk`` cycles, which leaves 3 cycles for
+further register stages in the reset or handshake paths.
+
+The items for ``aresetn`` are listed below in ``aclk`` cycles.
+
+======  ===============================================================================
+Cycles  Item
+======  ===============================================================================
+1       assertion missed by the first synchronizer stage
+1       one edge with the reset low at every ``aclk`` register
+1       the ``clk`` side samples the AXI reset and resynchronizes its handshake copies
+1       a response sent by the ``clk`` side in the cycle before it saw the reset must
+        still find the ``aclk`` side in reset
+4       total
+======  ===============================================================================
+
+The minimum length of ``aresetn`` is 4 ``aclk`` cycles (8 ``clk`` cycles).
+
+7.3 A reset of one domain
+-------------------------
+
+A core reset alone (``rst_n``) returns the tables, the migration table, the
+pending buffer, the counters and the configuration to their reset values, and
+every bank then runs its init sweep. CONTROL.ENABLE returns to 0, so the table
+stays disabled until the driver enables it, and STATUS.CORE_RESET is set. An
+AXI transaction already accepted when the core reset starts completes after
+the core is out of reset and initialized, with SLVERR, no effect and read
+data 0.
+
+An AXI reset alone (``aresetn``) abandons the AXI4-Lite transaction in
+progress without a response and leaves the tables, configuration, counters
+and STATUS intact. A write whose request had already passed to the ``clk``
+domain may or may not take effect. The ``clk`` side resynchronizes its
+handshake copies, so no spurious access follows.
+
+The behaviour at the ports during and after each reset, including the first
+cycle after it ends, is given in Batzen-FST Interface.
+
+8. Floorplan
+============
+
+8.1 Utilization
+---------------
+
+Utilization is the standard-cell area, taps included and fill and decap
+excluded, over the core area less the macros. It is measured on the routed
+database by the project's own script. The targets are 56% for the bank and
+62% for the frontend. Sign-off's ``utilisation_pct`` counts the macros too,
+so it reads higher for the bank.
+
+The outlines below are first estimates. Each is sized again from the first
+synthesis, counting hold buffers, taps, the clock tree and 15% growth, and is
+fixed at RTL freeze.
+
+8.2 Bank
+--------
+
+The bank outline is about 135 x 95 um. A ``fakeram_256x128`` is 16.72 x 84.0 um
+and a ``fakeram_256x64`` is 16.72 x 42.0 um, with all pins on M4 along one
+long edge (the west edge in R0). The six macros stand in one row on the south
+edge, in pairs of MY and R0 so that each pair's pin edges face one channel.
+From west to east the row is key macros 0 and 1, key macros 2 and 3, then the
+state and timestamp macros. The four key compares sit in the first two
+channels, and the pick sits where the four match bits and the state word
+meet. The request and response registers line the north edge. The larger
+free area above the two 256x64 macros holds the stash, write buffer, hit map
+and sweep, next to the bank's pins.
+
+The sizes are derived below.
+
+==========================================================  ============
+Quantity                                                    Value
+==========================================================  ============
+core area, 135 x 95 um                                      12,825 um2
+macro area, 4 x 1,404.5 + 2 x 702.2 um2                     7,022 um2
+free area                                                   5,803 um2
+cell area at 56%                                            3,250 um2
+macro row width, 6 x 16.72 um                               100.3 um
+width of each of three pin channels, (135 - 100.3) / 3      11.6 um
+strip north of the key macros, 95 - 84 um                   11 um
+free height above the 256x64 macros, 95 - 42 um             53 um
+sign-off ``utilisation_pct`` at 56%                         about 80%
+==========================================================  ============
+
+About 3,400 scan flip-flops (SDFHx1, 0.36 um2), about 3,500 hold buffers at
+the SRAM inputs and the key compares take about 1,625 um2, which leaves about
+1,625 um2 for the rest of the logic. Each SRAM input needs about five hold
+buffers to meet its 50 ps hold time at FF, and the channels are sized for
+them. A channel holds two macros' pins, about 1,400 hold buffers (about
+80 um2) and two ways' compares, well within its 970 um2.
+
+The bank has 280 signal pins, all on the north edge. They are clustered at
+the east end on M5, where every fourth track (0.192 um) gives them about
+54 um.
+
+8.3 Frontend
+------------
+
+The frontend outline is about 150 x 32 um, which gives 4,800 um2 and a cell
+area of 2,976 um2 at 62%. That is an average of 0.15 um2 for each of 20,000
+cells, against 0.36 um2 for a scan flip-flop, so the frontend is the outline
+most likely to grow at the first synthesis.
+
+The four bank buses take the south edge in four groups, each ordered toward
+its bank, with 684 pins (171 a bank). At every fourth M5 track they need
+about 131 um of the 150 um. The west edge carries ``lkp_`` and ``ins_``
+(273 pins) and ``cfg_`` at its north end (162 pins), 435 pins on 32 um. It
+therefore uses both M4 and M6 at every other track, which gives 583 places.
+The east edge carries ``dec_`` and ``drn_`` and ``evt_`` at its north end
+(72 pins). Clocks, reset and scan are on the north edge. The ``cfg_`` and
+``evt_`` pins sit at the north ends of the west and east edges, because the
+band above the frontend is too narrow to route to.
+
+8.4 Top
+-------
+
+The top outline is about 590 x 145 um. ``u_bank0`` to ``u_bank3`` stand west
+to east along the south edge, and ``u_bank2`` and ``u_bank3`` are placed
+mirrored (MY), so every bank's pins face the middle. ``u_frontend`` is centred
+above ``u_bank1`` and ``u_bank2``. The sizes are derived below.
+
+==========================================================  ============
+Quantity                                                    Value
+==========================================================  ============
+width, 10 + 4 x 135 + 3 x 10 + 10 um                        590 um
+height, 95 + 10 + 32 + 8 um                                 145 um
+channels between banks and above the bank row               10 um
+frontend position (x)                                       220 to 370 um
+side strips beside the frontend                             about 210 x 40 um each
+band north of the frontend                                  8 um
+==========================================================  ============
+
+The channels are at most 10 um, as required. The top's own logic fills the
+two side strips. The west strip holds the lookup and insert port stages and
+the AXI4-Lite slave and registers. The east strip holds the decision and
+drain port stages, the counters and the expiry arbiter. The AXI and expiry
+pins are on the north edge above them.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so the
+top crosses a partition only from north to south, and the buses to
+``u_bank0`` and ``u_bank3`` run sideways in the side strips. The longest bank
+buses, between the frontend's outer groups and ``u_bank0`` or ``u_bank3``,
+run about 85 to 170 um Manhattan.
+The top's utilization is not fixed.
+
+9. Port budgets
+===============
+
+9.1 Partition ports
+-------------------
+
+Every partition port is registered next to its pin, so a path between
+partitions is one cycle of 1,000 ps from a register in the driving partition
+to a register in the receiving one. The cycle is split as follows.
+
+==========================================  ======
+Part of the path                            Budget
+==========================================  ======
+inside the driving partition                250 ps
+across the top (wire and repeaters)         450 ps
+inside the receiving partition              300 ps
+==========================================  ======
+
+A partition output therefore gets an output delay of 450 + 300 = 750 ps, and
+a partition input an input delay of 250 + 450 = 700 ps. The same values apply
+to every ``clk`` port of both partitions, bank buses, ``lkp_``, ``ins_``,
+``dec_``, ``drn_``, ``cfg_`` and ``evt_`` alike, and count from the mean
+clock arrival at the port registers. Each partition's constraints also apply
+the 30 ps setup uncertainty inside its own share, so the split holds with
+margin when the path is timed flat.
+
+The bank bus is estimated at about 300 ps, within the 450 ps given to the
+top.
+
+9.2 Top ports
+-------------
+
+The external delays of the top's interfaces apply in both directions, and
+count from the mean clock arrival at the port registers. They leave the top
+the budgets below, after the 30 ps setup uncertainty.
+
+===============  ========  ==========  ==============
+Interface        Clock     External    Inside the top
+===============  ========  ==========  ==============
+lookup           ``clk``   400 ps      570 ps
+insert           ``clk``   550 ps      420 ps
+drain            ``clk``   450 ps      520 ps
+decision         ``clk``   500 ps      470 ps
+expiry           ``clk``   400 ps      570 ps
+AXI4-Lite        ``aclk``  800 ps      1,170 ps
+scan             ``clk``   30%         670 ps
+every port       shift     30%         6,970 ps
+===============  ========  ==========  ==============
+
+``rst_n`` and ``aresetn`` are asynchronous. They are bounded to 1.0 ns from
+the pin to the first synchronizer stage, with no hold check.
+
+10. Power
+=========
+
+Each partition has M1 rails, M5 and M6 straps and a macro grid onto the
+SRAMs' M4 pins, with its supply pins on M6. The top adds M7 straps over the
+partitions, joined to their M6 pins, and is fed at points on M7 that stand
+for the chip grid above it.
+
+The drops of a partition and the top add, so the 3% static IR limit of every
+rail is divided as 2.0% for each partition and 1.0% for the top. The SRAMs
+are taken at 4 mW for each ``fakeram_256x128`` and 2.5 mW for each
+``fakeram_256x64``, which gives 21 mW of macro power in each bank and 84 mW
+in the block.
+
+11. Scan and Vt
+===============
+
+Every flip-flop is a scan flip-flop (SDFH). SDFH has only a QN output, so every
+chain inverts once per flip-flop. Clock gates are ``ICGx1_ASAP7_75t_L`` behind
+``batzen_clock_gate``, with the test enable on ``scan_en``, so gated registers
+shift in ``shift`` mode. Clock gates are used on wide and rarely written
+register groups (hit-map rows, stash entries, pending-buffer entries,
+migration entries, configuration registers, the counters' hold register).
+
+Each partition has four chains, and the top four of its own. Top chain k runs
+from ``scan_in[k]`` through the top's own flip-flops, then ``u_frontend``,
+``u_bank0``, ``u_bank1``, ``u_bank2`` and ``u_bank3``, and out at
+``scan_out[k]``. A chain that mixes ``clk`` and ``aclk`` flip-flops has a
+lockup latch between them, and no chain ends on a synchronizer's first
+stage. The scan ports are declared in the RTL of every level. In the
+partitions' RTL ``scan_out`` is tied to 0, and the chains are stitched after
+synthesis.
+
+SLVT cells are at most 35% of the cells at each level. LVT is the main
+flavour and gives the flip-flops and clock buffers.
+
+12. Revisions
+=============
+
+Two revisions are delivered. The base revision drops and counts an insert
+when its bucket and the stash are both full.
+
+The ECO revision is a functional change to the bank, taken after netlist
+freeze. When bucket and stash are both full, an insert evicts the way that is
+not migrating and whose timestamp's top 8 bits are oldest. The age of way w is
+(now_tick[15:8] - timestamp_w[15:8]) mod 256, the largest age wins and a tie
+goes to the lowest way. The insert then reports EVICTED with that way as its
+slot. If all four ways are migrating, the insert is FULL. The stash is never
+evicted from, and an eviction pushes no expiry event.
+
+The change reworks the free-way pick inside the one-cycle decision. It adds
+or moves at most 250 cells in each bank, and new flip-flops join existing
+clock leaves and scan chains. Macros, pins, outline, clock tree and top stay
+frozen, and all four bank instances take the same change.
+
+13. Changes to the first plan
+=============================
+
+The plan was changed in the following points after its reviews.
+
+* ``req_op`` is 2 bits instead of 3, because only four operations exist and an
+  unread input bit would leave an unread port.
+* The bank's ``exp_data`` is 62 bits, because a bank does not know its own
+  index. The top adds the bank field.
+* An update reserves its migration entry when it is dispatched and never
+  waits. A
+  second update of a migrating flow replaces the new queue of an OPEN entry,
+  or is dropped and counted.
+* The drain test uses 24-bit extended tags and a per-entry last report, with
+  the horizon of section 4.5.
+* A drain report names the tag of the last packet removed from its queue.
+* The sweep ages the stash as its visit 256.
