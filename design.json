@@ -1,0 +1,89 @@
+{
+  "top": "batzen_fst",
+  "files": [
+    "rtl/common/batzen_pkg.sv",
+    "rtl/bank/batzen_bank_pkg.sv",
+    "rtl/frontend/batzen_fe_pkg.sv",
+    "rtl/common/batzen_[!p]*.sv",
+    "rtl/bank/batzen_bank.sv",
+    "rtl/bank/batzen_bank_[!p]*.sv",
+    "rtl/bank/batzen_bank_pa*.sv",
+    "rtl/frontend/batzen_frontend.sv",
+    "rtl/frontend/batzen_toeplitz.sv",
+    "rtl/frontend/batzen_fe_[!p]*.sv",
+    "rtl/frontend/batzen_fe_pe*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "batzen_tb",
+    "files": [
+      "tb/batzen_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/top/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=starvation",
+      "+test=migration",
+      "+test=wrap",
+      "+test=aging",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=axi",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/batzen_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "batzen_bank",
+    "batzen_frontend"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/top/func.sdc",
+      "constraints/top/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

@@ -1,0 +1,41 @@
+# ============================================================================
+# bank.toml: sign-off configuration of the bank partition
+# ============================================================================
+include = "signoff/bank.limits.toml"
+design  = "designs/bank.json"
+
+[files]
+synth = "build/bank/synth.v"
+odb   = "build/bank/final.odb"
+gds   = "build/bank/final.gds"
+
+# ------------------------------------------------------------------ modes ---
+[[mode]]
+name = "func"
+sdc  = ["constraints/bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bank/shift.sdc"]
+
+# ----------------------------------------------------------------- macros ---
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------- scan ---
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after floorplan and global placement"
+
+# ------------------------------------------------------------ bank bench ---
+[[extra_bench]]
+top      = "batzen_bank_tb"
+files    = ["tests/bank/batzen_bank_tb.sv"]
+plusargs = ["+test=hazards", "+test=buffer", "+test=sweep"]

@@ -1,0 +1,60 @@
+# ============================================================================
+# top.toml: sign-off configuration of the top level
+# ============================================================================
+include = "signoff/top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/top/synth.v"
+odb   = "build/top/final.odb"
+gds   = "build/top/final.gds"
+
+# ------------------------------------------------------------------ modes ---
+[[mode]]
+name = "func"
+sdc  = ["constraints/top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top/shift.sdc"]
+
+# ----------------------------------------------------------------- macros ---
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "batzen_bank"
+lef  = "build/bank/batzen_bank.lef"
+gds  = "build/bank/final.gds"
+lib  = { slow = "build/bank/batzen_bank_slow.lib", fast = "build/bank/batzen_bank_fast.lib", typical = "build/bank/batzen_bank_typical.lib" }
+
+[[macro]]
+name = "batzen_frontend"
+lef  = "build/frontend/batzen_frontend.lef"
+gds  = "build/frontend/final.gds"
+lib  = { slow = "build/frontend/batzen_frontend_slow.lib", fast = "build/frontend/batzen_frontend_fast.lib", typical = "build/frontend/batzen_frontend_typical.lib" }
+
+# -------------------------------------------------------------- crossings ---
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "aresetn"]
+modes  = ["shift"]
+reason = "the tester holds both resets inactive while it shifts"
+
+# ------------------------------------------------------------------- scan ---
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chains are stitched after global placement"
