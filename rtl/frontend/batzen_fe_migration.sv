@@ -60,14 +60,16 @@ module batzen_fe_migration
   // --------------------------------------------------------------------------
   // Entry storage
   // --------------------------------------------------------------------------
-  logic [2:0]               state      [ENTRIES];
-  logic [HASH_BITS-1:0]     entry_hash [ENTRIES];
-  logic [SLOT_BITS-1:0]     entry_slot [ENTRIES];
-  logic [QUEUE_BITS-1:0]    entry_old  [ENTRIES];
-  logic [QUEUE_BITS-1:0]    entry_new  [ENTRIES];
-  logic [SEQUENCE_BITS-1:0] entry_last [ENTRIES];
-  logic [TICK_BITS-1:0]     entry_tick [ENTRIES];
-  logic [BANKS-1:0]         entry_bank [ENTRIES];
+  logic [2:0]               state           [ENTRIES];
+  logic [HASH_BITS-1:0]     entry_hash      [ENTRIES];
+  logic [SLOT_BITS-1:0]     entry_slot      [ENTRIES];
+  logic [QUEUE_BITS-1:0]    entry_old       [ENTRIES];
+  logic [QUEUE_BITS-1:0]    entry_new       [ENTRIES];
+  logic [SEQUENCE_BITS-1:0] entry_last      [ENTRIES];
+  logic [SEQUENCE_BITS-1:0] entry_report    [ENTRIES];
+  logic [SEQUENCE_BITS-1:0] report_extended [ENTRIES];
+  logic [TICK_BITS-1:0]     entry_tick      [ENTRIES];
+  logic [BANKS-1:0]         entry_bank      [ENTRIES];
 
   logic [ENTRIES-1:0] is_free;
   logic [ENTRIES-1:0] is_reserved;
@@ -76,15 +78,20 @@ module batzen_fe_migration
   logic [ENTRIES-1:0] open;
   logic [ENTRIES-1:0] replace;
   logic [ENTRIES-1:0] steer;
+  logic [ENTRIES-1:0] report_apply;
+  logic [ENTRIES-1:0] report_seen;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
     logic                     flow_clk;
     logic                     last_clk;
+    logic                     report_clk;
     logic [HASH_BITS-1:0]     hash;
     logic [SLOT_BITS-1:0]     slot;
     logic [QUEUE_BITS-1:0]    old_queue;
     logic [QUEUE_BITS-1:0]    new_queue;
     logic [SEQUENCE_BITS-1:0] last;
+    logic [SEQUENCE_BITS-1:0] report;
+    logic                     seen;
     logic [TICK_BITS-1:0]     steer_tick;
 
     assign is_free[e]       = state[e] == MIGRATION_FREE;
@@ -129,6 +136,22 @@ module batzen_fe_migration
 
     assign entry_last[e] = last;
     assign entry_tick[e] = steer_tick;
+
+    // Last report
+    batzen_clock_gate u_report_gate (
+      .clk         (clk),
+      .enable      (open[e] || report_apply[e]),
+      .test_enable (scan_en),
+      .gated_clk   (report_clk)
+    );
+
+    always_ff @(posedge report_clk) begin
+      report <= report_extended[e];
+      seen   <= !open[e];
+    end
+
+    assign entry_report[e] = report;
+    assign report_seen[e]  = seen;
   end
 
   // --------------------------------------------------------------------------
@@ -193,32 +216,63 @@ module batzen_fe_migration
   // --------------------------------------------------------------------------
   // Drain reports and idle drain
   // --------------------------------------------------------------------------
-  // A report index is extended to the latest sequence at or before the newest
-  // decided tag, because no packet can leave a queue before its decision.
-  // Extending from the open-time tag instead would alias every report that
-  // passes it to one horizon earlier.
-  localparam int HIGH_BITS = SEQUENCE_BITS - TAG_BITS;
+  // The first report of an entry is extended into the window from T - 49,151
+  // to T + 16,384 and every later one from the previous report. Extending
+  // from the newest decided tag instead lets a stalled queue read as passed
+  // once the other flows have moved the tags on by a full wrap.
+  localparam int HIGH_BITS         = SEQUENCE_BITS - TAG_BITS;
+  localparam int FIRST_REPORT_LAG  = 49151;
+  localparam int FIRST_REPORT_LEAD = 2 ** TAG_BITS - 1 - FIRST_REPORT_LAG;
 
-  logic [SEQUENCE_BITS-1:0] drain_sequence;
-  logic [SEQUENCE_BITS-1:0] report_margin  [ENTRIES];
-  logic [TICK_BITS-1:0]     idle_ticks     [ENTRIES];
-  logic [ENTRIES-1:0]       report_passed;
-  logic [ENTRIES-1:0]       passed;
-  logic [ENTRIES-1:0]       passed_next;
-  logic [ENTRIES-1:0]       idle;
-  logic [ENTRIES-1:0]       idle_next;
-  logic [ENTRIES-1:0]       drainable;
-  logic [ENTRIES-1:0]       drain;
-
-  assign drain_sequence = {newest_sequence[SEQUENCE_BITS-1:TAG_BITS] - HIGH_BITS'(drain_index > newest_sequence[TAG_BITS-1:0]), drain_index};
+  logic [TICK_BITS-1:0] idle_ticks [ENTRIES];
+  logic [ENTRIES-1:0]   report_passed;
+  logic [ENTRIES-1:0]   passed;
+  logic [ENTRIES-1:0]   passed_next;
+  logic [ENTRIES-1:0]   idle;
+  logic [ENTRIES-1:0]   idle_next;
+  logic [ENTRIES-1:0]   drainable;
+  logic [ENTRIES-1:0]   drain;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_drain
-    assign report_margin[e] = drain_sequence - entry_last[e];
-    assign idle_ticks[e]    = now_tick - entry_tick[e];
-    assign report_passed[e] = drain_valid && is_open[e] && entry_old[e] == drain_queue && !report_margin[e][SEQUENCE_BITS-1];
-    assign idle_next[e]     = is_open[e] && !steer[e] && idle_ticks[e] > idle_limit;
-    assign drainable[e]     = is_open[e] && !steer[e] && (passed[e] || idle[e]);
-    assign passed_next[e]   = is_open[e] && !steer[e] && (passed[e] || report_passed[e]);
+    logic [HIGH_BITS-1:0] last_high;
+    logic [TAG_BITS-1:0]  last_low;
+    logic [HIGH_BITS-1:0] report_high;
+    logic [TAG_BITS-1:0]  report_low;
+    logic [TAG_BITS:0]    ahead;
+    logic                 first_behind;
+    logic                 report_wrapped;
+    logic [HIGH_BITS-1:0] first_high;
+    logic [HIGH_BITS-1:0] later_high;
+    logic [HIGH_BITS-1:0] extended_high;
+    logic [HIGH_BITS-1:0] later_margin;
+    logic                 reached;
+
+    assign {last_high, last_low}     = entry_last[e];
+    assign {report_high, report_low} = entry_report[e];
+
+    // The extended report keeps X as its low half, so only its high byte is
+    // built. A first report more than 16,384 past T is read one wrap lower.
+    assign ahead          = {1'b0, drain_index} - {1'b0, last_low};
+    assign first_behind   = ahead[TAG_BITS-1:0] > TAG_BITS'(FIRST_REPORT_LEAD);
+    assign report_wrapped = drain_index < report_low;
+    assign first_high     = last_high + HIGH_BITS'(ahead[TAG_BITS]) - HIGH_BITS'(first_behind);
+    assign later_high     = report_high + HIGH_BITS'(report_wrapped);
+    assign extended_high  = report_seen[e] ? later_high : first_high;
+
+    // A first report reaches T exactly when it falls in the top 16,385 tags of
+    // its window, so only a later report takes the sign of X_ext - T. This keeps
+    // the path to the passed flag short.
+    assign later_margin = report_high - last_high + HIGH_BITS'(report_wrapped) - HIGH_BITS'(ahead[TAG_BITS]);
+    assign reached      = report_seen[e] ? !later_margin[HIGH_BITS-1] : !first_behind;
+
+    assign report_extended[e] = {extended_high, drain_index};
+    assign report_apply[e]    = drain_valid && is_open[e] && entry_old[e] == drain_queue;
+    assign report_passed[e]   = report_apply[e] && reached;
+
+    assign idle_ticks[e]  = now_tick - entry_tick[e];
+    assign idle_next[e]   = is_open[e] && !steer[e] && idle_ticks[e] > idle_limit;
+    assign drainable[e]   = is_open[e] && !steer[e] && (passed[e] || idle[e]);
+    assign passed_next[e] = is_open[e] && !steer[e] && (passed[e] || report_passed[e]);
   end
 
   // Report and idle results are registered to keep the compares off the drain
