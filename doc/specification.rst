@@ -29,8 +29,11 @@ top       ``batzen_fst``          the block                       10,000 of its 
 ========  ======================  ==============================  =================  ============================================
 
 The frontend parameter ``PENDING_DEPTH`` sets the depth of the pending-insert
-buffer. It is 16 and may lie between 8 and 24. It moves the frontend's size
-more than any other choice and does not change throughput. It is set as the
+buffer. It may lie between 8 and 24 and is set to 8. The first synthesis in
+the flow gave 27,940 frontend cells at a depth of 16, about 700 cells per
+entry, so the smallest accepted depth comes nearest the planned 20,000. It
+moves the frontend's size more than any other choice and does not change
+throughput. It is set as the
 module default, because a hardened partition is instantiated with no
 parameter override. The bank's write buffer depth ``WB_DEPTH`` is a local
 parameter of 4.

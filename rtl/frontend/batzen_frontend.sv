@@ -5,7 +5,7 @@ module batzen_frontend
   import batzen_pkg::*;
   import batzen_fe_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 16
+  parameter int PENDING_DEPTH = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
