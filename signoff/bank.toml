@@ -38,4 +38,4 @@ reason = "scan flops are swapped in and stitched after floorplan and global plac
 [[extra_bench]]
 top      = "batzen_bank_tb"
 files    = ["tests/bank/batzen_bank_tb.sv"]
-plusargs = ["+test=hazards", "+test=buffer", "+test=sweep"]
+plusargs = ["+test=hazards", "+test=buffer", "+test=stash", "+test=sweep", "+test=init"]
