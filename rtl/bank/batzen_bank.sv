@@ -57,6 +57,7 @@ module batzen_bank
   logic                                          stage_read;
   logic [BUCKET_BITS-1:0]                        stage_bucket;
   logic [KEY_BITS-1:0]                           stage_key;
+  logic                                          stage_key_equal;
   buffer_view_t                                  stage_view;
   logic                                          s_valid;
   bank_request_t                                 s_request;
@@ -94,8 +95,10 @@ module batzen_bank
   logic                                          queue_full;
   logic                                          push_first;
   logic                                          push_second;
+  logic [AGING_SLOTS-1:0]                        first_slots;
+  logic [AGING_SLOTS-1:0]                        second_slots;
   expiry_event_t                                 first_event;
-  expiry_event_t                                 second_event;
+  logic [AGING_SLOTS-1:0][EXPIRY_EVENT_BITS-1:0] decided_events;
 
   logic                                          d_post;
   row_write_t                                    d_write;
@@ -179,6 +182,7 @@ module batzen_bank
     .stage_read       (stage_read),
     .stage_bucket     (stage_bucket),
     .stage_key        (stage_key),
+    .stage_key_equal  (stage_key_equal),
     .stage_view       (stage_view),
     .s_valid          (s_valid),
     .s_request        (s_request),
@@ -234,25 +238,27 @@ module batzen_bank
   );
 
   batzen_bank_stash u_stash (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .scan_en     (scan_en),
-    .now_tick    (now),
-    .s_valid     (s_valid),
-    .s_request   (s_request),
-    .install     (stash_install),
-    .refresh     (stash_refresh),
-    .expire      (stash_expire),
-    .entry_valid (stash_valid),
-    .match       (stash_match),
-    .queue       (stash_queue),
-    .migrating   (stash_migrating),
-    .stamp       (stash_stamp),
-    .hit         (stash_hit_bit),
-    .bucket      (stash_bucket),
-    .key_low     (stash_key_low),
-    .has_free    (stash_has_free),
-    .first_free  (stash_first_free)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .now_tick        (now),
+    .stage_key       (stage_key),
+    .stage_key_equal (stage_key_equal),
+    .s_valid         (s_valid),
+    .s_request       (s_request),
+    .install         (stash_install),
+    .refresh         (stash_refresh),
+    .expire          (stash_expire),
+    .entry_valid     (stash_valid),
+    .match           (stash_match),
+    .queue           (stash_queue),
+    .migrating       (stash_migrating),
+    .stamp           (stash_stamp),
+    .hit             (stash_hit_bit),
+    .bucket          (stash_bucket),
+    .key_low         (stash_key_low),
+    .has_free        (stash_has_free),
+    .first_free      (stash_first_free)
   );
 
   // --------------------------------------------------------------------------
@@ -289,8 +295,10 @@ module batzen_bank
     .stash_expire     (stash_expire),
     .push_first       (push_first),
     .push_second      (push_second),
+    .first_slots      (first_slots),
+    .second_slots     (second_slots),
     .first_event      (first_event),
-    .second_event     (second_event),
+    .decided_events   (decided_events),
     .d_post           (d_post),
     .d_write          (d_write),
     .d_respond        (d_respond),
@@ -329,8 +337,10 @@ module batzen_bank
     .reset_n      (reset_n),
     .push_first   (push_first),
     .push_second  (push_second),
-    .first_event  (first_event),
-    .second_event (second_event),
+    .first_slots    (first_slots),
+    .second_slots   (second_slots),
+    .first_event    (first_event),
+    .decided_events (decided_events),
     .free_entries (free_entries),
     .full         (queue_full),
     .ready_taken  (ready_taken),

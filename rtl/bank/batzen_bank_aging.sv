@@ -4,45 +4,53 @@
 module batzen_bank_aging
   import batzen_pkg::*;
   import batzen_bank_pkg::*;
+#(
+  parameter int SLOTS = WAYS
+)
 (
-  input  logic                                     enable,
-  input  logic [AGING_SLOTS-1:0]                   valid,
-  input  logic [AGING_SLOTS-1:0]                   hit,
-  input  logic [AGING_SLOTS-1:0]                   migrating,
-  input  logic [AGING_SLOTS-1:0][TICK_BITS-1:0]    stamp,
-  input  logic [TICK_BITS-1:0]                     window_low,
-  input  logic [TICK_BITS-1:0]                     window_high,
-  input  logic                                     window_wrap,
-  input  logic [1:0]                               free_entries,
+  input  logic                              enable,
+  input  logic [SLOTS-1:0]                  valid,
+  input  logic [SLOTS-1:0]                  hit,
+  input  logic [SLOTS-1:0]                  migrating,
+  input  logic [SLOTS-1:0][TICK_BITS-1:0]   stamp,
+  input  logic [TICK_BITS-1:0]              now_tick,
+  input  logic [TICK_BITS-1:0]              timeout,
+  input  logic [1:0]                        free_entries,
 
-  output logic [AGING_SLOTS-1:0]                   refresh,
-  output logic [AGING_SLOTS-1:0]                   expire,
-  output logic [AGING_SLOTS-1:0]                   first,
-  output logic [AGING_SLOTS-1:0]                   second,
-  output logic                                     stay
+  output logic [SLOTS-1:0]                  refresh,
+  output logic [SLOTS-1:0]                  expire,
+  output logic [SLOTS-1:0]                  first,
+  output logic [SLOTS-1:0]                  second,
+  output logic                              stay
 );
 
-  logic [AGING_SLOTS-1:0]                candidate;
-  logic [AGING_SLOTS-1:0]                lowest;
-  logic [AGING_SLOTS-1:0]                next_lowest;
-  logic [AGING_SLOTS-1:0]                recent;
+  logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] lowest;
+  logic [SLOTS-1:0] next_lowest;
+  logic [SLOTS-1:0] stale;
 
   // --------------------------------------------------------------------------
   // Candidates
   // --------------------------------------------------------------------------
-  // A stamp is recent when it lies in the window of the last timeout + 1
-  // ticks. Two compares against early bounds replace a subtraction followed
-  // by a compare on the macro output path.
-  always_comb begin
-    for (int i = 0; i < AGING_SLOTS; i++) begin
-      if (window_wrap) begin
-        recent[i] = stamp[i] >= window_low || stamp[i] <= window_high;
-      end else begin
-        recent[i] = stamp[i] >= window_low && stamp[i] <= window_high;
-      end
-      refresh[i]   = enable && valid[i] && hit[i];
-      candidate[i] = enable && valid[i] && !hit[i] && !migrating[i] && !recent[i];
-    end
+  // A slot is stale when (now_tick - stamp) mod 2^16 > timeout. The sum
+  // now_tick + ~stamp + ~timeout + 1 is formed by a carry-save stage and a
+  // single carry chain, which keeps the subtraction of two flip-flop values
+  // out of series with the compare. Its bits 17:16 then give the answer,
+  // depending on whether now_tick - stamp wrapped.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic [TICK_BITS-1:0] save_sum;
+    logic [TICK_BITS-1:0] save_carry;
+    logic [TICK_BITS+1:0] total;
+    logic                 no_wrap;
+
+    assign save_sum   = now_tick ^ ~stamp[i] ^ ~timeout;
+    assign save_carry = (now_tick & ~stamp[i]) | (now_tick & ~timeout) | (~stamp[i] & ~timeout);
+    assign total      = (TICK_BITS+2)'(save_sum) + (TICK_BITS+2)'({save_carry, 1'b1});
+    assign no_wrap    = now_tick >= stamp[i];
+    assign stale[i]   = total[TICK_BITS+1] | (~no_wrap & total[TICK_BITS]);
+
+    assign refresh[i]   = enable & valid[i] & hit[i];
+    assign candidate[i] = enable & valid[i] & ~hit[i] & ~migrating[i] & stale[i];
   end
 
   // --------------------------------------------------------------------------
@@ -51,7 +59,7 @@ module batzen_bank_aging
   always_comb begin
     lowest      = '0;
     next_lowest = '0;
-    for (int i = AGING_SLOTS - 1; i >= 0; i--) begin
+    for (int i = SLOTS - 1; i >= 0; i--) begin
       if (candidate[i]) begin
         next_lowest = lowest;
         lowest      = '0;

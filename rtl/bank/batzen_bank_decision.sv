@@ -39,8 +39,10 @@ module batzen_bank_decision
   output logic [STASH_ENTRIES-1:0]                      stash_expire,
   output logic                                          push_first,
   output logic                                          push_second,
+  output logic [AGING_SLOTS-1:0]                        first_slots,
+  output logic [AGING_SLOTS-1:0]                        second_slots,
   output expiry_event_t                                 first_event,
-  output expiry_event_t                                 second_event,
+  output logic [AGING_SLOTS-1:0][EXPIRY_EVENT_BITS-1:0] decided_events,
 
   output logic                                          d_post,
   output row_write_t                                    d_write,
@@ -84,17 +86,21 @@ module batzen_bank_decision
   logic [1:0]                             free_way;
   logic [2:0]                             free_entry;
   logic                                   install_way;
-  logic                                   full;
 
   logic [QUEUE_BITS-1:0]                  hit_queue;
   logic [SLOT_BITS-1:0]                   hit_slot;
   logic                                   hit_migrating;
   logic                                   commit_migrating;
+  logic                                   insert_op;
+  logic                                   commit_op;
+  logic                                   insert_room;
+  logic [SLOT_BITS-1:0]                   insert_slot;
+  logic [QUEUE_BITS-1:0]                  miss_queue;
+  logic [SLOT_BITS-1:0]                   miss_slot;
+  logic [QUEUE_BITS-1:0]                  commit_queue;
+  logic [SLOT_BITS-1:0]                   commit_slot;
   logic                                   queue_parity;
 
-  logic [TICK_BITS-1:0]                   window_low;
-  logic [TICK_BITS-1:0]                   window_high;
-  logic                                   window_wrap;
   logic [AGING_SLOTS-1:0]                 aging_valid;
   logic [AGING_SLOTS-1:0]                 aging_hit;
   logic [AGING_SLOTS-1:0]                 aging_migrating;
@@ -104,6 +110,11 @@ module batzen_bank_decision
   logic [AGING_SLOTS-1:0]                 first;
   logic [AGING_SLOTS-1:0]                 second;
   logic                                   stay;
+  logic                                   way_stay;
+  logic                                   stash_stay;
+  expiry_event_t                          way_first_event;
+  expiry_event_t                          stash_first_event;
+  logic [WAYS-1:0][EVENT_KEY_BITS-1:0]    d_key_low;
   logic [AGING_SLOTS-1:0][EXPIRY_EVENT_BITS-1:0] slot_event;
 
   logic [WAYS-1:0]                        view_override;
@@ -137,6 +148,8 @@ module batzen_bank_decision
   assign visit        = s_valid & s_request.sweep;
   assign bucket_visit = visit & ~s_request.stash_visit;
   assign stash_visit  = visit & s_request.stash_visit;
+  assign insert_op    = s_request.op == OP_INSERT;
+  assign commit_op    = s_request.op == OP_COMMIT;
 
   // --------------------------------------------------------------------------
   // Merge with earlier writes
@@ -158,6 +171,19 @@ module batzen_bank_decision
   // --------------------------------------------------------------------------
   // Key compares and parity
   // --------------------------------------------------------------------------
+  // Each key compare is an XNOR per bit and an AND tree of seven levels, so
+  // synthesis starts from a balanced tree behind the macro outputs.
+  function automatic logic all_ones(input logic [KEY_ROW_BITS-1:0] bits);
+    logic [KEY_ROW_BITS-1:0] level;
+    level = bits;
+    for (int width = KEY_ROW_BITS / 2; width >= 1; width = width / 2) begin
+      for (int j = 0; j < width; j++) begin
+        level[j] = level[2*j] & level[2*j+1];
+      end
+    end
+    return level[0];
+  endfunction
+
   // The stored parity is compared along with the key, so a hit needs no
   // parity tree on the macro outputs. The trees below feed only the error
   // event.
@@ -165,6 +191,7 @@ module batzen_bank_decision
     logic [PARITY_BITS-1:0] parity;
     logic [WORD_BITS-1:0]   word;
     logic [WORD_BITS-1:0]   macro_word;
+    logic [KEY_ROW_BITS-1:0] equal_bits;
 
     batzen_bank_parity u_parity (
       .key    (macro_key[w][KEY_BITS-1:0]),
@@ -183,7 +210,8 @@ module batzen_bank_decision
     assign way_stamp[w]     = time_row[WORD_BITS*w +: TICK_BITS];
     assign way_key_low[w]   = prev_key[w] ? prev_key_low : (view_override[w] ? view_key_low[w] : macro_key[w][EVENT_KEY_BITS-1:0]);
 
-    assign macro_match[w] = macro_key[w] == request_row;
+    assign equal_bits     = ~(macro_key[w] ^ request_row);
+    assign macro_match[w] = all_ones(equal_bits);
     assign key_match[w]   = prev_key[w] ? s_prev_key_equal : (view_override[w] ? view_match[w] : macro_match[w]);
     assign key_error[w]   = key_from_macro[w] & (parity != macro_key[w][KEY_ROW_BITS-1:KEY_BITS]);
     assign queue_error[w] = state_from_macro & (^{macro_word[WORD_PARITY], macro_word[QUEUE_BITS-1:0]});
@@ -235,7 +263,6 @@ module batzen_bank_decision
   assign any_free    = ~&way_valid;
   assign free_way    = {first_free[2] | first_free[3], first_free[1] | first_free[3]};
   assign install_way = ~found & any_free;
-  assign full        = ~found & ~any_free & ~stash_has_free;
 
   always_comb begin
     free_entry = '0;
@@ -251,19 +278,21 @@ module batzen_bank_decision
   // --------------------------------------------------------------------------
   // Hit fields
   // --------------------------------------------------------------------------
+  // The hit fields are masked for a commit on the data side, so the late hit
+  // bits only select.
   always_comb begin
     hit_queue     = '0;
     hit_slot      = '0;
     hit_migrating = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
-      hit_queue     = hit_queue | ({QUEUE_BITS{way_hit[w]}} & way_queue[w]);
-      hit_slot      = hit_slot | ({SLOT_BITS{way_hit[w]}} & SLOT_BITS'(w));
-      hit_migrating = hit_migrating | (way_hit[w] & way_migrating[w]);
+      hit_queue     = hit_queue | ({QUEUE_BITS{way_hit[w]}} & way_queue[w] & {QUEUE_BITS{~commit_op}});
+      hit_slot      = hit_slot | ({SLOT_BITS{way_hit[w] & ~commit_op}} & SLOT_BITS'(w));
+      hit_migrating = hit_migrating | (way_hit[w] & way_migrating[w] & ~commit_op);
     end
     for (int e = 0; e < STASH_ENTRIES; e++) begin
-      hit_queue     = hit_queue | ({QUEUE_BITS{stash_hit[e]}} & stash_queue[e]);
-      hit_slot      = hit_slot | ({SLOT_BITS{stash_hit[e]}} & SLOT_BITS'(8 + e));
-      hit_migrating = hit_migrating | (stash_hit[e] & stash_migrating[e]);
+      hit_queue     = hit_queue | ({QUEUE_BITS{stash_hit[e] & ~commit_op}} & stash_queue[e]);
+      hit_slot      = hit_slot | ({SLOT_BITS{stash_hit[e] & ~commit_op}} & SLOT_BITS'(8 + e));
+      hit_migrating = hit_migrating | (stash_hit[e] & stash_migrating[e] & ~commit_op);
     end
   end
 
@@ -272,41 +301,78 @@ module batzen_bank_decision
   // --------------------------------------------------------------------------
   // Sweep visit
   // --------------------------------------------------------------------------
-  // The window bounds come from flops only, so they settle while the macros
-  // are still reading.
-  assign window_high = now_tick;
-  assign window_low  = now_tick - timeout;
-  assign window_wrap = now_tick < timeout;
-
-  batzen_bank_aging u_aging (
+  // Ways and stash entries are never candidates in the same visit, so each
+  // group picks its own two lowest slots. The stash pick then depends only on
+  // flip-flops, and the late macro stamps meet a pick over four ways.
+  batzen_bank_aging #(
+    .SLOTS (WAYS)
+  ) u_way_aging (
     .enable       (visit),
-    .valid        (aging_valid),
-    .hit          (aging_hit),
-    .migrating    (aging_migrating),
-    .stamp        (aging_stamp),
-    .window_low   (window_low),
-    .window_high  (window_high),
-    .window_wrap  (window_wrap),
+    .valid        (aging_valid[WAYS-1:0]),
+    .hit          (aging_hit[WAYS-1:0]),
+    .migrating    (aging_migrating[WAYS-1:0]),
+    .stamp        (aging_stamp[WAYS-1:0]),
+    .now_tick     (now_tick),
+    .timeout      (timeout),
     .free_entries (free_entries),
-    .refresh      (refresh),
-    .expire       (expire),
-    .first        (first),
-    .second       (second),
-    .stay         (stay)
+    .refresh      (refresh[WAYS-1:0]),
+    .expire       (expire[WAYS-1:0]),
+    .first        (first[WAYS-1:0]),
+    .second       (second[WAYS-1:0]),
+    .stay         (way_stay)
   );
 
+  batzen_bank_aging #(
+    .SLOTS (STASH_ENTRIES)
+  ) u_stash_aging (
+    .enable       (visit),
+    .valid        (aging_valid[AGING_SLOTS-1:WAYS]),
+    .hit          (aging_hit[AGING_SLOTS-1:WAYS]),
+    .migrating    (aging_migrating[AGING_SLOTS-1:WAYS]),
+    .stamp        (aging_stamp[AGING_SLOTS-1:WAYS]),
+    .now_tick     (now_tick),
+    .timeout      (timeout),
+    .free_entries (free_entries),
+    .refresh      (refresh[AGING_SLOTS-1:WAYS]),
+    .expire       (expire[AGING_SLOTS-1:WAYS]),
+    .first        (first[AGING_SLOTS-1:WAYS]),
+    .second       (second[AGING_SLOTS-1:WAYS]),
+    .stay         (stash_stay)
+  );
+
+  assign stay          = way_stay | stash_stay;
   assign stash_refresh = refresh[AGING_SLOTS-1:WAYS];
   assign stash_expire  = expire[AGING_SLOTS-1:WAYS];
   assign push_first    = |first;
   assign push_second   = |second;
 
+  // Only the first event can enter the head at once. Every event that enters
+  // the tail is built in the next cycle from the decided slots below.
   always_comb begin
-    first_event  = '0;
-    second_event = '0;
-    for (int i = 0; i < AGING_SLOTS; i++) begin
-      first_event  = first_event | ({EXPIRY_EVENT_BITS{first[i]}} & slot_event[i]);
-      second_event = second_event | ({EXPIRY_EVENT_BITS{second[i]}} & slot_event[i]);
+    way_first_event   = '0;
+    stash_first_event = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      way_first_event = way_first_event | ({EXPIRY_EVENT_BITS{first[w]}} & slot_event[w]);
     end
+    for (int e = WAYS; e < AGING_SLOTS; e++) begin
+      stash_first_event = stash_first_event | ({EXPIRY_EVENT_BITS{first[e]}} & slot_event[e]);
+    end
+  end
+
+  assign first_event  = way_first_event | stash_first_event;
+  assign first_slots  = first;
+  assign second_slots = second;
+
+  // Slot events of the last decision
+  // The way fields come from the decision register. The stash fields are
+  // read live, because an expired entry keeps them until the edge after its
+  // decision.
+  for (genvar w = 0; w < WAYS; w++) begin : g_decided_way
+    assign decided_events[w] = {d_write.bucket, SLOT_BITS'(w), d_write.state_row[WORD_BITS*w +: QUEUE_BITS], d_write.time_row[WORD_BITS*w +: TICK_BITS], d_key_low[w]};
+  end
+
+  for (genvar e = WAYS; e < AGING_SLOTS; e++) begin : g_decided_entry
+    assign decided_events[e] = slot_event[e];
   end
 
   // --------------------------------------------------------------------------
@@ -319,11 +385,6 @@ module batzen_bank_decision
     next_time_row      = time_row;
     next_hit_mask      = '0;
     next_hit_value     = 1'b0;
-    next_hit           = 1'b0;
-    next_queue         = '0;
-    next_slot          = '0;
-    next_migrating     = 1'b0;
-    next_status        = STATUS_OK;
 
     if (visit) begin
       next_post      = bucket_visit & (|refresh[WAYS-1:0] | |expire[WAYS-1:0]);
@@ -333,10 +394,6 @@ module batzen_bank_decision
     end else begin
       case (s_request.op)
         OP_LOOKUP: begin
-          next_hit       = found;
-          next_queue     = hit_queue;
-          next_slot      = hit_slot;
-          next_migrating = hit_migrating;
           next_hit_mask  = way_hit;
           next_hit_value = 1'b1;
         end
@@ -347,43 +404,35 @@ module batzen_bank_decision
           next_state_row = insert_state;
           next_time_row  = insert_time;
           next_hit_mask  = install_way ? first_free : '0;
-          next_hit       = found;
-          next_migrating = found & hit_migrating;
-          if (found) begin
-            next_status = STATUS_DUPLICATE;
-            next_queue  = hit_queue;
-            next_slot   = hit_slot;
-          end else if (install_way) begin
-            next_queue  = s_request.queue;
-            next_slot   = {2'b00, free_way};
-          end else if (!full) begin
-            next_queue  = s_request.queue;
-            next_slot   = {1'b1, free_entry};
-          end else begin
-            next_status = STATUS_FULL;
-          end
         end
 
         OP_UPDATE: begin
           next_post      = |way_hit;
           next_state_row = update_state;
-          next_hit       = found;
-          next_queue     = hit_queue;
-          next_slot      = hit_slot;
-          next_migrating = hit_migrating;
         end
 
         default: begin
           next_post      = ~s_request.slot[3];
           next_state_row = commit_state;
-          next_hit       = 1'b1;
-          next_queue     = s_request.queue;
-          next_slot      = s_request.slot;
-          next_migrating = commit_migrating;
         end
       endcase
     end
   end
+
+  // Response fields as the hit terms ORed with terms that the found bit
+  // gates. A sweep visit gives no response, so its fields are left free.
+  assign insert_room  = any_free | stash_has_free;
+  assign insert_slot  = any_free ? {2'b00, free_way} : (stash_has_free ? {1'b1, free_entry} : '0);
+  assign miss_queue   = {QUEUE_BITS{insert_op & insert_room}} & s_request.queue;
+  assign miss_slot    = {SLOT_BITS{insert_op}} & insert_slot;
+  assign commit_queue = {QUEUE_BITS{commit_op}} & s_request.queue;
+  assign commit_slot  = {SLOT_BITS{commit_op}} & s_request.slot;
+
+  assign next_hit       = commit_op | found;
+  assign next_queue     = hit_queue | ({QUEUE_BITS{~found}} & miss_queue) | commit_queue;
+  assign next_slot      = hit_slot | ({SLOT_BITS{~found}} & miss_slot) | commit_slot;
+  assign next_migrating = hit_migrating | (commit_op & commit_migrating);
+  assign next_status    = (insert_op & found) ? STATUS_DUPLICATE : ((insert_op & ~insert_room) ? STATUS_FULL : STATUS_OK);
 
   assign next_write    = {visit, s_request.bucket, next_key_write, free_way, request_row, next_state_row, next_time_row};
   assign next_response = {next_hit, next_queue, next_slot, next_migrating, next_status};
@@ -415,6 +464,7 @@ module batzen_bank_decision
     d_write     <= next_write;
     d_response  <= next_response;
     d_hit_value <= next_hit_value;
+    d_key_low   <= way_key_low;
   end
 
 endmodule

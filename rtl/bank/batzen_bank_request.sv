@@ -24,6 +24,7 @@ module batzen_bank_request
   output logic                     stage_read,
   output logic [BUCKET_BITS-1:0]   stage_bucket,
   output logic [KEY_BITS-1:0]      stage_key,
+  output logic                     stage_key_equal,
 
   input  buffer_view_t             stage_view,
 
@@ -85,6 +86,8 @@ module batzen_bank_request
   assign stage_bucket = stage.bucket;
   assign stage_key    = stage.key;
 
+  assign stage_key_equal = stage.key == s_request.key;
+
   batzen_bank_parity u_parity (
     .key    (request_key),
     .parity (stage_parity)
@@ -107,7 +110,7 @@ module batzen_bank_request
     s_request        <= stage;
     s_parity         <= stage_parity;
     s_view           <= stage_view;
-    s_prev_key_equal <= stage.key == s_request.key;
+    s_prev_key_equal <= stage_key_equal;
   end
 
 endmodule

@@ -10,6 +10,9 @@ module batzen_bank_stash
   input  logic                                          scan_en,
   input  logic [TICK_BITS-1:0]                          now_tick,
 
+  input  logic [KEY_BITS-1:0]                           stage_key,
+  input  logic                                          stage_key_equal,
+
   input  logic                                          s_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  bank_request_t                                 s_request,
@@ -31,6 +34,8 @@ module batzen_bank_stash
 );
 
   logic [STASH_ENTRIES-1:0][KEY_BITS-1:0] key;
+  logic [STASH_ENTRIES-1:0]               key_equal;
+  logic [STASH_ENTRIES-1:0]               next_key_equal;
   logic                                   active;
   logic [STASH_ENTRIES-1:0]               lookup_hit;
   logic [STASH_ENTRIES-1:0]               update_hit;
@@ -43,11 +48,21 @@ module batzen_bank_stash
   // --------------------------------------------------------------------------
   // Compares and free entry
   // --------------------------------------------------------------------------
+  // The key compares are made in the request stage, one cycle ahead of the
+  // decision. An entry that the operation now deciding loads at this edge
+  // takes that operation's key, so its result is the compare of the two
+  // request keys instead.
   always_comb begin
     for (int e = 0; e < STASH_ENTRIES; e++) begin
-      match[e] = entry_valid[e] && key[e] == s_request.key;
+      next_key_equal[e] = load[e] ? stage_key_equal : key[e] == stage_key;
     end
   end
+
+  always_ff @(posedge clk) begin
+    key_equal <= next_key_equal;
+  end
+
+  assign match = entry_valid & key_equal;
 
   assign has_free = ~&entry_valid;
 
