@@ -1,0 +1,161 @@
+# ============================================================================
+# Makefile: Batzen-FST implementation flow and checks
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := $(CURDIR)/build
+LEVELS    := bank frontend top
+STAGES    := synth floorplan place cts route final
+
+# Threads per OpenROAD run
+NUM_CORES ?= 4
+
+# Yosys and ABC put their scratch files here
+export TMPDIR := /tmp
+
+# The platform sets DONT_USE_CELLS itself, so the list is repeated here with
+# DFFHQx4 added. Yosys then maps to DFFHQN, which has a scan twin (SDFH).
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# ------------------------------------------------------------ stage inputs ---
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_bank     = $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv))
+RTL_frontend = $(RTL_COMMON) $(sort $(wildcard rtl/frontend/*.sv))
+RTL_top      = $(RTL_COMMON) $(sort $(wildcard rtl/*/*.sv))
+
+# The check and abstract scripts run on finished stages and are no stage input.
+FLOW_COMMON := $(filter-out %/check_placed.tcl %/abstract.tcl,$(sort $(wildcard flow/common/*.tcl)))
+
+inputs_synth     = flow/$(1)/config.mk constraints/$(1)/func.sdc $(RTL_$(1)) $(wildcard flow/$(1)/blackboxes.tcl)
+inputs_floorplan = flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+                   flow/$(1)/pdn.tcl constraints/$(1)/func.sdc $(FLOW_COMMON)
+inputs_place     = flow/$(1)/config.mk flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(FLOW_COMMON)
+inputs_cts       = flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+                   constraints/$(1)/func.sdc $(FLOW_COMMON)
+inputs_route     = flow/$(1)/config.mk flow/$(1)/setup.tcl $(FLOW_COMMON)
+inputs_final     = flow/$(1)/config.mk flow/$(1)/setup.tcl $(FLOW_COMMON)
+
+# ORFS steps and the database each stage leaves under build/LEVEL/
+steps_synth     = do-yosys-canonicalize do-yosys do-1_synth
+steps_floorplan = do-floorplan
+steps_place     = do-place
+steps_cts       = do-cts
+steps_route     = do-route
+steps_final     = do-finish do-gds
+
+save_synth     = cp $(call results,$(1))/1_2_yosys.v $(BUILD)/$(1)/synth.v
+save_floorplan = cp $(call results,$(1))/2_floorplan.odb $(BUILD)/$(1)/floorplan.odb
+save_place     = cp $(call results,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
+save_cts       = cp $(call results,$(1))/4_cts.odb $(BUILD)/$(1)/cts.odb
+save_route     = cp $(call results,$(1))/5_route.odb $(BUILD)/$(1)/routed.odb
+save_final     = cp $(call results,$(1))/6_final.odb $(BUILD)/$(1)/final.odb && \
+                 cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+
+previous_floorplan = synth
+previous_place     = floorplan
+previous_cts       = place
+previous_route     = cts
+previous_final     = route
+
+# The top reads the partitions' abstracts from its synthesis on.
+extra_hash_top_synth = $(BUILD)/bank/stamps/place.hash $(BUILD)/frontend/stamps/place.hash
+extra_done_top_synth = $(BUILD)/bank/stamps/abstract.done $(BUILD)/frontend/stamps/abstract.done
+
+# ----------------------------------------------------------- stage stamps ---
+# A stage is redone when the content of its inputs changes, not their
+# dates, because a fresh checkout gives every file a new date. Each stage
+# keeps a hash of its inputs and of the stage before it, and the hash file is
+# rewritten only when that hash changes.
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).hash: $(if $(previous_$(2)),$(BUILD)/$(1)/stamps/$(previous_$(2)).hash) \
+    $(extra_hash_$(1)_$(2)) FORCE
+	@mkdir -p $$(@D)
+	@{ cat $$(filter %.hash,$$^) /dev/null; sha256sum $$(call inputs_$(2),$(1)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).hash \
+    $(if $(previous_$(2)),$(BUILD)/$(1)/stamps/$(previous_$(2)).done) $(extra_done_$(1)_$(2))
+	$$(call ORFS,$(1)) $(steps_$(2)) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+	$$(call save_$(2),$(1))
+	touch $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/stamps/$(2).done
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+.PHONY: FORCE
+FORCE:
+
+# --------------------------------------------------------------- levels ---
+.PHONY: all $(LEVELS)
+all: $(LEVELS)
+bank:     bank-final
+frontend: frontend-final
+top:      top-final
+
+# Partition abstracts for the top, from the placed database for now
+define abstract_rules
+$(BUILD)/$(1)/stamps/abstract.done: $(BUILD)/$(1)/stamps/place.done flow/common/abstract.tcl
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract ABSTRACT_LEF=$(BUILD)/$(1)/$(1).lef
+	touch $$@
+
+.PHONY: $(1)-abstract
+$(1)-abstract: $(BUILD)/$(1)/stamps/abstract.done
+endef
+
+$(foreach level,bank frontend,$(eval $(call abstract_rules,$(level))))
+
+# Layout picture of the placed database
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+image_lefs_bank     = $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
+image_lefs_frontend =
+image_lefs_top      = $(BUILD)/bank/bank.lef $(BUILD)/frontend/frontend.lef
+
+define image_rules
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/stamps/place.done flow/common/image.py
+	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/placed.def \
+	  | openroad -no_splash -exit > $(BUILD)/$(1)/image.log
+	klayout -zz -r flow/common/image.py -rd def_file=$(BUILD)/$(1)/placed.def -rd png=$$@ -rd width=1200 \
+	  -rd lefs="$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(image_lefs_$(1))" >> $(BUILD)/$(1)/image.log 2>&1
+
+.PHONY: $(1)-image
+$(1)-image: $(BUILD)/$(1)/placed.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call image_rules,$(level))))
+
+# ------------------------------------------------------------------- CI ---
+# The bank through placement, failing on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+.PHONY: ci-bank-place
+ci-bank-place: bank-place
+	$(call ORFS,bank) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=check_placed CHECK_SDC=$(CURDIR)/constraints/bank/func.sdc
+
+# ---------------------------------------------------------------- clean ---
+.PHONY: clean $(LEVELS:%=clean-%)
+clean: $(LEVELS:%=clean-%)
+$(LEVELS:%=clean-%): clean-%:
+	rm -rf $(BUILD)/$*/results $(BUILD)/$*/logs $(BUILD)/$*/reports \
+	  $(BUILD)/$*/objects $(BUILD)/$*/stamps
+
+# ------------------------------------------------------------ fragments ---
+-include model/model.mk
+-include tb/bench.mk
+-include scripts/checks.mk

@@ -1,0 +1,71 @@
+# ============================================================================
+# config.mk: ORFS settings for the bank partition
+# ============================================================================
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+LEVEL_DIR := $(ROOT)/flow/bank
+
+export DESIGN_NAME     = batzen_bank
+export DESIGN_NICKNAME = bank
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------- libraries ---
+# LVT comes first, so flops and clock buffers are LVT. SLVT serves the
+# critical paths only.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
+
+# ----------------------------------------------------------- synthesis ---
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(ROOT)/rtl/common/batzen_pkg.sv \
+                            $(filter-out %/batzen_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/common/*.sv))) \
+                            $(sort $(wildcard $(ROOT)/rtl/bank/*.sv))
+export SDC_FILE               = $(ROOT)/constraints/bank/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# ----------------------------------------------------------- floorplan ---
+# Outline from the first synthesis (the plan's utilization of 56%).
+export DIE_AREA  = 0 0 165.024 95.040
+export CORE_AREA = 1.080 1.080 163.944 93.960
+
+export FOOTPRINT_TCL      = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(ROOT)/flow/common/post_floorplan.tcl
+export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
+
+# The macros are placed by floorplan.tcl. The macro placer still runs and
+# would reject a fixed macro whose halo leaves the core, so it gets none.
+export MACRO_PLACE_HALO  = 0 0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# --------------------------------------------------------------- place ---
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/post_detail_place.tcl
+export FLOW_SCAN_ENABLE_FREE = 1
+
+# ---------------------------------------------------------- clock tree ---
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
+export BLOCK_SDC              = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ------------------------------------------------------------- routing ---
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,64 @@
+# ============================================================================
+# floorplan.tcl: frontend ports by edge
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# ------------------------------------------------------------ bank buses ---
+# Four groups on the south edge, bank 0 at the west end. Each group is in
+# its bank's own pin order. Banks 2 and 3 stand mirrored at the top, so
+# their groups run the other way.
+set bus_pitch 0.192
+set bus_order {
+  bank_ready rsp_credit* rsp_status* rsp_migrating rsp_slot* rsp_queue* rsp_hit rsp_valid
+  req_valid req_op* req_slot* req_bucket* req_queue* req_key*
+}
+
+set groups {}
+foreach bank {0 1 2 3} {
+  set patterns {}
+  foreach name $bus_order {
+    lappend patterns b${bank}_$name
+  }
+  set group [ordered_ports $patterns]
+  if {$bank >= 2} {
+    set group [lreverse $group]
+  }
+  lappend groups $group
+}
+
+set bus_pins [llength [concat {*}$groups]]
+set edge_margin 2.0
+set gap [expr {($die_width - 2 * $edge_margin - $bus_pins * $bus_pitch) / 3.0}]
+set x $edge_margin
+foreach group $groups {
+  set x [expr {[place_port_row south M5 $x $bus_pitch $group] + $gap}]
+}
+
+# ------------------------------------------------------------- west edge ---
+# Lookup and insert enter from the south end. The configuration comes in at
+# the north end, because the band above the frontend is too narrow to route
+# to. The edge needs M4 and M6 together to hold all of them.
+set side_pitch 0.064
+set streams [ordered_ports {lkp_valid lkp_ready lkp_tag* lkp_key* ins_valid ins_ready ins_op ins_queue* ins_key*}]
+set config  [ordered_ports {cfg_enable cfg_migration_idle* now_tick* cfg_secret*}]
+place_port_row west {M4 M6} 1.0 $side_pitch $streams
+place_port_row west {M4 M6} [expr {$die_height - 1.0 - [llength $config] * $side_pitch}] \
+  $side_pitch $config
+
+# ------------------------------------------------------------- east edge ---
+set east_pitch 0.192
+set answers [ordered_ports {dec_valid dec_miss dec_queue* dec_tag* drn_valid drn_queue* drn_index*}]
+set events  [ordered_ports {evt_*}]
+place_port_row east M4 1.0 $east_pitch $answers
+place_port_row east M4 [expr {$die_height - 1.0 - [llength $events] * $east_pitch}] \
+  $east_pitch $events
+
+# ------------------------------------------------------------ north edge ---
+set control [ordered_ports {scan_in* scan_en rst_n clk scan_out*}]
+place_port_row north M5 [expr {($die_width - [llength $control] * $bus_pitch) / 2.0}] \
+  $bus_pitch $control
