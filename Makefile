@@ -148,6 +148,25 @@ ci-bank-place: bank-place
 	$(call ORFS,bank) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl \
 	  RUN_LOG_NAME_STEM=check_placed CHECK_SDC=$(CURDIR)/constraints/bank/func.sdc
 
+# Function checks of every level: the top bench also tests the partitions
+# where they stand, and the mutants are drawn over every module.
+SIGNOFF_CORES ?= 4
+
+.PHONY: ci ci-function ci-early
+ci-function:
+	signoff run signoff/top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+	signoff run signoff/bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bank
+	signoff run signoff/frontend.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-frontend
+
+# Constraints of every level before routing: the placed bank, the other
+# levels' synthesized netlists
+ci-early: bank-place frontend-synth top-synth
+	signoff run signoff/bank.toml --early $(BUILD)/bank/placed.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-bank
+	signoff run signoff/frontend.toml --early $(BUILD)/frontend/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-frontend
+	signoff run signoff/top.toml --early $(BUILD)/top/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-top
+
+ci: ci-function ci-bank-place check-floorplan-bank bank-trace-check ci-early
+
 # ---------------------------------------------------------------- clean ---
 .PHONY: clean $(LEVELS:%=clean-%)
 clean: $(LEVELS:%=clean-%)
@@ -159,3 +178,4 @@ $(LEVELS:%=clean-%): clean-%:
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include tests/bank/trace.mk

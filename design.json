@@ -67,8 +67,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/top/func.sdc",
-      "constraints/top/shift.sdc"
+      "constraints/top/func.sdc"
     ]
   },
   "goal": {

@@ -61,8 +61,7 @@
   "flow": {
     "config": "flow/bank/config.mk",
     "sdc": [
-      "constraints/bank/func.sdc",
-      "constraints/bank/shift.sdc"
+      "constraints/bank/func.sdc"
     ]
   },
   "goal": {

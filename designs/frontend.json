@@ -58,8 +58,7 @@
   "flow": {
     "config": "flow/frontend/config.mk",
     "sdc": [
-      "constraints/frontend/func.sdc",
-      "constraints/frontend/shift.sdc"
+      "constraints/frontend/func.sdc"
     ]
   },
   "goal": {

@@ -18,6 +18,27 @@ sdc  = ["constraints/bank/func.sdc"]
 name = "shift"
 sdc  = ["constraints/bank/shift.sdc"]
 
+# ------------------------------------------------------------ port budgets ---
+# A bank-bus path is one register-to-register cycle across the top: 250 ps
+# inside the driving partition, 450 ps across the top, 300 ps inside the
+# receiving one.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.700]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 # ----------------------------------------------------------------- macros ---
 [[macro]]
 name  = "fakeram_256x128"
