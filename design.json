@@ -39,9 +39,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top/*.hex"
+      "tests/cases/top"
     ],
-    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=basic",
@@ -53,7 +52,8 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=random"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/batzen_model.py",

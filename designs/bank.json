@@ -34,9 +34,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top/*.hex"
+      "tests/cases/top"
     ],
-    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=basic",
@@ -49,7 +48,8 @@
       "+test=axi",
       "+test=random"
     ],
-    "instance": "dut.u_bank0"
+    "instance": "dut.u_bank0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/batzen_model.py",
