@@ -153,7 +153,9 @@ The findings on the plan are listed below.
 
 The fixes for R2 to R4 and the sweep were reviewed again in the same way.
 Each case below was held against the plan as it then stood, and the fix is
-part of the specification. The cases are listed below.
+part of the specification. Case S6 was found later by the migration model
+(Batzen-FST protocol and pipeline models, section 4). The cases are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +193,9 @@ part of the specification. The cases are listed below.
        16-bit test, and the flow moved while one of its packets was still
        queued.
      - high
-     - Tags are extended to 24 bits, each entry keeps its last report, and
-       the horizon is stated.
+     - Tags are extended to 24 bits. An entry extends its first report from
+       T - 49,151 and every later one from its last report R, and the
+       horizon is stated.
      - Run wrap: 65,436 lookups of other flows, then a stale report of
        T - 100, then X = T - 1 and X = T. Migration model: tag wrap.
    * - S4
@@ -211,6 +214,20 @@ part of the specification. The cases are listed below.
      - The sweep visits the stash as its visit 256.
      - Run aging: a bucket spilling into the stash, expired stash entries
        reused.
+   * - S6
+     - A flow stayed steered to its old queue while that queue sent no
+       report for about 2^23 tags (a paused queue). R fell more than 2^23
+       behind T, the signed compare of the next report wrapped, and the entry
+       drained while packets of the flow were still queued.
+     - high
+     - After its first report, an entry whose T runs 2^22 or more ahead of R
+       becomes stale. A stale entry ignores reports and drains only by the
+       idle rule.
+     - Migration model: early drain, which fails without the stale rule.
+       Frontend simulation: a first report, 2^23 + 10 lookups of the flow
+       with no report, then a report that the old rule read as passed holds
+       the entry, and the idle drain frees it. The case is not yet in the
+       top testbench.
 
 3. Budgets found sound
 ======================

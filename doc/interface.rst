@@ -119,8 +119,10 @@ that is not present is counted as an update miss.
 An update that finds the flow keeps it on its old queue until a drain report
 for the old queue passes the last packet steered there, or until no lookup has
 been steered there for MIGRATION_IDLE ticks. From then on lookups of the flow
-are answered with the new queue. The drain rule and its horizon are given in
-Batzen-FST Specification, section 4.5.
+are answered with the new queue. Once the flow has been steered there for
+2^22 lookups past the old queue's last report, further reports are ignored
+and only the idle time moves the flow. The drain rule, this stale rule and
+their horizon are given in Batzen-FST Specification, section 4.5.
 
 5. Drain reports
 ================
@@ -421,11 +423,22 @@ COMMIT      1          the new queue         the committed slot     OK
 a miss or FULL. ``rsp_credit`` is independent of ``rsp_valid``, and its
 timing is given in Batzen-FST Specification, section 3.4.
 
-The bank's ``exp_`` port is valid/ready with a transfer at each edge where
-``exp_valid`` and ``exp_ready`` are both high. The bank captures
-``exp_ready`` in a register next to its pin, so it removes the entry one edge
-after the transfer. The top must keep ``exp_ready`` low in the cycle after a
-transfer from the same bank.
+The bank's ``exp_`` port transfers an event at each edge where ``exp_valid``
+and ``exp_ready`` are both high. The bank captures ``exp_ready`` in a register
+next to its pin and pops its expiry queue one cycle later, so ``exp_valid``
+and ``exp_data`` still show the taken event in the cycle after the transfer.
+The top drives ``exp_ready`` toward each bank by the rules below.
+
+1. ``exp_ready`` is raised only in a cycle after one in which ``exp_valid``
+   was seen high. An event is never withdrawn, so ``exp_valid`` is still high
+   when ``exp_ready`` is.
+2. ``exp_ready`` is high for one cycle at a time, and then low for two
+   cycles.
+
+A ready in the cycle after a transfer would take the same event twice, and a
+ready while ``exp_valid`` is low could pop an event that was pushed at that
+edge and never taken. The top's expiry arbiter follows these rules, and the
+bank testbench drives ``exp_ready`` by them alone.
 
 12. Requests that meet
 ======================

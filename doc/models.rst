@@ -31,11 +31,10 @@ The results of the last run are given in the next table.
 =============  ==========================  ===========  =======  ==========================
 Model          Setting                     States       Time     Result
 =============  ==========================  ===========  =======  ==========================
-migration      as specified                41,454       < 1 s    fails, counterexample 1
-migration      reports checked only for    38,226,301   322 s    fails, counterexample 2
-               early drains
-migration      reports extended from the   14,062,952   224 s    passes
-               newest tag
+migration      as specified                15,322,760   244 s    passes
+migration      without the stale rule      11,292,633   157 s    fails, counterexample 2
+migration      first report from           18,845       < 1 s    fails, counterexample 1
+               N - 2^16 + 1
 bank_pipeline  as in section 3             2,813,889    194 s    passes
 bank_pipeline  three keys, three credits   11,540,000   300 s    not decided, cut off
                and a buffer of four        explored
@@ -43,7 +42,11 @@ bank_pipeline  three keys, three credits   11,540,000   300 s    not decided, cu
 
 Every check was also seen to fail on a deliberately broken copy of its model
 (the idle drain without its residence condition, the decision register left
-out of the merge, and a sweep started without its reserved entry).
+out of the merge, and a sweep started without its reserved entry). The two
+failing migration runs are the model with ``STALE_RULE`` set to false and
+with ``FIRST_FROM_NEWEST`` set to true, and each stops at the report-reading
+check. These two runs used one thread. The passing migration run is within
+a minute of the time limit, so a larger size must be cut elsewhere.
 
 2 Migration exchange
 ====================
@@ -73,7 +76,10 @@ Operations in flight  3      update, lookup and a second update or commit
 Write credits         2      two writes in flight to one bank
 Queues                2      old and new queue
 Tag range             4      stands for 2^16, reaches the wrap every four tags
-Extended range        32     stands for 2^24
+Extended range        16     stands for 2^24, signed compare wraps at 8
+First-report lag      2      stands for 49,151, window from T - 2 to T + 1
+Stale lag             4      stands for 2^22
+Step of T             3      largest step of T at one lookup, below 2^22
 ====================  =====  ===============================================
 
 Every message is checked against the state that receives it: an update
@@ -99,8 +105,11 @@ Data               A commit carries the queue of the last update that was
                    accepted, and an idle bank with no entry holds that queue.
 Order              A packet of the flow is never steered to a queue while an
                    earlier packet of the flow waits in another queue.
-Report reading     A drain report drains an open entry exactly when it has
-                   passed the entry's last tag (ghost order of the tags).
+Report reading     A drain report never drains an open entry before it has
+                   passed the entry's last tag. Within the specification's
+                   limits on the first and on later reports, it drains the
+                   entry exactly when it has passed (ghost order of the
+                   tags).
 Freedom            From every state a state with all entries free, and a
                    state where an update can be sent, are reachable.
 Deadlock           No state without an enabled rule.
@@ -116,13 +125,19 @@ when no packet of the flow is queued or in flight with a hit.
 
 Every tag that can still be read is kept within the tag range of the newest
 tag. A queue that has not removed a packet for a whole range stops
-reporting, and a report in flight holds back new tags until it arrives. The
-specification must state this horizon of 2^16 tags for drain reports.
+reporting, and a report in flight holds back new tags until it arrives. A
+first report further behind the entry's last tag than the first-report lag is
+not applied to that entry, because the specification makes that limit the
+queue manager's.
 
-An entry's last tag is kept within a quarter of the extended range of the
-newest tag, so the signed compare cannot wrap through the last tag. This
-stands for an idle time shorter than 2^22 tags (about 4 ms at one lookup per
-nanosecond). A longer idle time only delays the drain.
+No new tag arrives once three tags have arrived after an open entry's last
+tag, so one lookup moves T by at most three. This stands for the
+specification's idle time of less than 2^22 lookups, which the idle drain
+enforces in the hardware.
+
+The stale bit is a register in the hardware and follows T - R by one cycle.
+The model sets it at the next decided lookup at the latest, and may set it
+at any step before that. Reports applied in between are read from R.
 
 An update dropped because no entry is free, or because the flow's entry is
 already drained or committing, is counted and lost. The data property
@@ -135,7 +150,12 @@ a dropped update again.
 A second flow in the same bucket, other banks, the pending-insert buffer and
 its oldest-match rule, credits returned at the drain rather than the
 response, the 16-cycle starvation rule and resets are not modelled.
-Timestamps and ticks are replaced by the two conditions in section 2.3.
+Timestamps and ticks are replaced by the conditions in section 2.3, so the
+model does not show how long a stale entry holds its flow. The scaled
+margins are narrower than the hardware's. The stale lag is one tag range
+and the wrap two, against 64 and 128 in the hardware, so the model checks the
+order of the limits but not their values. The extended range was cut from 32
+to 16 to keep the run within five minutes.
 
 3 Bank pipeline
 ===============
@@ -229,12 +249,12 @@ the init sweep and reset are not modelled.
 4.1 First report ahead of the opening tag
 -----------------------------------------
 
-The specification extends a drain report from the entry's previous report,
-and starts that chain at N - 2^16 + 1, where N is the newest decided tag when
-the entry opens. A first report whose index lies beyond N is read 2^16 too
-low. All later reports are extended from it and stay 2^16 low, so an active
-flow is never drained by its reports and moves only after the idle time.
-The run stops at the report-reading check. The trace is given below in
+An earlier rule extended a drain report from the entry's previous report and
+started that chain at N - 2^16 + 1, where N is the newest decided tag when the
+entry opens. A first report whose index lies beyond N was read 2^16 too low.
+All later reports were extended from it and stayed 2^16 low, so an active
+flow was never drained by its reports and moved only after the idle time.
+The run stopped at the report-reading check. The trace is given below in
 hardware values.
 
 ====  ===========================================  ===============================
@@ -253,36 +273,34 @@ Step  Event                                        Entry after it
                                                    not drained
 ====  ===========================================  ===============================
 
-The top testbench should add this case. Update an installed flow from Q0 to
-Q1 while its lookups continue, report Q0 only after the first packet steered
-after the update has been removed, and keep the flow active for longer than
-the idle time would allow. The entry must drain on that report, the next
-lookup must be answered with Q1, and a commit must follow.
+The first report is now extended from T - 49,151 (Batzen-FST Specification,
+section 4.5), which reads any first report from 49,151 tags behind T to
+16,384 ahead of it exactly. The model passes with this rule and fails again
+with ``FIRST_FROM_NEWEST`` set to true. The frontend simulation covers the
+case with a first report at T, at T + 10,000 and at T + 16,384, each of which
+drains the entry, and one at T + 16,385, which is read one wrap lower and
+does not. These cases are not yet in the top testbench.
 
-4.2 Stale chain wraps the signed compare
-----------------------------------------
+4.2 Chain value left behind by a silent queue
+---------------------------------------------
 
 If no report of the old queue arrives for about 2^23 tags while the flow is
-still steered there, the chain value R falls more than 2^23 behind the last
-tag T. The next report is extended into the window above R, so X - T is
-below -2^23 and the 24-bit signed compare reads it as positive. The entry
-drains while packets of the flow are still in the old queue, and the next
-packet goes to the new queue. This breaks the order property. In the model
-the chain value had fallen 17 tags behind (more than half of the extended
-range of 32) before the report that drained the entry.
+still steered there, R falls more than 2^23 behind T. The next report is
+extended into the window above R, so X - T is below -2^23 and the 24-bit
+signed compare reads it as positive. The entry drains while packets of the
+flow are still in the old queue, and the next packet goes to the new queue.
+The specification had asked the queue manager to keep T and R less than 2^23
+apart, which it cannot do for a paused queue. In the model, R had fallen 9
+tags behind T (more than half of the extended range of 16) before the report
+that drained the entry.
 
-The case needs about 8.4 million decided lookups between the update and the
-report (about 9 ms at one lookup per cycle), which is too long for the top
-testbench's budget, so it is covered by the model alone.
-
-4.3 Candidate fix
------------------
-
-Extending every report from the newest decided tag,
-X_ext = N_ext - ((N_ext[15:0] - X) mod 2^16), passes every property in the
-third run of section 1. It relies on the 16-bit horizon of section 2.3 for
-every report, and removes the chain value R. A report from a queue whose
-consumer lags by more than 2^16 tags would then read as too new, so the
-specification must bound that lag or the queue manager must hold back such
-reports. The model file keeps both readings behind the constant
-``EXTEND_FROM_NEWEST``, which is set to the reading of the specification.
+An entry now becomes stale once T - R, read as a signed number, reaches 2^22
+after its first report. A stale entry ignores reports and drains only by the
+idle rule (Batzen-FST Specification, section 4.5). The model passes with this
+rule and fails again with ``STALE_RULE`` set to false. The frontend
+simulation covers the case: a first report at T - 100, 2^23 + 10 lookups of
+the flow with no report, then a report of T - 50, which the earlier rule read
+as passed. The entry must not drain on it, and must drain by the idle rule
+once the ticks move on. The RTL without the stale bit fails this case with
+an early drain and a lookup answered with the new queue. It takes about
+90 s of simulation and is not yet in the top testbench.

@@ -247,6 +247,12 @@ nothing posts nothing, and a stash visit never posts. A way that is migrating
 never expires. Note that with ``exp_ready`` held low the sweep stays on one
 bucket for as long as it holds an expired flow.
 
+The bank registers ``exp_ready`` at its pin and pops the expiry queue one
+cycle after a transfer, so the taken event is still shown in that cycle. The
+top therefore raises ``exp_ready`` toward a bank as a one-cycle pulse while it
+sees ``exp_valid``, followed by two cycles low (Batzen-FST Interface,
+section 11).
+
 With no requests and nothing left to expire, a bank must complete a sweep
 round of 257 visits within 2,048 cycles.
 
@@ -336,8 +342,9 @@ idle cycles to drain its buffer. The rule applies to commits as well.
 -------------------
 
 The migration table has 8 entries. Each entry holds its state, bank, bucket,
-slot, old queue, new queue, the last tag T, the last report R and the tick of
-the last lookup steered to the old queue. The states are listed below.
+slot, old queue, new queue, the last tag T, the last report R, a stale bit
+(section 4.5) and the tick of the last lookup steered to the old queue. The
+states are listed below.
 
 ============  =====================================================================
 State         Meaning
@@ -358,8 +365,8 @@ follows.
 * A miss releases the reservation and is counted as an update miss.
 * A hit with ``rsp_migrating`` = 0 opens the entry. Its slot comes from the
   response, the old queue is ``rsp_queue``, the new queue is the update's
-  queue, T is N (the newest decided tag, section 4.5), no report has been seen
-  and the last-steer tick is the current tick.
+  queue, T is N (the newest decided tag, section 4.5), no report has been
+  seen, the stale bit is cleared and the last-steer tick is the current tick.
 * A hit with ``rsp_migrating`` = 1 means the flow is already migrating. The
   reservation is released, and the entry with the same bank, bucket and slot
   is looked up. If it is OPEN, its new queue is replaced by the update's
@@ -408,13 +415,28 @@ The extension is exact within the following horizon.
    tags behind T (about 52 us at 0.95 lookups per ns) and at most 16,384 tags
    ahead of it.
 2. Successive reports of the old queue advance by less than 65,536 tags.
-3. T and R stay less than 2^23 (8,388,608) tags apart.
+3. The idle time is shorter than 2^22 (4,194,304) lookups, which take
+   4.19 ms at one lookup per cycle. ``cfg_migration_idle`` is therefore at
+   most 4,000 at the reset tick period of 1 us.
 
 A report more than 16,384 tags ahead of T in item 1, or outside item 2, reads
 65,536 tags too low. The entry then drains late, by the idle rule or by a
-later report, and never early. A report more than 49,151 tags behind T in
-item 1, or outside item 3, may read as passed while packets of the flow are
-still queued, so the queue manager must stay within those limits.
+later report, and never early. A first report more than 49,151 tags behind T,
+or any report outside item 3, may read as passed while packets of the flow
+are still queued, so the queue manager must stay within item 1 and the driver
+within item 3.
+
+A stale bit guards the signed compare. If the flow is still steered to the
+old queue while that queue sends no report (a paused queue, for instance), R
+falls behind T, and once T - R passes 2^23 the compare would read the next
+report as passed. After its first report, an entry therefore becomes stale
+when T - R, read as a signed 24-bit number, is at least 2^22. A stale entry
+ignores every later report and drains only by the idle rule, so it keeps the
+flow on its old queue until the flow has been idle for
+``cfg_migration_idle`` ticks. The bit is set one cycle after T - R reaches
+the limit. Item 3 bounds the step of T at one lookup to less than 2^22, so
+T - R stays below 2^23 until the bit is set and every report applied before
+it is read exactly.
 
 An OPEN entry also drains when (now_tick - last-steer tick) mod 2^16 is
 greater than ``cfg_migration_idle``. The driver sets this longer than the
@@ -468,7 +490,9 @@ copy of ``now_tick`` in its decision cycle, which lags the top's count by one
 cycle.
 
 The expiry arbiter takes the four banks' expiry streams in round-robin order
-into the output queue and adds the bank index in bits 63:62.
+into the output queue and adds the bank index in bits 63:62. It grants a bank
+only when the output queue's spare entry will be free, and drives each bank's
+``exp_ready`` by the pulse rule of section 3.5.
 
 Configuration is held in ``clk``-domain registers written through the
 synchronous ``aclk`` interface, so an AXI reset alone leaves the tables and

@@ -371,10 +371,12 @@ module batzen_tb;
       return;
     finished = 1;
     $display("FIGURE cycles %0d", edges);
-    if (errors == 0)
-      $display("BENCH PASS %s", test_name);
-    else
+    if (errors == 0) begin
+      $display("run %s: 0 errors", test_name);
+      $display("BENCH PASS");
+    end else begin
       $display("BENCH FAIL %s with %0d errors", test_name, errors);
+    end
     $finish;
   endfunction
 

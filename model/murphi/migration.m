@@ -11,18 +11,25 @@
 -- (in flight, queued or reported) lies within HORIZON of the newest tag.
 -- Extended values are held as their lag behind the newest decided tag,
 -- which keeps the arithmetic of the hardware and removes the absolute count.
+-- FIRST_LAG stands for 49,151 and STALE_LAG for 2^22. IDLE_LAG is the
+-- largest step of T at one lookup, set by an idle time below 2^22 lookups.
 const
-  HORIZON            : 4;
-  EXTENDED           : 32;
-  QUEUES             : 2;
-  ENTRIES            : 2;
-  DEPTH              : 3;
-  CREDITS            : 2;
-  STALE_LIMIT        : 8;
+  HORIZON           : 4;
+  EXTENDED          : 16;
+  QUEUES            : 2;
+  ENTRIES           : 2;
+  DEPTH             : 3;
+  CREDITS           : 2;
+  IDLE_LAG          : 3;
+  FIRST_LAG         : 2;
+  STALE_LAG         : 4;
 
-  -- false: each report is extended from the entry's previous report
-  -- true:  each report is extended from the newest decided tag
-  EXTEND_FROM_NEWEST : false;
+  -- false: the first report is extended from T - FIRST_LAG
+  -- true:  the chain starts at N - HORIZON + 1 when the entry opens
+  FIRST_FROM_NEWEST : false;
+
+  -- false: reports apply however far T has run ahead of R
+  STALE_RULE        : true;
 
 type
   tag_t      : 0..HORIZON-1;
@@ -61,11 +68,13 @@ type
   end;
 
   migration_entry : record
-    state     : entry_kind;
-    old_queue : queue_t;
-    new_queue : queue_t;
+    state      : entry_kind;
+    old_queue  : queue_t;
+    new_queue  : queue_t;
     last_lag   : ext_t;
     report_lag : ext_t;
+    reported   : boolean;
+    stale      : boolean;
   end;
 
 -- ---------------------------------------------------------------------------
@@ -170,10 +179,10 @@ begin
     return false;
   end;
 
-  -- The idle drain is assumed to close an entry before its last tag falls
-  -- half the extended range behind, because the compare is signed.
+  -- The idle drain closes an entry before IDLE_LAG tags arrive after its
+  -- last tag, so a lookup moves T by at most IDLE_LAG.
   for e : entry_t do
-    if entries[e].state = OPEN & entries[e].last_lag >= STALE_LIMIT then
+    if entries[e].state = OPEN & entries[e].last_lag + distance(newest) >= IDLE_LAG then
       return false;
     end;
   end;
@@ -232,15 +241,35 @@ begin
   pipe_fill := pipe_fill - 1;
 end;
 
+-- T - R read as a signed number is at least STALE_LAG
+function runs_stale(e : entry_t) : boolean;
+var lag : ext_t;
+begin
+  if !STALE_RULE | entries[e].state != OPEN | !entries[e].reported | entries[e].stale then
+    return false;
+  end;
+  lag := (entries[e].report_lag - entries[e].last_lag + EXTENDED) % EXTENDED;
+  return lag >= STALE_LAG & lag < EXTENDED / 2;
+end;
+
+procedure make_stale(e : entry_t);
+begin
+  entries[e].stale := true;
+  undefine entries[e].report_lag;
+end;
+
 procedure decide(tag : tag_t);
 var step : tag_t;
 begin
   step := (tag - newest + HORIZON) % HORIZON;
   newest := tag;
   for e : entry_t do
+    if runs_stale(e) then
+      make_stale(e);
+    end;
     if entries[e].state = OPEN then
       entries[e].last_lag := (entries[e].last_lag + step) % EXTENDED;
-      if !EXTEND_FROM_NEWEST then
+      if !isundefined(entries[e].report_lag) then
         entries[e].report_lag := (entries[e].report_lag + step) % EXTENDED;
       end;
     end;
@@ -264,8 +293,12 @@ begin
   entries[e].old_queue := old_queue;
   entries[e].new_queue := new_queue;
   entries[e].last_lag := 0;
-  if !EXTEND_FROM_NEWEST then
+  entries[e].reported := false;
+  entries[e].stale := false;
+  if FIRST_FROM_NEWEST then
     entries[e].report_lag := HORIZON - 1;
+  else
+    undefine entries[e].report_lag;
   end;
 end;
 
@@ -504,34 +537,64 @@ ruleset q : queue_t do
   end;
 end;
 
+-- The stale flag is a register, so it may follow T - R by a while, but
+-- never past the next decided lookup.
+ruleset e : entry_t do
+  rule "entry turns stale"
+    runs_stale(e)
+  ==>
+  begin
+    make_stale(e);
+  end;
+end;
+
 rule "frontend takes a drain report"
   report_valid
 ==>
+var base_lag : ext_t;
 var index_lag : ext_t;
-var age : 0..EXTENDED+HORIZON;
-var passed : boolean;
+var ahead : -HORIZON..EXTENDED+2*HORIZON;
+var advance : -EXTENDED-HORIZON..EXTENDED+2*HORIZON;
+var within : boolean;
 var drained : boolean;
 begin
   for e : entry_t do
-    if entries[e].state = OPEN & entries[e].old_queue = report_queue then
-      if EXTEND_FROM_NEWEST then
-        index_lag := (newest - report_index + HORIZON) % HORIZON;
+    -- Ghost: the true distance of the report past the last tag. A first
+    -- report further behind than FIRST_LAG breaks the specification's first
+    -- limit, which binds the queue manager, so it is not applied.
+    if entries[e].state = OPEN then
+      ahead := entries[e].last_lag + distance(newest) - distance(report_index);
+    end;
+    if entries[e].state = OPEN & entries[e].old_queue = report_queue & !entries[e].stale
+       & (entries[e].reported | ahead >= -FIRST_LAG) then
+      if entries[e].reported | FIRST_FROM_NEWEST then
+        base_lag := entries[e].report_lag;
       else
-        index_lag := (entries[e].report_lag
-                      - (report_index - (newest - entries[e].report_lag % HORIZON + HORIZON) % HORIZON + HORIZON) % HORIZON
-                      + EXTENDED) % EXTENDED;
-        entries[e].report_lag := index_lag;
+        base_lag := (entries[e].last_lag + FIRST_LAG) % EXTENDED;
       end;
+      index_lag := (base_lag
+                    - (report_index - (newest - base_lag % HORIZON + HORIZON) % HORIZON + HORIZON) % HORIZON
+                    + EXTENDED) % EXTENDED;
       drained := (entries[e].last_lag - index_lag + EXTENDED) % EXTENDED < EXTENDED / 2;
 
-      -- Ghost: the true order of the report against the last tag
-      age := entries[e].last_lag + distance(newest);
-      passed := age >= HORIZON | distance(report_index) <= age;
-      assert drained = passed "drain report misread against the last tag";
+      -- Ghost: the specification's limits on the first and every later report
+      if entries[e].reported then
+        advance := entries[e].report_lag + distance(newest) - distance(report_index);
+        within := advance >= 0 & advance < HORIZON;
+      else
+        within := ahead >= -FIRST_LAG & ahead < HORIZON - FIRST_LAG;
+      end;
+      assert !drained | ahead >= 0 "drain report read as passed before the last tag left";
+      assert !within | drained = (ahead >= 0) "drain report within the limits misread";
+
+      entries[e].report_lag := index_lag;
+      entries[e].reported := true;
       if drained then
         entries[e].state := DRAINED;
         undefine entries[e].last_lag;
         undefine entries[e].report_lag;
+        undefine entries[e].reported;
+        undefine entries[e].stale;
       end;
     end;
   end;
@@ -541,7 +604,8 @@ begin
 end;
 
 -- The idle timeout is longer than any queue residence, so it can only fire
--- once the flow's packets have left the old queue.
+-- once the flow's packets have left the old queue. It is the only way out
+-- for a stale entry.
 ruleset e : entry_t do
   rule "idle drain"
     entries[e].state = OPEN & !flow_queued(entries[e].old_queue)
@@ -550,6 +614,8 @@ ruleset e : entry_t do
     entries[e].state := DRAINED;
     undefine entries[e].last_lag;
     undefine entries[e].report_lag;
+    undefine entries[e].reported;
+    undefine entries[e].stale;
   end;
 end;
 

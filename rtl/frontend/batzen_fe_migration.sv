@@ -228,6 +228,8 @@ module batzen_fe_migration
   logic [ENTRIES-1:0]   report_passed;
   logic [ENTRIES-1:0]   passed;
   logic [ENTRIES-1:0]   passed_next;
+  logic [ENTRIES-1:0]   stale;
+  logic [ENTRIES-1:0]   stale_next;
   logic [ENTRIES-1:0]   idle;
   logic [ENTRIES-1:0]   idle_next;
   logic [ENTRIES-1:0]   drainable;
@@ -246,6 +248,8 @@ module batzen_fe_migration
     logic [HIGH_BITS-1:0] extended_high;
     logic [HIGH_BITS-1:0] later_margin;
     logic                 reached;
+    logic                 lag_borrow;
+    logic [1:0]           lag;
 
     assign {last_high, last_low}     = entry_last[e];
     assign {report_high, report_low} = entry_report[e];
@@ -266,13 +270,21 @@ module batzen_fe_migration
     assign reached      = report_seen[e] ? !later_margin[HIGH_BITS-1] : !first_behind;
 
     assign report_extended[e] = {extended_high, drain_index};
-    assign report_apply[e]    = drain_valid && is_open[e] && entry_old[e] == drain_queue;
+    assign report_apply[e]    = drain_valid && is_open[e] && !stale[e] && entry_old[e] == drain_queue;
     assign report_passed[e]   = report_apply[e] && reached;
 
     assign idle_ticks[e]  = now_tick - entry_tick[e];
     assign idle_next[e]   = is_open[e] && !steer[e] && idle_ticks[e] > idle_limit;
     assign drainable[e]   = is_open[e] && !steer[e] && (passed[e] || idle[e]);
     assign passed_next[e] = is_open[e] && !steer[e] && (passed[e] || report_passed[e]);
+
+    // An entry whose last tag has run 2^22 or more ahead of its last report
+    // ignores all further reports and waits for the idle drain. Left alone,
+    // the lag would pass 2^23 and the signed compare would read the next
+    // report as passed while the flow is still queued.
+    assign lag_borrow    = entry_last[e][SEQUENCE_BITS-3:0] < entry_report[e][SEQUENCE_BITS-3:0];
+    assign lag           = entry_last[e][SEQUENCE_BITS-1 -: 2] - entry_report[e][SEQUENCE_BITS-1 -: 2] - 2'(lag_borrow);
+    assign stale_next[e] = is_open[e] && (stale[e] || (report_seen[e] && lag == 2'b01));
   end
 
   // Report and idle results are registered to keep the compares off the drain
@@ -370,11 +382,13 @@ module batzen_fe_migration
         commit_eligible[e] <= 1'b0;
         passed[e]          <= 1'b0;
         idle[e]            <= 1'b0;
+        stale[e]           <= 1'b0;
       end else begin
         state[e]           <= state_next[e];
         commit_eligible[e] <= eligible_next[e];
         passed[e]          <= passed_next[e];
         idle[e]            <= idle_next[e];
+        stale[e]           <= stale_next[e];
       end
     end
 

@@ -46,7 +46,9 @@ module batzen_bank_tb;
   logic                       cfg_age_enable = 1'b0;
   logic [TICK_BITS-1:0]       cfg_timeout = 16'd100;
   logic [TICK_BITS-1:0]       now_tick = '0;
-  logic                       exp_ready = 1'b1;
+  logic                       exp_ready = 1'b0;
+  logic                       exp_ready_last = 1'b0;
+  logic                       exp_enable = 1'b1;
 
   logic                       rsp_valid;
   logic                       rsp_hit;
@@ -284,6 +286,7 @@ module batzen_bank_tb;
 
   logic [BANK_EVENT_BITS-1:0] events[$];
   logic                       exp_held = 1'b0;
+  logic                       exp_taken = 1'b0;
   logic [BANK_EVENT_BITS-1:0] exp_seen;
 
   task automatic fail(string message);
@@ -356,17 +359,32 @@ module batzen_bank_tb;
       end
     end
 
-    // An event is held stable until it is taken
+    // An event is held stable until it is taken. The bank removes it one
+    // edge after the transfer, so the cycle after a transfer still shows it.
     if (exp_held) begin
       if (exp_valid !== 1'b1) fail("exp_valid dropped while held");
       else if (exp_data !== exp_seen) fail("exp_data changed while held");
     end
-    exp_held = (exp_valid === 1'b1) && !exp_ready;
+    exp_held = (exp_valid === 1'b1) && !exp_ready && !exp_taken;
     exp_seen = exp_data;
   endtask
 
+  // Expiry ready as the top drives it: a one-cycle pulse after exp_valid is
+  // seen, then two cycles low
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      exp_ready      <= 1'b0;
+      exp_ready_last <= 1'b0;
+    end else begin
+      exp_ready      <= exp_enable && exp_valid === 1'b1 && !exp_ready && !exp_ready_last;
+      exp_ready_last <= exp_ready;
+    end
+  end
+
   // Events are taken at the clock edge, before the bank's own registers move
   always @(posedge clk) begin
+    exp_taken <= exp_valid === 1'b1 && exp_ready;
+    if (monitor_on && exp_ready && exp_valid !== 1'b1) fail("exp_ready pulse without exp_valid");
     if (monitor_on && exp_valid === 1'b1 && exp_ready) events.push_back(exp_data);
   end
 
@@ -705,12 +723,12 @@ module batzen_bank_tb;
     settle();
     cfg_timeout = 16'd100;
     now_tick = 16'd500;
-    exp_ready = 1'b0;
+    exp_enable = 1'b0;
     cfg_age_enable = 1'b1;
     for (int n = 0; n < 4000 && exp_valid !== 1'b1; n++) idle(1);
     if (exp_valid !== 1'b1) fail("no expiry event within 4000 cycles");
     idle(3000);
-    exp_ready = 1'b1;
+    exp_enable = 1'b1;
     for (int n = 0; n < 4000 && events.size() < 4; n++) idle(1);
     idle(2000);
     cfg_age_enable = 1'b0;
