@@ -51,7 +51,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=axi",
-      "+test=random"
+      "+test=random",
+      "+test=drain"
     ],
     "timescale": "1ns/1ps"
   },

@@ -46,7 +46,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=axi",
-      "+test=random"
+      "+test=random",
+      "+test=drain"
     ],
     "instance": "dut.u_frontend",
     "timescale": "1ns/1ps"

@@ -197,7 +197,10 @@ below.
        T - 49,151 and every later one from its last report R, and the
        horizon is stated.
      - Run wrap: 65,436 lookups of other flows, then a stale report of
-       T - 100, then X = T - 1 and X = T. Migration model: tag wrap.
+       T - 100, then X = T - 1 and X = T. Run drain: a first report at T,
+       past the newest tag at the opening, drains a flow that is still
+       looked up, and first reports at T + 16,384 and T + 16,385 drain and
+       hold. Migration model: tag wrap.
    * - S4
      - The plan did not say whether the drain index names the last packet
        removed or the next one. Read one way, the entry drained while packet T
@@ -226,8 +229,12 @@ below.
      - Migration model: early drain, which fails without the stale rule.
        Frontend simulation: a first report, 2^23 + 10 lookups of the flow
        with no report, then a report that the old rule read as passed holds
-       the entry, and the idle drain frees it. The case is not yet in the
-       top testbench.
+       the entry, and the idle drain frees it. Run drain: a first report,
+       33,792 lookups of the flow with no report, then a report of T - 50
+       holds the entry, and the idle drain frees it after MIGRATION_IDLE
+       ticks. Tags advance by one per lookup, so the stale limit takes 2^22
+       lookups (about 95 s of top-level simulation) and is not reached by
+       the top testbench.
 
 3. Budgets found sound
 ======================

@@ -17,7 +17,7 @@ from batzen_script import (FLAG_LATENCY, FLAG_MEASURE, RESET_AXI,
 
 GENERATOR = "model/batzen_cases.py"
 RUNS = ["workload", "basic", "starvation", "migration", "wrap", "aging",
-        "reset_core", "reset_axi", "axi", "random"]
+        "reset_core", "reset_axi", "axi", "random", "drain"]
 
 
 # -----------------------------------------------------------------------------
@@ -910,6 +910,113 @@ def build_random():
     return run
 
 
+# -----------------------------------------------------------------------------
+# drain
+# -----------------------------------------------------------------------------
+def build_drain():
+    run = Run("drain", seed=111)
+    rng = run.rng
+    model = run.model
+    run.start(extra=[run.write_register(REG_TICK_PRESCALE, 15),
+                     run.write_register(REG_MIGRATION_IDLE, 4000)])
+    placer = Placer(run)
+
+    names = ["first", "edge", "beyond", "silent"]
+    flow = {name: placer.key() for name in names}
+    queues = distinct_queues(run, 2 * len(names))
+    old = dict(zip(names, queues[:len(names)]))
+    new = dict(zip(names, queues[len(names):]))
+    background = [placer.key() for _ in range(64)]
+    install(run, list(flow.values()) + background,
+            [old[n] for n in names] + [queue(run) for _ in background])
+
+    def others(count):
+        return [Lookup(rng.choice(background)) for _ in range(count)]
+
+    def report(name, index, drains):
+        drained = model.drain_report(old[name], index & 0xFFFF)
+        assert bool(drained) == drains
+        return drain(old[name], index & 0xFFFF)
+
+    def counter(name):
+        index = COUNTER[name]
+        return axi_read(0x100 + 8 * index, model.counters[index])
+
+    # First report past the opening tag, flow still active
+    # The flow stays off the stream around the report, because a lookup
+    # steered while the report is applied would move T past it.
+    run.phase(writes=[update(flow["first"], new["first"])])
+    opened = last_tag(run, flow["first"])
+    report_at = 40
+    stream = []
+    for index in range(90):
+        quiet = report_at - 4 <= index < report_at + 20
+        if index % 3 == 0 and not quiet:
+            stream.append(Lookup(flow["first"]))
+        else:
+            stream.append(Lookup(rng.choice(background)))
+    steered = max(n for n in range(report_at - 4) if n % 3 == 0)
+    index_tag = run.tag + steered + 1
+    assert index_tag > opened
+
+    def first_report():
+        assert last_tag(run, flow["first"]) == index_tag
+        report("first", index_tag, True)
+
+    run.phase(lookups=stream,
+              ctl=[wait_decided(report_at),
+                   drain(old["first"], index_tag & 0xFFFF, slot=0)],
+              after_lookup=(report_at - 1, first_report),
+              extra_dependencies={flow["first"]: [(0, [new["first"]])]})
+    run.phase(ctl=[wait(60), counter("COMMITS"),
+                   counter("DRAINS_BY_REPORT")])
+
+    # First reports at T + 16,384 and T + 16,385
+    run.phase(writes=[update(flow["edge"], new["edge"]),
+                      update(flow["beyond"], new["beyond"])])
+    run.phase(lookups=[Lookup(flow["edge"]), Lookup(flow["beyond"])]
+              + others(8))
+    # A report names a decided tag, so other flows first carry N past it
+    run.phase(lookups=[Lookup(rng.choice(background), repeat=1023)
+                       for _ in range(17)], settle=32)
+    run.phase(ctl=[report("edge", last_tag(run, flow["edge"]) + 16384, True),
+                   wait(4),
+                   report("beyond", last_tag(run, flow["beyond"]) + 16385,
+                          False)],
+              settle=32)
+    run.phase(lookups=[Lookup(flow["edge"]), Lookup(flow["beyond"])]
+              + others(8))
+
+    # Paused old queue: one report, then its flow runs on without one
+    # T runs 33,792 tags past R. The stale limit of 2^22 is left out, since
+    # tags advance by one per lookup and it would take about 95 s here.
+    run.phase(writes=[update(flow["silent"], new["silent"])])
+    run.phase(lookups=[Lookup(flow["silent"])] + others(8))
+    run.phase(ctl=[report("silent", last_tag(run, flow["silent"]) - 100,
+                          False)], settle=32)
+    run.phase(lookups=[Lookup(flow["silent"], repeat=1023)
+                       for _ in range(33)], settle=32)
+    run.phase(ctl=[report("silent", last_tag(run, flow["silent"]) - 50,
+                          False)], settle=32)
+    run.phase(lookups=[Lookup(flow["silent"]), Lookup(flow["beyond"])]
+              + others(8))
+
+    # Idle drain after MIGRATION_IDLE ticks of 16 cycles
+    run.phase(ctl=[run.write_register(REG_MIGRATION_IDLE, 50), wait(200)])
+    run.phase(lookups=[Lookup(flow["silent"])])
+    for migration in model.open_migrations():
+        if migration.old_queue == old["beyond"]:
+            model.drain_idle(migration)
+    run.phase(ctl=[wait(1000)])
+    for migration in model.open_migrations():
+        model.drain_idle(migration)
+    run.phase(lookups=[Lookup(flow[n]) for n in names] + others(8))
+    run.phase(ctl=[wait(60), counter("COMMITS"), counter("DRAINS_BY_REPORT"),
+                   counter("DRAINS_BY_IDLE")])
+    run.finish()
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "basic": build_basic,
@@ -921,6 +1028,7 @@ BUILDERS = {
     "reset_axi": build_reset_axi,
     "axi": build_axi,
     "random": build_random,
+    "drain": build_drain,
 }
 
 

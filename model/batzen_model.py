@@ -10,6 +10,9 @@ BUCKETS = 256
 BANKS = 4
 STASH_ENTRIES = 8
 MIGRATION_ENTRIES = 8
+SEQUENCE_MASK = (1 << 24) - 1
+STALE_LAG = 1 << 22
+HALF_RANGE = 1 << 23
 MASK16 = 0xFFFF
 
 # -----------------------------------------------------------------------------
@@ -221,6 +224,15 @@ class Migration:
         self.new_queue = 0
         self.last_tag = 0
         self.last_report = None
+        self.stale = False
+
+    def check_stale(self):
+        """After the first report, T - R of 2^22 or more ignores reports."""
+        if self.last_report is None:
+            return
+        lag = (self.last_tag - self.last_report) & SEQUENCE_MASK
+        if STALE_LAG <= lag < HALF_RANGE:
+            self.stale = True
 
 
 # -----------------------------------------------------------------------------
@@ -328,6 +340,7 @@ class Model:
                 if migration.state == OPEN:
                     answer = migration.old_queue
                     migration.last_tag = extended
+                    migration.check_stale()
                 else:
                     answer = migration.new_queue
         return answer
@@ -385,6 +398,7 @@ class Model:
             migration.new_queue = queue
             migration.last_tag = self.newest_tag
             migration.last_report = None
+            migration.stale = False
             return "opened"
         for migration in self.migrations:
             if (migration.state != FREE and migration.bank == bank_index
@@ -400,10 +414,12 @@ class Model:
     def drain_report(self, queue, index):
         drained = []
         for migration in self.migrations:
-            if migration.state == OPEN and migration.old_queue == queue:
+            if (migration.state == OPEN and migration.old_queue == queue
+                    and not migration.stale):
                 extended = self.extend_report(migration, index)
                 migration.last_report = extended
-                if extended >= migration.last_tag:
+                ahead = (extended - migration.last_tag) & SEQUENCE_MASK
+                if ahead < HALF_RANGE:
                     migration.state = DRAINED
                     self.count("DRAINS_BY_REPORT")
                     drained.append(migration)
