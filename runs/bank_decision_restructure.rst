@@ -173,3 +173,31 @@ that needed repair shows close to zero and not its margin. No routed timing
 exists for either RTL. The project's own bank testbench, the four-state check
 and sign-off were not run on the restructured RTL, and no equivalence check
 against the first RTL was made beyond the port trace.
+
+6. Placed timing
+================
+
+bank-place-6 places the committed, restructured RTL in the flow (Bank
+Placement). Its detailed placement report, written before the flow's setup
+repair at placement, is compared below with the earlier placement
+(bank-place-4), whose synthesis read a mix of the first and the
+restructured RTL. Both are at SS with ideal clocks and typical-only SRAM
+timing, so they are estimates (ps).
+
+===========================  ==============  ==============
+Figure before repair         bank-place-4    bank-place-6
+===========================  ==============  ==============
+worst setup slack            -108.35         -21.54
+total negative slack         -10,277         -457.63
+===========================  ==============  ==============
+
+.. code-block:: text
+
+   tns max -457.63
+   wns max -21.54
+
+The worst path of bank-place-6 ends at the output ``exp_data[46]``, and
+the worst register path at ``u_decision.d_credit`` (-18.31 ps). After the
+repair the bank meets the period with +2.64 ps, and the paths from the key
+macros keep +59.4 ps, still short of the 100 ps margin. No clock tree or
+routing has been run on the restructured RTL.

@@ -1,0 +1,79 @@
+===============
+Batzen-FST Runs
+===============
+
+1. Runs
+=======
+
+Batzen-FST is implemented as three levels (bank, frontend and top) in
+ASAP7 with OpenROAD-flow-scripts, driven by ``make``. No level has yet been
+routed or signed off, so every figure below comes from synthesis,
+placement or the one clock-tree attempt.
+
+Every run that decided something is listed below, failed runs included.
+Timing is at SS in the functional mode, after the flow's setup repair, with
+ideal clocks at placement and placement parasitics. Figures marked "est."
+rest on typical-only SRAM timing (bank) or on partition abstracts without
+Liberty views (top, own paths only) and are estimates. Hold is repaired
+and judged after the clock tree, so it is not run at placement. "Met" means that the
+flow's report gave 0.00, which it prints for any positive slack. Overflow
+is the global-route overflow. Area is the standard cells after synthesis
+for a synthesis run and the standard cells and taps for a placement.
+Utilization is by the specification's formula, standard cells and taps
+over the core less the macros or partitions. "Not run" marks a stage that
+was not reached and "not kept" a figure that the run did not keep.
+
+================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
+Run               Level     Stage reached                            Setup WNS    Setup TNS    Hold WNS     Overflow  DRC      Area      Util.
+                                                                     (ps)         (ps)         (ps)                            (um2)
+================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
+bank-synth-1      bank      synthesis                                not run      not run      not run      not run   not run  3,219     not run
+bank-place-1      bank      floorplan, failed in macro placement     not run      not run      not run      not run   not run  not run   not run
+bank-place-2      bank      placement, failed in detailed placement  not run      not run      not run      not run   not run  not run   not run
+bank-place-3      bank      placement                                -0.10 est.   -0.13 est.   not run      0         not run  3,683.8   45.5%
+bank-cts-1        bank      clock tree, stopped by hand              not run      not run      not run      not run   not run  not kept  not kept
+bank-cts-2        bank      clock tree, failed in hold repair        +0.30 est.   0.00 est.    -14.28 est.  not run   not run  not kept  not kept
+bank-place-4      bank      placement                                -17.98 est.  -124.6 est.  not run      not run   not run  3,635.0   44.9%
+bank-place-5      bank      placement                                +0.30 est.   0.00 est.    not run      not run   not run  3,757.4   46.4%
+bank-place-6      bank      placement                                +2.64 est.   0.00 est.    not run      not run   not run  3,767.3   46.5%
+frontend-synth-1  frontend  synthesis                                not run      not run      not run      not run   not run  4,123     not run
+frontend-place-1  frontend  placement, no setup repair               -108.04      -67,160      not run      not run   not run  not kept  not kept
+frontend-place-2  frontend  placement, stopped by hand               not kept     not kept     not run      not run   not run  not kept  not kept
+frontend-place-3  frontend  placement                                met          0.00         not run      not run   not run  not kept  not kept
+frontend-place-4  frontend  placement                                +0.52        0.00         not run      not run   not run  4,550.4   51.6%
+frontend-place-5  frontend  placement                                +16.9        0.00         not run      not run   not run  3,600.3   40.8%
+frontend-place-6  frontend  placement                                +0.94        0.00         not run      not run   not run  3,626.7   41.1%
+top-synth-1       top       synthesis, failed in elaboration         not run      not run      not run      not run   not run  not run   not run
+top-synth-2       top       synthesis, netlist unreadable            not run      not run      not run      not run   not run  not run   not run
+top-synth-3       top       synthesis                                not run      not run      not run      not run   not run  1,226.7   not run
+top-place-1       top       placement, check failed                  met est.     0.00 est.    not run      not run   not run  not kept  not kept
+top-place-2       top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run  1,656.3   6.6%
+top-place-3       top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run  1,656.3   6.6%
+================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
+
+The current databases are bank-place-6, frontend-place-6 and top-place-3.
+
+2. Records
+==========
+
+Each run is described in one of the records below.
+
+==================================  ===============================================
+Record                              Runs
+==================================  ===============================================
+First Synthesis                     bank-synth-1, frontend-synth-1, top-synth-1 to 3
+Bank Floorplan                      bank-place-1, bank-place-2
+Bank Placement                      bank-place-3 to 6
+Bank Clock Tree Hold Failure        bank-cts-1, bank-cts-2
+Bank Decision Restructure           estimate before placement, bank-place-6
+Frontend Outline and Placement      frontend-place-1 to 6
+Top Outline and Placement           top-place-1 to 3
+==================================  ===============================================
+
+3. Open
+=======
+
+The bank's clock tree failed in hold repair (bank-cts-2) and is open. No
+level has been routed, so no DRC count, routed timing, hold after a
+completed clock tree, IR drop or sign-off result exists. The top's
+check_placed fails until the partitions have Liberty views.
