@@ -147,11 +147,22 @@ module batzen_fe_intake
 
   // Entries that leave this cycle are not counted, which keeps the bound safe
   // and costs at most one cycle of ready when the buffer is nearly full.
+  logic insert_room;
+  logic insert_on_port;
+
+  assign insert_room = enable && banks_ready && (COUNT_BITS + 1)'(occupancy) + (COUNT_BITS + 1)'(insert_valid) + (COUNT_BITS + 1)'(ins_ready) <= (COUNT_BITS + 1)'(DEPTH - 1);
+
+  // Ready is kept high while the top's port register may hold an insert
+  // granted two cycles ago, because an insert must never wait outside the
+  // buffer that lookups search. The top takes no new grant from a ready seen
+  // while it holds one, so the room reserved for the first grant covers both.
+  assign insert_on_port = insert_ready_seen && !pin_insert_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ins_ready <= 1'b0;
     end else begin
-      ins_ready <= enable && banks_ready && (COUNT_BITS + 1)'(occupancy) + (COUNT_BITS + 1)'(insert_valid) + (COUNT_BITS + 1)'(ins_ready) <= (COUNT_BITS + 1)'(DEPTH - 1);
+      ins_ready <= insert_on_port || insert_room;
     end
   end
 

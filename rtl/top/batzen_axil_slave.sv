@@ -42,64 +42,42 @@ module batzen_axil_slave (
   input  logic [31:0] response_data
 );
 
-  logic aw_held;
-  logic w_held;
-  logic ar_held;
   logic busy;
 
-  logic aw_fire;
-  logic w_fire;
-  logic ar_fire;
+  logic write_fire;
+  logic read_fire;
   logic b_done;
   logic r_done;
-  logic aw_held_now;
-  logic w_held_now;
-  logic ar_held_now;
-  logic issue_write;
-  logic issue_read;
+  logic write_presented;
   logic response_arrived;
-  logic aw_held_next;
-  logic w_held_next;
-  logic ar_held_next;
   logic busy_next;
-  logic involved_next;
+  logic idle_next;
 
   // --------------------------------------------------------------------------
   // Handshakes
   // --------------------------------------------------------------------------
-  assign aw_fire = s_axil_awvalid & s_axil_awready;
-  assign w_fire  = s_axil_wvalid & s_axil_wready;
-  assign ar_fire = s_axil_arvalid & s_axil_arready;
-  assign b_done  = s_axil_bvalid & s_axil_bready;
-  assign r_done  = s_axil_rvalid & s_axil_rready;
+  // awready and wready always rise and fall together, so the address and
+  // data of a write are taken at the same edge.
+  assign write_fire = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
+  assign read_fire  = s_axil_arvalid & s_axil_arready;
+  assign b_done     = s_axil_bvalid & s_axil_bready;
+  assign r_done     = s_axil_rvalid & s_axil_rready;
 
-  assign aw_held_now = aw_held | aw_fire;
-  assign w_held_now  = w_held | w_fire;
-  assign ar_held_now = ar_held | ar_fire;
-
-  // Issue, write first
-  assign issue_write = ~busy & aw_held_now & w_held_now;
-  assign issue_read  = ~busy & ar_held_now & ~aw_held_now & ~w_held_now;
-
+  assign write_presented  = s_axil_awvalid & s_axil_wvalid;
   assign response_arrived = busy & ~s_axil_bvalid & ~s_axil_rvalid & (response_toggle == request_toggle);
 
-  assign aw_held_next  = aw_held_now & ~issue_write;
-  assign w_held_next   = w_held_now & ~issue_write;
-  assign ar_held_next  = ar_held_now & ~issue_read;
-  assign busy_next     = (busy & ~b_done & ~r_done) | issue_write | issue_read;
-  assign involved_next = aw_held_next | w_held_next | ar_held_next | busy_next;
+  assign busy_next = (busy & ~b_done & ~r_done) | write_fire | read_fire;
+  assign idle_next = core_ready & ~busy_next;
 
   // --------------------------------------------------------------------------
   // Control state
   // --------------------------------------------------------------------------
-  // A held read closes the address and data channels until it has issued,
-  // and a held half of a write opens only its other half. Every channel is
-  // closed while the core is in reset or initializing.
+  // Ready is raised only for a request already presented, since valid must
+  // then stay high until the transfer. A read waits while a whole write is
+  // presented, so the write goes first. Every channel is closed while the
+  // core is in reset or initializing.
   always_ff @(posedge aclk) begin
     if (!axi_reset_n) begin
-      aw_held        <= 1'b0;
-      w_held         <= 1'b0;
-      ar_held        <= 1'b0;
       busy           <= 1'b0;
       request_toggle <= 1'b0;
       request_write  <= 1'b0;
@@ -111,36 +89,37 @@ module batzen_axil_slave (
       s_axil_bresp   <= 2'b00;
       s_axil_rvalid  <= 1'b0;
       s_axil_rresp   <= 2'b00;
+      s_axil_rdata   <= '0;
     end else begin
-      aw_held <= aw_held_next;
-      w_held  <= w_held_next;
-      ar_held <= ar_held_next;
-      busy    <= busy_next;
+      busy <= busy_next;
 
-      if (issue_write || issue_read) begin
+      if (write_fire || read_fire) begin
         request_toggle <= ~request_toggle;
-        request_write  <= issue_write;
+        request_write  <= write_fire;
       end
 
-      // Any part accepted before the core reset is answered with SLVERR.
-      request_abort <= involved_next & (request_abort | ~core_ready);
+      // A request taken before the core reset is answered with SLVERR.
+      request_abort <= busy_next & (request_abort | ~core_ready);
 
-      s_axil_awready <= core_ready & ~busy_next & ~aw_held_next & (w_held_next | ~ar_held_next);
-      s_axil_wready  <= core_ready & ~busy_next & ~w_held_next & (aw_held_next | ~ar_held_next);
-      s_axil_arready <= core_ready & ~busy_next & ~ar_held_next & ~aw_held_next & ~w_held_next;
+      s_axil_awready <= idle_next & write_presented;
+      s_axil_wready  <= idle_next & write_presented;
+      s_axil_arready <= idle_next & s_axil_arvalid & ~write_presented;
 
       if (response_arrived && request_write) begin
         s_axil_bvalid <= 1'b1;
         s_axil_bresp  <= {response_error, 1'b0};
       end else if (b_done) begin
         s_axil_bvalid <= 1'b0;
+        s_axil_bresp  <= 2'b00;
       end
 
       if (response_arrived && !request_write) begin
         s_axil_rvalid <= 1'b1;
         s_axil_rresp  <= {response_error, 1'b0};
+        s_axil_rdata  <= response_data;
       end else if (r_done) begin
         s_axil_rvalid <= 1'b0;
+        s_axil_rresp  <= 2'b00;
       end
     end
   end
@@ -149,18 +128,13 @@ module batzen_axil_slave (
   // Address and data
   // --------------------------------------------------------------------------
   always_ff @(posedge aclk) begin
-    if (aw_fire) begin
+    if (write_fire) begin
       write_address <= s_axil_awaddr[11:2];
+      write_data    <= s_axil_wdata;
+      write_strobe  <= s_axil_wstrb;
     end
-    if (w_fire) begin
-      write_data   <= s_axil_wdata;
-      write_strobe <= s_axil_wstrb;
-    end
-    if (ar_fire) begin
+    if (read_fire) begin
       read_address <= s_axil_araddr[11:2];
-    end
-    if (response_arrived && !request_write) begin
-      s_axil_rdata <= response_data;
     end
   end
 

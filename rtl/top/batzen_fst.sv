@@ -114,18 +114,20 @@ module batzen_fst
     .out_data      ({fe_lkp_key, fe_lkp_tag})
   );
 
-  batzen_port_skid #(
+  // An accepted insert goes on at the next edge and never waits here, where
+  // no lookup would search it.
+  batzen_insert_port #(
     .WIDTH (INSERT_BITS)
   ) u_insert_port (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .accept_enable (reset_sync_n & core_ready & cfg_enable),
-    .in_valid      (ins_valid),
-    .in_ready      (ins_ready),
-    .in_data       ({ins_op, ins_key, ins_queue}),
-    .out_valid     (fe_ins_valid),
-    .out_ready     (fe_ins_ready),
-    .out_data      ({fe_ins_op, fe_ins_key, fe_ins_queue})
+    .clk            (clk),
+    .reset_n        (core_reset_n),
+    .accept_enable  (reset_sync_n & core_ready & cfg_enable),
+    .frontend_ready (fe_ins_ready),
+    .in_valid       (ins_valid),
+    .in_ready       (ins_ready),
+    .in_data        ({ins_op, ins_key, ins_queue}),
+    .out_valid      (fe_ins_valid),
+    .out_data       ({fe_ins_op, fe_ins_key, fe_ins_queue})
   );
 
   // --------------------------------------------------------------------------

@@ -16,8 +16,6 @@ module batzen_reset (
   output logic       core_ready
 );
 
-  logic axi_sync_n;
-
   // Synchronizers
   batzen_sync u_core_sync (
     .clk      (clk),
@@ -28,7 +26,7 @@ module batzen_reset (
   batzen_sync u_axi_sync (
     .clk      (aclk),
     .async_in (aresetn),
-    .sync_out (axi_sync_n)
+    .sync_out (axi_reset_n)
   );
 
   // Core and partition resets
@@ -38,11 +36,6 @@ module batzen_reset (
     core_reset_n     <= reset_sync_n;
     frontend_reset_n <= reset_sync_n;
     bank_reset_n     <= {4{reset_sync_n}};
-  end
-
-  // AXI reset
-  always_ff @(posedge aclk) begin
-    axi_reset_n <= axi_sync_n;
   end
 
   // Core ready
