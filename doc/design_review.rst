@@ -51,8 +51,9 @@ The findings on the plan are listed below.
        table, the ninth waited at the head of its bank, and within about 250
        cycles the pending buffer held only that bank's entries.
      - high
-     - A programmable idle time also drains an entry, and an entry that waits
-       never blocks the entries of other buckets.
+     - A programmable idle time also drains an entry, and a pending entry
+       waits only on its own bank, so it never blocks the entries of other
+       banks.
      - Run starvation: eight idle migrations, a ninth update and sustained
        inserts. Migration model: deadlock check.
    * - R4
@@ -106,8 +107,9 @@ The findings on the plan are listed below.
        NAND2 (0.087 um2).
      - medium
      - The outlines are sized from the first synthesis with hold buffers,
-       taps, the tree and growth. The first estimates are 135 x 95 um for the
-       bank and 590 x 145 um for the top.
+       taps, the tree and growth. They are now 165.024 x 95.040 um for the
+       bank, 232.200 x 40.500 um for the frontend and 680.022 x 145.800 um
+       for the top.
      - First-synthesis cell counts and placed utilization of each level in
        the run records.
    * - R10
@@ -131,7 +133,8 @@ The findings on the plan are listed below.
      - With every lookup aimed at bank 0, no slot was left there for inserts
        or drains.
      - medium
-     - A write that has waited 16 cycles takes its bank's next slots.
+     - A write that has been pending for 16 cycles takes its bank's next
+       slots.
      - Run starvation: every lookup on bank 0 while bank 0 takes inserts.
    * - R13
      - Sign-off's ``utilisation_pct`` counts the macros and reads about 80%
@@ -227,9 +230,10 @@ below.
        becomes stale. A stale entry ignores reports and drains only by the
        idle rule.
      - Migration model: early drain, which fails without the stale rule.
-       Frontend simulation: a first report, 2^23 + 10 lookups of the flow
-       with no report, then a report that the old rule read as passed holds
-       the entry, and the idle drain frees it. Run drain: a first report,
+       A scratch simulation of the frontend, which is not kept in the
+       repository: a first report, 2^23 + 10 lookups of the flow with no
+       report, then a report that the old rule read as passed holds the
+       entry, and the idle drain frees it. Run drain: a first report,
        33,792 lookups of the flow with no report, then a report of T - 50
        holds the entry, and the idle drain frees it after MIGRATION_IDLE
        ticks. Tags advance by one per lookup, so the stale limit takes 2^22

@@ -5,12 +5,12 @@ Batzen-FST Integration Notes
 1. Block
 ========
 
-Batzen-FST is delivered as one hard block, ``batzen_fst``, of about
-590 x 145 um in ASAP7. It contains four placed copies of the bank partition
-and one frontend partition, each hardened on its own, and the top's own
-logic. The block routes on M1 to M7, and M8 and above are free for the chip
-except where its power grid lands on the block's M7 straps. The outline is a
-first estimate until RTL freeze.
+Batzen-FST is delivered as one hard block, ``batzen_fst``, of
+680.022 x 145.800 um in ASAP7. It contains four placed copies of the bank
+partition and one frontend partition, each hardened on its own, and the
+top's own logic. The block routes on M1 to M7, and M8 and above are free
+for the chip except where its power grid lands on the block's M7 straps. The
+outline can still change until it is fixed at RTL freeze.
 
 The ports, their timing and their protocols are given in Batzen-FST
 Interface, and the design in Batzen-FST Specification.
@@ -45,7 +45,8 @@ clocks included, and 5 fF on every output.
 each is synchronized inside the block. Each must be held low for at least its
 minimum length, derived in Batzen-FST Specification, section 7.2: 8 ``clk``
 cycles for ``rst_n`` and 4 ``aclk`` cycles for ``aresetn``. Both clocks must
-run while a reset is low.
+run while a reset is low. Both resets must be applied at power-up, because
+the AXI4-Lite handshake is brought to a known state only by ``aresetn``.
 
 Either reset may be used alone. A core reset clears the table and the
 configuration and leaves the AXI4-Lite slave running. An AXI reset leaves the

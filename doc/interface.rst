@@ -99,8 +99,11 @@ every insert, update and commit of its key that was accepted at an earlier
 edge than the lookup. While CONTROL.ENABLE is 0 every lookup is answered as a
 miss.
 
-Tags must be the receive sequence of the packets, increasing by one per
-packet, because the migration table compares them with drain reports.
+Tags must be the receive sequence of the packets. Each lookup's tag is the
+previous lookup's tag plus one (mod 2^16), with no gaps, and every lookup
+counts whatever its answer. The migration table compares tags with drain
+reports and measures its horizons by the distance between them, so the
+drain rule holds only for such a sequence.
 
 4. Inserts and updates
 ======================
@@ -193,7 +196,7 @@ Offset        Name            Access  Reset         Fields
 0x008         STATUS          mixed   0x00000001    [0] CORE_RESET (W1C), [1] READY (RO)
 0x00C         TICK_PRESCALE   RW      0x000003E7    [15:0] clk cycles per tick, less one
 0x010         AGE_TIMEOUT     RW      0x0000FFFF    [15:0] ticks
-0x014         MIGRATION_IDLE  RW      0x000003E8    [15:0] ticks
+0x014         MIGRATION_IDLE  RW      0x000003E8    [15:0] ticks, below 4.19 ms (4,000 at 1 us)
 0x018         NOW_TICK        RO      0x00000000    [15:0] current tick
 0x020         SECRET0         RW      0x6D5A56DA    [31:0] S_0 to S_31
 0x024         SECRET1         RW      0x255B0EC2    [31:0] S_32 to S_63
@@ -246,7 +249,8 @@ n   Name              Counts
 11  DRAINS_BY_REPORT  migrations drained by a drain report
 12  DRAINS_BY_IDLE    migrations drained by the idle rule
 13  EXPIRIES          events taken on ``exp_``
-14  PARITY_ERRORS     bank decisions that met a parity error, up to 4 a cycle
+14  PARITY_ERRORS     bank decisions, sweep visits included, that met a parity
+                      error, up to 4 a cycle
 ==  ================  ==========================================================
 
 Every accepted insert is eventually counted once as INSTALLED, DUPLICATES,
@@ -257,21 +261,22 @@ UPDATE_MISSES or UPDATE_DROPS, or opens or changes a migration.
 ======================
 
 The behaviour of each port group during and after each reset is given below.
-Edges are counted from the change of the reset at its pin.
+Edge 1 is the first edge of the reset's own clock that samples it low at the
+pin. A port whose ready falls at edge n can still transfer at edge n.
 
-============  ====================================  ====================================
-Ports         ``rst_n`` low                         ``aresetn`` low
-============  ====================================  ====================================
-``lkp_``,     ready low from the 4th ``clk`` edge,  unaffected
-``ins_``      until every bank has initialized
-``dec_``      ``dec_valid`` low from the 4th edge   unaffected
-``drn_``      ignored                               unaffected
-``exp_``      ``exp_valid`` low from the 4th edge,  unaffected
-              queued events lost
-AXI4-Lite     ``awready``, ``wready``, ``arready``  every output low from the 3rd
-              low from the 6th ``clk`` edge, until  ``aclk`` edge, transaction in
-              every bank has initialized            progress abandoned
-============  ====================================  ====================================
+====================  ====================================  ====================================
+Ports                 ``rst_n`` low                         ``aresetn`` low
+====================  ====================================  ====================================
+``lkp_``, ``ins_``    ready low from the 3rd ``clk`` edge,  unaffected
+                      until every bank has initialized
+``dec_``              ``dec_valid`` low from the 4th edge   unaffected
+``drn_``              ignored                               unaffected
+``exp_``              ``exp_valid`` low from the 4th edge,  unaffected
+                      queued events lost
+AXI4-Lite             ``awready``, ``wready``, ``arready``  every output low from the 3rd
+                      low from the 6th ``clk`` edge, until  ``aclk`` edge, transaction in
+                      every bank has initialized            progress abandoned
+====================  ====================================  ====================================
 
 Lookups and inserts accepted before the readies fall may be lost. The
 decisions presented after ``rst_n`` falls are an in-order prefix of the
@@ -289,6 +294,32 @@ when the first is missed by the synchronizer. A request presented in the
 first cycle after the rise is accepted when they rise and completes normally.
 An AXI request never meets a table or register in reset, because the readies
 are low while the core is in reset or initializing.
+
+An AXI4-Lite access that is under way when ``rst_n`` falls ends as listed
+below, by the stage that it has reached. The stage is not visible at the
+ports, so for an access near the boundary between two stages either outcome
+is correct.
+
+=============================================  ==========================================
+Stage when the core reset starts               Outcome
+=============================================  ==========================================
+presented, not yet accepted                    accepted after initialization, completes
+                                               normally
+accepted, not yet taken by the ``clk`` side    taken after initialization, SLVERR, no
+                                               effect, read data 0
+taken by the ``clk`` side, not yet answered    rolled back and answered after
+                                               initialization with SLVERR, no effect and
+                                               read data 0 (a write that it made is
+                                               cleared by the reset)
+answer returned to the ``aclk`` side           answered as without the reset, and the
+                                               reset then clears a written value
+answer waiting for ``bready`` or ``rready``    unaffected
+=============================================  ==========================================
+
+An AXI reset alone ends the access under way without a response. An access
+that the ``clk`` side has already taken completes there, and one that it has
+not yet taken is dropped. A write under way may therefore take effect or
+not, and a COUNTn_LO read under way may update the counters' hold register.
 
 9. Frontend ports
 =================
@@ -352,8 +383,10 @@ one cycle per event of counters 0 to 12 in section 7.3.
 
 At the frontend's ``lkp_`` and ``ins_`` ports, ready is a register output on
 both sides of the boundary. The frontend raises ready only when it can take a
-transfer in that cycle, and the top's 2-entry skid buffers cover the
-registered ready.
+transfer in that cycle. The top's 2-entry skid buffer covers the registered
+``lkp_ready``, and the top passes every accepted insert on at the next edge.
+The timing of both readies around reset, ``bank_ready`` and ``cfg_enable`` is
+given in Batzen-FST Specification, section 4.6.
 
 10. Bank ports
 ==============
@@ -402,9 +435,9 @@ The bank bus has no handshake. A request presented on ``req_`` in cycle t is
 captured at the end of cycle t, and its response is presented on ``rsp_`` in
 cycle t + 4, for every operation. The frontend sends a request only while
 ``bank_ready`` is 1, and a write operation only while it holds a credit for
-the bank. A request field that the operation does not use is ignored, and
-response fields other than ``rsp_credit`` and ``bank_ready`` are defined only
-while ``rsp_valid`` is 1. The response fields by operation are listed below.
+the bank. A request field that the operation does not use is ignored.
+Response fields other than ``rsp_credit`` and ``bank_ready`` are 0 while
+``rsp_valid`` is 0. The response fields by operation are listed below.
 
 ==========  =========  ====================  =====================  ==================
 Operation   rsp_hit    rsp_queue             rsp_slot               rsp_status
@@ -538,10 +571,7 @@ AXI write and read presented together
     The write is performed first, and the read returns the written value.
 
 AXI access during a reset and in the first cycle after it
-    Given in section 8. An access accepted before a core reset completes
-    after it with SLVERR, read data 0 and no effect. An access in progress
-    when ``aresetn`` falls gets no response, and a write whose request had
-    already passed to the ``clk`` domain may or may not take effect.
+    Given in section 8.
 
 Lookup or insert in the first cycle after a reset ends
     Given in section 8.

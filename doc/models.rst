@@ -276,10 +276,11 @@ Step  Event                                        Entry after it
 The first report is now extended from T - 49,151 (Batzen-FST Specification,
 section 4.5), which reads any first report from 49,151 tags behind T to
 16,384 ahead of it exactly. The model passes with this rule and fails again
-with ``FIRST_FROM_NEWEST`` set to true. The frontend simulation covers the
-case with a first report at T, at T + 10,000 and at T + 16,384, each of which
-drains the entry, and one at T + 16,385, which is read one wrap lower and
-does not. These cases are not yet in the top testbench.
+with ``FIRST_FROM_NEWEST`` set to true. The counterexample is a case of the
+top testbench's drain run in full. An update opens an entry, the flow keeps
+being looked up, and a first report past the tag at the opening drains it.
+First reports at T + 16,384 and T + 16,385 then drain one entry and hold
+the other, which is read one wrap lower.
 
 4.2 Chain value left behind by a silent queue
 ---------------------------------------------
@@ -297,10 +298,19 @@ that drained the entry.
 An entry now becomes stale once T - R, read as a signed number, reaches 2^22
 after its first report. A stale entry ignores reports and drains only by the
 idle rule (Batzen-FST Specification, section 4.5). The model passes with this
-rule and fails again with ``STALE_RULE`` set to false. The frontend
-simulation covers the case: a first report at T - 100, 2^23 + 10 lookups of
-the flow with no report, then a report of T - 50, which the earlier rule read
-as passed. The entry must not drain on it, and must drain by the idle rule
-once the ticks move on. The RTL without the stale bit fails this case with
-an early drain and a lookup answered with the new queue. It takes about
-90 s of simulation and is not yet in the top testbench.
+rule and fails again with ``STALE_RULE`` set to false.
+
+The top testbench's drain run holds only the part of this counterexample
+that fits its time budget. It gives a first report at T - 100, 33,792
+lookups of the flow with no report and then a report of T - 50, which must
+not drain the entry, and the idle drain then frees it. The stale limit of
+2^22 lookups would take about 95 s of top-level simulation and is not
+reached, so this case does not exercise the stale rule itself. The stale
+rule is checked only by the model, at its reduced tag ranges, and by a
+scratch simulation of the frontend, which is not kept in the repository. That simulation gives a first report
+at T - 100, 2^23 + 10 lookups of the flow with no report and then a report
+of T - 50, which the earlier rule read as passed. The entry must not drain
+on it, and must drain by the idle rule once the ticks move on. The RTL
+without the stale bit failed this case with an early drain and a lookup
+answered with the new queue. No record of that simulation is kept in the
+repository.

@@ -50,7 +50,7 @@ the top accepts the lookup at its west port.
 ====  ========  ====================================================
 Edge  Level     Register
 ====  ========  ====================================================
-0     top       west port register (skid buffer)
+0     top       west port register (skid buffer for lookups)
 1     frontend  intake register
 2     frontend  hash and pending-insert search result
 3     frontend  dispatch register, drives the bank request bus
@@ -156,7 +156,12 @@ COMMIT      The slot named by the request receives the new queue and its parity 
 A valid way with a key or queue parity error counts as a miss for every
 operation and as occupied for an insert, and raises ``evt_parity`` for one
 cycle. The aging sweep treats such a way like any other way, so that it
-expires and its slot is recovered. The sweep does not raise ``evt_parity``.
+expires and its slot is recovered. A sweep visit that meets such a way also
+raises ``evt_parity``.
+
+A FULL insert answers with queue 0 and slot 0, and a COMMIT answers with its
+new queue. The response fields by operation are given in Batzen-FST
+Interface, section 11.
 
 3.3 Decision and hazard rule
 ----------------------------
@@ -223,8 +228,9 @@ after the drain. Both can fall in one cycle, so ``rsp_credit`` counts 0, 1 or
 ---------------
 
 While ``cfg_age_enable`` is 1, the bank ages its flows by a sweep. A sweep
-visit enters the request register in a cycle with no request, when no earlier
-visit is still in the pipeline or in the write buffer. It reads the bucket
+visit enters the request register only in a cycle in which no request is
+waiting, the write buffer is empty, the expiry queue is not full and no
+earlier visit is still in the pipeline. It reads the bucket
 through all six macros and is merged like any other operation. Visits 0 to
 255 cover the buckets in order, visit 256 covers the stash, and the sweep
 then starts again at bucket 0. When aging is disabled the sweep stops and
@@ -265,7 +271,9 @@ the expired flow. Its format is given in Batzen-FST Interface.
 After a core reset each bank runs an init sweep of 256 cycles. It writes an
 all-zero row at every address of all six macros, clears the hit map and
 clears the stash valid bits. ``bank_ready`` is 0 during reset and the init
-sweep. No request is sent to a bank while its ``bank_ready`` is 0.
+sweep, and rises 257 cycles after the bank's reset ends. The frontend
+sends no request to a bank while its ``bank_ready`` is 0, and the bank drops
+any request that arrives during the init sweep without a response.
 
 4. Frontend
 ===========
@@ -310,8 +318,11 @@ is dispatched or dropped. ``ins_ready`` is low when the buffer cannot take one
 more entry.
 
 Every lookup searches the buffer at edge 2 by key among the INSERT entries.
-When the bank misses and the search matched, the oldest matching insert
-supplies the queue, because it is the one that the bank will install. A
+The entries that match are recorded at edge 2, and the oldest of them is
+chosen in the next cycle. An entry cannot be reused before that choice, so
+its queue is still the one that matched. When the bank misses and the search
+matched, the oldest matching insert supplies the queue, because it is the
+one that the bank will install. A
 later insert of the same key will be a duplicate. A queue therefore changes
 only through an update followed by its drain and commit.
 
@@ -320,23 +331,32 @@ only through an update followed by its drain and commit.
 
 Each cycle the dispatch stage sends at most one lookup and at most one write
 operation (INSERT, UPDATE or COMMIT), and the write must go to a different
-bank than the lookup. Lookups are dispatched in acceptance order and need no credit. A
-write needs a credit for its bank and that bank's ``bank_ready``.
+bank than the lookup. Lookups are dispatched in acceptance order and need no
+credit. A write needs a credit for its bank and that bank's ``bank_ready``.
 
-Pending entries of one bucket (same bank and bucket) are dispatched in arrival
-order,
-which also keeps every key's operations in order. Among the pending entries
-that can be dispatched, the oldest goes first, so an entry that waits for a credit
-never blocks the entries of other buckets. A COMMIT from the migration table
-has priority over every pending entry, and among several drained entries the
-lowest entry index commits first.
+The order of pending entries is kept per bank. An entry can be dispatched
+when its bank holds a credit, its ``bank_ready`` is 1 and the lookup
+dispatched in the same cycle goes to another bank. These conditions depend
+only on the bank, so all entries of one bank become eligible together, and
+the oldest eligible entry goes first. Entries of one bank therefore leave in
+arrival order, which keeps the order of every bucket and of every key. No
+entry waits on anything but its own bank, so an entry that waits for a
+credit never blocks the entries of other banks.
 
-A write operation that cannot be dispatched counts its waiting cycles from the cycle
-in which it became the oldest operation of its bucket. Once it has waited 16
+A COMMIT from the migration table has fixed priority over every pending
+entry, and among several drained entries of eligible banks the lowest entry
+index commits first. A commit also needs its bank's credit and a bank other
+than the lookup's. At most eight commits can wait, and each needs a drain
+first, so they cannot starve the buffer.
+
+Every pending entry counts the cycles for which it has been in the buffer,
+from the cycle after it was written. Once an entry has been there for 16
 cycles, lookups to its bank are held (the lookup stream stops when its head
-goes to that bank) until the write has been dispatched. This keeps a lookup stream
-aimed at one bank from starving that bank's writes, and also gives the bank
-idle cycles to drain its buffer. The rule applies to commits as well.
+goes to that bank) until the entry has left the buffer. This keeps a lookup
+stream aimed at one bank from starving that bank's writes, and also gives
+the bank idle cycles to drain its buffer. A DRAINED migration entry counts
+in the same way from the cycle in which it drained, until its commit is
+dispatched.
 
 4.4 Migration table
 -------------------
@@ -358,9 +378,11 @@ COMMITTING    the commit has been dispatched and its response is awaited
 
 An update reserves a FREE entry, recording its bank and bucket, when it is
 dispatched. If no entry is FREE when the update is chosen, it is dropped
-and counted, leaves the buffer and sends nothing to the bank. Updates never
-wait in the buffer for a migration entry. The update's response is handled as
-follows.
+and counted in UPDATE_DROPS, leaves the buffer and sends nothing to the bank.
+It is chosen by the rules of section 4.3 like any other write, so it still
+waits for a credit and ``bank_ready`` of its bank, but it uses no credit.
+Updates never wait in the buffer for a migration entry. The update's response
+is handled as follows.
 
 * A miss releases the reservation and is counted as an update miss.
 * A hit with ``rsp_migrating`` = 0 opens the entry. Its slot comes from the
@@ -390,8 +412,10 @@ write operation and becomes COMMITTING. The commit's response frees the entry.
 4.5 Drain reports and sequence numbers
 --------------------------------------
 
-Tags are the parser's receive sequence, so they increase by one per packet in
-arrival order. The frontend extends them to 24 bits. N is the extended tag of
+The drain rule relies on the tag rule of Batzen-FST Interface, section 3.
+Tags are the parser's receive sequence, which increases by one per packet
+with no gaps, so the distance between two tags counts the packets between
+them. The frontend extends them to 24 bits. N is the extended tag of
 the newest decided lookup. At every decision, N increases by
 (tag - N[15:0]) mod 2^16. N is 0 after reset. T and R are kept as 24-bit
 extended values.
@@ -443,6 +467,13 @@ greater than ``cfg_migration_idle``. The driver sets this longer than the
 queue manager's longest residence, so that an idle flow, or a queue that stops
 reporting, cannot hold an entry forever.
 
+A drain takes effect one cycle after the report or the idle test that caused
+it. At most one entry drains in a cycle, the lowest index first, so every
+drain gives its own ``evt_drain_report`` or ``evt_drain_idle`` pulse. A
+lookup steered to the old queue in that cycle or later cancels a pending
+drain, so an entry never drains behind a lookup that was still answered with
+the old queue.
+
 4.6 Decision merge
 ------------------
 
@@ -459,13 +490,23 @@ miss, pending match   any                          the oldest matching insert's 
 miss, no match        any                          miss, queue 0
 ====================  ===========================  ==================================
 
+``evt_hit`` pulses for every decision that is not a miss, whether the
+queue came from a bank hit or from a pending insert.
+
 While ``cfg_enable`` is 0, lookups are accepted and answered in order as
 misses with the same latency. They are not sent to the banks, so they set no
-hit bit, but they still advance N. Inserts and updates are not accepted
-(``ins_ready`` is low), while entries already in the buffer are still
+hit bit, but they still advance N. Each lookup is marked as disabled or not
+by the value of ``cfg_enable`` at edge 2. Inserts and updates are not
+accepted while ``cfg_enable`` is 0, but an insert can still be accepted in
+the cycle after ``cfg_enable`` falls. Entries already in the buffer are still
 dispatched.
-``lkp_ready`` and ``ins_ready`` are low while the frontend is in reset or any
-``bank_ready`` is 0.
+
+The frontend's ``lkp_ready`` and ``ins_ready`` fall 2 cycles after its
+``rst_n`` or any ``bN_bank_ready`` falls at its pin, and stay low while the
+frontend is in reset or any ``bank_ready`` is 0. ``ins_ready`` counts an
+insert that may still be on its way from the top as taking a buffer entry,
+so that an accepted insert never waits outside the buffer that lookups
+search.
 
 5. Top
 ======
@@ -474,8 +515,10 @@ The top holds the port stages, the AXI4-Lite slave and its registers, the
 48-bit event counters, the tick generator, the expiry arbiter, the reset
 synchronizers and the bank buses.
 
-The west port stages are 2-entry skid buffers for ``lkp_`` and ``ins_`` with
-registered ready. The east stages are an output register for ``dec_`` and an
+The lookup port stage is a 2-entry skid buffer with registered ready. The
+insert port stage is one register, which passes every accepted insert to the
+frontend at the next edge, so that a lookup accepted one edge later already
+searches it. The east stages are an output register for ``dec_`` and an
 input register for ``drn_``. The expiry output queue on the north edge has 2
 entries.
 
@@ -485,14 +528,18 @@ by a register next to its pin, so a bank-bus path is one register-to-register
 cycle across the top.
 
 The tick generator increments the 16-bit ``now_tick`` every TICK_PRESCALE + 1
-cycles of ``clk`` (1 us at the reset value). An operation records the bank's
+cycles of ``clk`` (1 us at the reset value). It compares its count with the
+current register value, so a new TICK_PRESCALE takes effect within the tick
+period under way. An operation records the bank's
 copy of ``now_tick`` in its decision cycle, which lags the top's count by one
 cycle.
 
 The expiry arbiter takes the four banks' expiry streams in round-robin order
 into the output queue and adds the bank index in bits 63:62. It grants a bank
 only when the output queue's spare entry will be free, and drives each bank's
-``exp_ready`` by the pulse rule of section 3.5.
+``exp_ready`` by the pulse rule of section 3.5. A bank can therefore send at
+most one event every 3 cycles, while the output can still carry one event in
+every cycle from several banks.
 
 Configuration is held in ``clk``-domain registers written through the
 synchronous ``aclk`` interface, so an AXI reset alone leaves the tables and
@@ -546,6 +593,16 @@ each partition captures it in a register next to the pin. Only valid bits,
 state and counters are reset. Data registers are not, and are gated by their
 valid bits.
 
+Counting from edge 1, the first ``clk`` edge that samples ``rst_n`` low, the
+synchronizer output is low after edge 2 and the core logic is reset from
+edge 4. The readies of ``lkp_`` and ``ins_`` fall one edge earlier
+(Batzen-FST Interface, section 8), so no transfer is taken at an edge where
+a port stage is being reset.
+
+Both resets must be applied at power-up. The ``clk`` side of the AXI4-Lite
+handshake keeps copies of the request and response toggles, which have no
+core reset and become known only through the AXI reset.
+
 7.2 Minimum lengths
 -------------------
 
@@ -590,15 +647,18 @@ A core reset alone (``rst_n``) returns the tables, the migration table, the
 pending buffer, the counters and the configuration to their reset values, and
 every bank then runs its init sweep. CONTROL.ENABLE returns to 0, so the table
 stays disabled until the driver enables it, and STATUS.CORE_RESET is set. An
-AXI transaction already accepted when the core reset starts completes after
-the core is out of reset and initialized, with SLVERR, no effect and read
-data 0.
+access that the ``clk`` side has taken but not yet answered is rolled back to
+pending and answered after initialization. The ``aclk`` side marks an
+accepted access whose response has not yet arrived as aborted when it sees
+the core in reset or initializing, and an aborted access is answered with
+SLVERR and has no effect.
 
 An AXI reset alone (``aresetn``) abandons the AXI4-Lite transaction in
 progress without a response and leaves the tables, configuration, counters
-and STATUS intact. A write whose request had already passed to the ``clk``
-domain may or may not take effect. The ``clk`` side resynchronizes its
-handshake copies, so no spurious access follows.
+and STATUS intact. While it lasts, the ``clk`` side takes no new access and
+copies both of its toggles from the ``aclk`` request toggle, so no spurious
+access follows. An access that the ``clk`` side had already taken completes
+there.
 
 The behaviour at the ports during and after each reset, including the first
 cycle after it ends, is given in Batzen-FST Interface.
@@ -615,100 +675,120 @@ database by the project's own script. The targets are 56% for the bank and
 62% for the frontend. Sign-off's ``utilisation_pct`` counts the macros too,
 so it reads higher for the bank.
 
-The outlines below are first estimates. Each is sized again from the first
-synthesis, counting hold buffers, taps, the clock tree and 15% growth, and is
-fixed at RTL freeze.
+Each outline below was sized from the first synthesis of its level at the
+target utilization, counting the scan swap, hold buffers, taps, the clock
+tree and 15% growth. Every core is inset by 1.08 um from its die edge. At
+placement the bank reads 46.5% and the frontend 41.1%. These figures rise
+with the clock tree and the hold buffers, and the target is judged on the
+routed database. The outlines are fixed at RTL freeze.
 
 8.2 Bank
 --------
 
-The bank outline is about 135 x 95 um. A ``fakeram_256x128`` is 16.72 x 84.0 um
-and a ``fakeram_256x64`` is 16.72 x 42.0 um, with all pins on M4 along one
-long edge (the west edge in R0). The six macros stand in one row on the south
-edge, in pairs of MY and R0 so that each pair's pin edges face one channel.
-From west to east the row is key macros 0 and 1, key macros 2 and 3, then the
-state and timestamp macros. The four key compares sit in the first two
-channels, and the pick sits where the four match bits and the state word
-meet. The request and response registers line the north edge. The larger
+The bank outline is 165.024 x 95.040 um. A ``fakeram_256x128`` is
+16.72 x 84.0 um and a ``fakeram_256x64`` is 16.72 x 42.0 um, with all pins on
+M4 along one long edge (the west edge in R0). The six macros stand in one row
+on the south edge, in pairs of MY and R0, so that each pair's pin edges face
+one channel and the backs of neighbouring pairs abut. From west to east the
+row is key macros 0 and 1, the state and timestamp macros, then key macros 2
+and 3. The four-way pick sits above the middle channel, where it sees the
+four match bits at the same distance and the state word beside it. The
+request and response registers line the strip north of the key macros. The
 free area above the two 256x64 macros holds the stash, write buffer, hit map
-and sweep, next to the bank's pins.
+and sweep.
 
 The sizes are derived below.
 
-==========================================================  ============
-Quantity                                                    Value
-==========================================================  ============
-core area, 135 x 95 um                                      12,825 um2
-macro area, 4 x 1,404.5 + 2 x 702.2 um2                     7,022 um2
-free area                                                   5,803 um2
-cell area at 56%                                            3,250 um2
-macro row width, 6 x 16.72 um                               100.3 um
-width of each of three pin channels, (135 - 100.3) / 3      11.6 um
-strip north of the key macros, 95 - 84 um                   11 um
-free height above the 256x64 macros, 95 - 42 um             53 um
-sign-off ``utilisation_pct`` at 56%                         about 80%
-==========================================================  ============
+=============================================================  ===================
+Quantity                                                       Value
+=============================================================  ===================
+standard cells after the first synthesis                       3,219 um2
+scan swap, hold buffers, taps and clock tree                   727 um2
+growth, 15%                                                    592 um2
+cells to place                                                 4,538 um2
+free core at 56%, 4,538 / 0.56                                 8,104 um2
+macro area, 4 x 1,404.5 + 2 x 702.2 um2                        7,022 um2
+core area                                                      15,127 um2
+core height, 344 rows of 0.27 um                               92.88 um
+core width, 15,127 / 92.88                                     162.864 um
+macro row width, 6 x 16.72 um                                  100.32 um
+width of each of three channels, (162.864 - 100.32) / 3        20.85 um
+outline, core plus 1.08 um on every side                       165.024 x 95.040 um
+strip north of the key macros, 92.88 - 84 um                   8.88 um
+sign-off ``utilisation_pct`` at 56%, (4,538 + 7,022) / 15,127  about 76%
+=============================================================  ===================
 
-About 3,400 scan flip-flops (SDFHx1, 0.36 um2), about 3,500 hold buffers at
-the SRAM inputs and the key compares take about 1,625 um2, which leaves about
-1,625 um2 for the rest of the logic. Each SRAM input needs about five hold
-buffers to meet its 50 ps hold time at FF, and the channels are sized for
-them. A channel holds two macros' pins, about 1,400 hold buffers (about
-80 um2) and two ways' compares, well within its 970 um2.
+The hold buffers are counted as five for each of about 700 SRAM inputs,
+which meets their 50 ps hold time at FF. They sit in the channel that the
+input faces.
 
 The bank has 280 signal pins, all on the north edge. They are clustered at
-the east end on M5, where every fourth track (0.192 um) gives them about
-54 um.
+the east end on M5 at every fourth track (0.192 um), from x = 109.3 um.
 
 8.3 Frontend
 ------------
 
-The frontend outline is about 150 x 32 um, which gives 4,800 um2 and a cell
-area of 2,976 um2 at 62%. That is an average of 0.15 um2 for each of 20,000
-cells, against 0.36 um2 for a scan flip-flop, so the frontend is the outline
-most likely to grow at the first synthesis.
+The frontend outline is 232.200 x 40.500 um. Its height is the most that the
+top leaves above the bank row, so the width follows from the area. The sizes
+are derived below.
+
+=============================================================  ===================
+Quantity                                                       Value
+=============================================================  ===================
+standard cells after the first synthesis (depth 16)            4,123 um2
+scan swap, taps, clock tree and hold buffers                   546 um2
+cells with 15% growth                                          5,370 um2
+core at 62%, 5,370 / 0.62                                      8,660 um2
+core height                                                    38.34 um
+core width, at least 8,660 / 38.34 = 225.9 um                  230.04 um
+outline, core plus 1.08 um on every side                       232.200 x 40.500 um
+=============================================================  ===================
+
+The outline was sized from a synthesis at a ``PENDING_DEPTH`` of 16. At the
+chosen depth of 8 the same derivation gives a die of about 177 x 40.5 um, and
+the width is set at RTL freeze.
 
 The four bank buses take the south edge in four groups, each ordered toward
 its bank, with 684 pins (171 a bank). At every fourth M5 track they need
-about 131 um of the 150 um. The west edge carries ``lkp_`` and ``ins_``
-(273 pins) and ``cfg_`` at its north end (162 pins), 435 pins on 32 um. It
-therefore uses both M4 and M6 at every other track, which gives 583 places.
-The east edge carries ``dec_`` and ``drn_`` and ``evt_`` at its north end
-(72 pins). Clocks, reset and scan are on the north edge. The ``cfg_`` and
-``evt_`` pins sit at the north ends of the west and east edges, because the
-band above the frontend is too narrow to route to.
+about 131 um of the 232 um. The west edge carries ``lkp_`` and ``ins_``
+(273 pins) and ``cfg_`` at its north end (162 pins), 435 pins on 40.5 um. It
+therefore uses M4 and M6 together at 0.064 um steps. The east edge carries
+``dec_`` and ``drn_`` and ``evt_`` at its north end (72 pins). Clocks, reset
+and scan are on the north edge. The ``cfg_`` and ``evt_`` pins sit at the
+north ends of the west and east edges, because the band above the frontend
+is too narrow to route to.
 
 8.4 Top
 -------
 
-The top outline is about 590 x 145 um. ``u_bank0`` to ``u_bank3`` stand west
-to east along the south edge, and ``u_bank2`` and ``u_bank3`` are placed
-mirrored (MY), so every bank's pins face the middle. ``u_frontend`` is centred
-above ``u_bank1`` and ``u_bank2``. The sizes are derived below.
+The top outline is 680.022 x 145.800 um. ``u_bank0`` to ``u_bank3`` stand
+west to east along the south edge in the orientations R0, R0, MY and MY, so
+every bank's pin cluster faces the middle. ``u_frontend`` is centred above
+``u_bank1`` and ``u_bank2``, 5 um above the bank row. The sizes are derived
+below.
 
-==========================================================  ============
-Quantity                                                    Value
-==========================================================  ============
-width, 10 + 4 x 135 + 3 x 10 + 10 um                        590 um
-height, 95 + 10 + 32 + 8 um                                 145 um
-channels between banks and above the bank row               10 um
-frontend position (x)                                       220 to 370 um
-side strips beside the frontend                             about 210 x 40 um each
-band north of the frontend                                  8 um
-==========================================================  ============
+=============================================================  ===================
+Quantity                                                       Value
+=============================================================  ===================
+bank row, 4 x 165.024 + 3 x 5.9 um                             677.8 um
+width with the core insets, on the 0.054 um site grid          680.022 um
+height, 1.08 + 95.04 + 5.06 + 40.5 um and the north band       145.8 um
+channels between banks                                         5.90 to 5.95 um
+gap between the bank row and the frontend                      5.06 um
+frontend position (x)                                          223.92 to 456.12 um
+side strips beside the frontend                                about 222 x 48.6 um
+=============================================================  ===================
 
-The channels are at most 10 um, as required. The top's own logic fills the
-two side strips. The west strip holds the lookup and insert port stages and
-the AXI4-Lite slave and registers. The east strip holds the decision and
-drain port stages, the counters and the expiry arbiter. The AXI and expiry
-pins are on the north edge above them.
+The channels are within the 10 um limit. The top's own logic fills the two
+side strips. The west strip holds the lookup and insert port stages and the
+AXI4-Lite slave and registers. The east strip holds the decision and drain
+port stages, the counters and the expiry arbiter. The AXI and expiry pins are
+on the north edge above them.
 
 Partitions route on M1 to M6 and the top on M1 to M7. M7 is vertical, so the
 top crosses a partition only from north to south, and the buses to
-``u_bank0`` and ``u_bank3`` run sideways in the side strips. The longest bank
-buses, between the frontend's outer groups and ``u_bank0`` or ``u_bank3``,
-run about 85 to 170 um Manhattan.
-The top's utilization is not fixed.
+``u_bank0`` and ``u_bank3`` run sideways in the side strips. The top's
+utilization is not fixed.
 
 9. Port budgets
 ===============
@@ -784,7 +864,8 @@ chain inverts once per flip-flop. Clock gates are ``ICGx1_ASAP7_75t_L`` behind
 ``batzen_clock_gate``, with the test enable on ``scan_en``, so gated registers
 shift in ``shift`` mode. Clock gates are used on wide and rarely written
 register groups (hit-map rows, stash entries, pending-buffer entries,
-migration entries, configuration registers, the counters' hold register).
+migration entries, the lookup skid buffer, the frontend's per-bank request
+data registers, configuration registers, the counters' hold register).
 
 Each partition has four chains, and the top four of its own. Top chain k runs
 from ``scan_in[k]`` through the top's own flip-flops, then ``u_frontend``,
@@ -834,3 +915,6 @@ The plan was changed in the following points after its reviews.
   the horizon of section 4.5.
 * A drain report names the tag of the last packet removed from its queue.
 * The sweep ages the stash as its visit 256.
+* Pending writes keep their order per bank instead of per bucket, which
+  also keeps the order of every bucket and key.
+* A sweep decision that meets a parity error raises ``evt_parity``.
