@@ -3,7 +3,7 @@
   "files": [
     "rtl/common/batzen_pkg.sv",
     "rtl/frontend/batzen_fe_pkg.sv",
-    "rtl/common/batzen_[!p]*.sv",
+    "rtl/common/batzen_clock_gate.sv",
     "rtl/frontend/batzen_frontend.sv",
     "rtl/frontend/batzen_toeplitz.sv",
     "rtl/frontend/batzen_fe_[!p]*.sv",
@@ -25,6 +25,8 @@
   "bench": {
     "top": "batzen_tb",
     "files": [
+      "rtl/common/batzen_sram_*.sv",
+      "rtl/common/batzen_sync.sv",
       "rtl/bank/batzen_bank_pkg.sv",
       "rtl/bank/batzen_bank.sv",
       "rtl/bank/batzen_bank_[!p]*.sv",

@@ -39,6 +39,16 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# ----------------------------------------------------------------- macros ---
+# The banks' memories, simulated where the frontend stands in the top bench
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 # ------------------------------------------------------------------- scan ---
 [[inserted]]
 hold   = { scan_en = 0 }
