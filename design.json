@@ -52,7 +52,8 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=random",
-      "+test=drain"
+      "+test=drain",
+      "+test=refresh"
     ],
     "timescale": "1ns/1ps"
   },

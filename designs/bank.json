@@ -47,7 +47,8 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=random",
-      "+test=drain"
+      "+test=drain",
+      "+test=refresh"
     ],
     "instance": "dut.u_bank0",
     "timescale": "1ns/1ps"

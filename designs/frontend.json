@@ -49,7 +49,8 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=random",
-      "+test=drain"
+      "+test=drain",
+      "+test=refresh"
     ],
     "instance": "dut.u_frontend",
     "timescale": "1ns/1ps"

@@ -17,7 +17,7 @@ from batzen_script import (FLAG_LATENCY, FLAG_MEASURE, RESET_AXI,
 
 GENERATOR = "model/batzen_cases.py"
 RUNS = ["workload", "basic", "starvation", "migration", "wrap", "aging",
-        "reset_core", "reset_axi", "axi", "random", "drain"]
+        "reset_core", "reset_axi", "axi", "random", "drain", "refresh"]
 
 
 # -----------------------------------------------------------------------------
@@ -102,6 +102,18 @@ def install(run, keys, queues, lookups=True):
     run.phase(writes=[insert(k, q) for k, q in zip(keys, queues)])
     if lookups:
         run.phase(lookups=[Lookup(k) for k in keys])
+
+
+def events_of(expired):
+    """Expected events, stamped within their marks unless hit since."""
+    events = []
+    for data, entry in expired:
+        if entry.hit or entry.stamp is None:
+            events.append((data, STAMP_ANY, 0, 0))
+        else:
+            events.append((data, STAMP_MARKS, entry.stamp[0],
+                           entry.stamp[1]))
+    return events
 
 
 # -----------------------------------------------------------------------------
@@ -303,6 +315,25 @@ def build_starvation():
                           ctl_after=[wait(80),
                                      axi_read(0x100 + 8 * COUNTER["COMMITS"],
                                               commits)])
+
+    # Each pending slot in turn holds the youngest insert of a starved bank
+    # The lookups keep its bank busy past the counter read, so only that
+    # slot's own wait count can get the insert out in time.
+    resident = {0: home}
+    for bank in range(1, 4):
+        resident[bank] = [placer.key(bank) for _ in range(24)]
+        install(run, resident[bank], [queue(run) for _ in resident[bank]])
+    installed = 0x100 + 8 * COUNTER["INSTALLED"]
+    for slot in range(8):
+        bank = slot % 4
+        burst = [placer.key(bank) for _ in range(slot + 1)]
+        expected = run.model.counters[COUNTER["INSTALLED"]] + len(burst)
+        run.phase(lookups=[Lookup(rng.choice(resident[bank]))
+                           for _ in range(400)],
+                  writes=[insert(k, queue(run)) for k in burst],
+                  write_start=20,
+                  ctl=[wait(250), axi_read(installed, expected)])
+        run.phase(lookups=[Lookup(k) for k in burst])
     run.finish()
     return run
 
@@ -470,16 +501,6 @@ def build_aging():
              run.write_register(REG_MIGRATION_IDLE, 0xFFFF)]
     run.start(extra=extra)
 
-    def events_of(expired, low, high):
-        events = []
-        for data, entry in expired:
-            if entry.hit or entry.stamp is None:
-                events.append((data, STAMP_ANY, 0, 0))
-            else:
-                events.append((data, STAMP_MARKS, entry.stamp[0],
-                               entry.stamp[1]))
-        return events
-
     # Tick rate: 3,200 cycles at 32 cycles a tick
     first = run.new_mark()
     second = run.new_mark()
@@ -497,7 +518,7 @@ def build_aging():
     expired = model.expire_idle()
     run.phase(ctl=[exp_ready(1), wait(100),
                    run.write_register(REG_CONTROL, 1)],
-              events=events_of(expired, first, second))
+              events=events_of(expired))
     run.phase(lookups=[Lookup(k) for k in together])
 
     # With exp_ready high the sweep stays on the bucket for the last two
@@ -509,7 +530,7 @@ def build_aging():
     expired = model.expire_idle()
     run.phase(ctl=[run.write_register(REG_CONTROL, 3), wait(2000),
                    run.write_register(REG_CONTROL, 1)],
-              events=events_of(expired, first, second), event_deadline=100)
+              events=events_of(expired), event_deadline=100)
 
     # A bucket spilling into the stash, a migrating flow and an idle one
     third = run.new_mark()
@@ -527,7 +548,7 @@ def build_aging():
     expired = model.expire_idle()
     run.phase(ctl=[run.write_register(REG_CONTROL, 3), wait(4000),
                    run.write_register(REG_CONTROL, 1)],
-              events=events_of(expired, third, fourth), settle=64)
+              events=events_of(expired), settle=64)
     run.phase(lookups=[Lookup(k) for k in flows])
     run.phase(writes=[update(updated, queue(run))])
 
@@ -550,13 +571,13 @@ def build_aging():
     run.phase(lookups=[Lookup(live) for _ in range(70)], lookup_gap=63,
               ctl=[run.write_register(REG_CONTROL, 3), wait_streams(),
                    run.write_register(REG_CONTROL, 1)],
-              events=events_of(expired, third, fourth), settle=400)
+              events=events_of(expired), settle=400)
     run.phase(lookups=[Lookup(k)
                        for k in reuse + [live, quiet, migrating, spill[5]]])
     expired = model.expire_idle(keep={migrating, spill[5]})
     run.phase(ctl=[run.write_register(REG_CONTROL, 3), wait(2500),
                    run.write_register(REG_CONTROL, 1)],
-              events=events_of(expired, third, fourth), settle=200)
+              events=events_of(expired), settle=200)
     run.phase(lookups=[Lookup(live)])
 
     # Inserts and updates while the sweep runs
@@ -580,6 +601,27 @@ def build_aging():
     run.phase(lookups=[Lookup(k) for k in crowd + [spill[5], migrating]],
               lookup_gap=1,
               ctl=[wait_streams(), run.write_register(REG_CONTROL, 1)])
+
+    # Every way of every bucket expires once while idle
+    # A hit bit that is never written keeps its power-up value, so each way
+    # needs an idle flow of its own. Full buckets need no other flows.
+    run.phase(ctl=[reset(RESET_CORE)])
+    model.core_reset()
+    run.start(extra=[run.write_register(REG_TICK_PRESCALE, 31),
+                     run.write_register(REG_AGE_TIMEOUT, 2)])
+    for part in range(16):
+        buckets = range(part, 256, 16)
+        flows = [run.key(bank, bucket) for bucket in buckets
+                 for bank in range(4) for _ in range(WAYS)]
+        run.phase(ctl=[run.ctl_mark(first)])
+        run.phase(writes=[insert(k, queue(run)) for k in flows],
+                  stamp=(first, second))
+        run.phase(ctl=[run.ctl_mark(second), wait(200)])
+        expired = model.expire_idle()
+        assert len(expired) == len(flows)
+        run.phase(ctl=[run.write_register(REG_CONTROL, 3), wait(2500),
+                       run.write_register(REG_CONTROL, 1)],
+                  events=events_of(expired))
     run.finish()
     return run
 
@@ -1017,6 +1059,97 @@ def build_drain():
     return run
 
 
+# -----------------------------------------------------------------------------
+# refresh
+# -----------------------------------------------------------------------------
+def build_refresh():
+    run = Run("refresh", seed=121)
+    rng = run.rng
+    model = run.model
+
+    # A window of aging shorter than AGE_TIMEOUT expires every old flow that
+    # was not hit and only refreshes the rest, so the outcome does not depend
+    # on where the sweep stands. The wait before each window makes every
+    # flow older than AGE_TIMEOUT.
+    window = 4000
+    settle_age = 2500
+    extra = [run.write_register(REG_TICK_PRESCALE, 31),
+             run.write_register(REG_AGE_TIMEOUT, 160),
+             run.write_register(REG_MIGRATION_IDLE, 0xFFFF)]
+    run.start(extra=extra)
+
+    def aging_window(keys, expired, low, high):
+        stream = [Lookup(rng.choice(keys)) for _ in range(window // 4)]
+        run.phase(ctl=[run.ctl_mark(low)])
+        run.phase(lookups=stream, lookup_gap=3,
+                  ctl=[run.write_register(REG_CONTROL, 3), wait(window),
+                       run.write_register(REG_CONTROL, 1), wait(64),
+                       run.ctl_mark(high)],
+                  events=events_of(expired), settle=64)
+
+    # Every way of every bucket and the whole stash of every bank
+    first = run.new_mark()
+    second = run.new_mark()
+    ways = {}
+    for bucket in range(256):
+        for way in range(WAYS):
+            for bank in range(4):
+                ways[(bank, bucket, way)] = run.key(bank, bucket)
+    stash = {}
+    for bank in range(4):
+        for index, bucket in enumerate(rng.sample(range(256), STASH_ENTRIES)):
+            stash[(bank, index)] = run.key(bank, bucket)
+    order = list(ways.values())
+    run.phase(ctl=[run.ctl_mark(first)])
+    run.phase(writes=[insert(k, queue(run)) for k in order[:2048]],
+              stamp=(first, second))
+    run.phase(writes=[insert(k, queue(run))
+                      for k in order[2048:] + list(stash.values())],
+              stamp=(first, second))
+    run.phase(ctl=[run.ctl_mark(second), wait(settle_age)])
+    for (bank, bucket, way), key in ways.items():
+        assert model.banks[bank].find(bucket, key)[0] == way
+    for (bank, index), key in stash.items():
+        assert model.banks[bank].find(0, key)[0] == 8 + index
+
+    # First window, one idle way in the first bucket of each hit-map group
+    idle = [ways[(bank, 4 * group, group % 4)]
+            for bank in range(4) for group in range(64)]
+    later = [ways[(bank, 4 * group, (group + 2) % 4)]
+             for bank in range(4) for group in range(64) if group % 32 != 31]
+    later += [stash[(bank, (2 * bank + offset) % STASH_ENTRIES)]
+              for bank in range(4) for offset in (0, 5)]
+    busy = [k for k in list(ways.values()) + list(stash.values())
+            if k not in set(idle)]
+    rng.shuffle(busy)
+    run.phase(lookups=[Lookup(k) for k in busy])
+    third = run.new_mark()
+    fourth = run.new_mark()
+    expired = model.sweep_round((third, fourth))
+    assert len(expired) == len(idle)
+    kept = [k for k in busy if k not in set(later)]
+    aging_window(kept, expired, third, fourth)
+    run.phase(lookups=[Lookup(k) for k in rng.sample(idle, 64)])
+
+    # Second window, idle ways refilled and another way of each group idle
+    refill = [run.key(bank, 4 * group)
+              for bank in range(4) for group in range(64)]
+    run.phase(writes=[insert(k, queue(run)) for k in refill])
+    run.phase(ctl=[wait(settle_age)])
+    busy = kept + refill
+    rng.shuffle(busy)
+    run.phase(lookups=[Lookup(k) for k in busy])
+    fifth = run.new_mark()
+    sixth = run.new_mark()
+    expired = model.sweep_round((fifth, sixth))
+    assert len(expired) == len(later)
+    aging_window(busy, expired, fifth, sixth)
+    run.phase(lookups=[Lookup(k) for k in rng.sample(later, 64)]
+              + [Lookup(k) for k in rng.sample(busy, 64)])
+    run.finish()
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "basic": build_basic,
@@ -1029,6 +1162,7 @@ BUILDERS = {
     "axi": build_axi,
     "random": build_random,
     "drain": build_drain,
+    "refresh": build_refresh,
 }
 
 

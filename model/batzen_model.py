@@ -478,6 +478,36 @@ class Model:
         self.count("EXPIRIES", len(events))
         return events
 
+    def sweep_round(self, stamp):
+        """One full sweep round in which every flow is past AGE_TIMEOUT.
+
+        A flow hit since the last visit is refreshed with the visit's tick
+        (stamp gives its mark range) and every other flow that is not
+        migrating expires."""
+        events = []
+        for bank_index, bank in enumerate(self.banks):
+            places = [(bucket, way, bank.ways[bucket][way])
+                      for bucket in range(BUCKETS) for way in range(WAYS)]
+            places += [(bank.stash_bucket[index], 8 + index, bank.stash[index])
+                       for index in range(STASH_ENTRIES)]
+            for bucket, slot, entry in places:
+                if entry is None:
+                    continue
+                if entry.hit:
+                    entry.hit = False
+                    entry.stamp = stamp
+                    continue
+                if entry.migrating:
+                    continue
+                events.append(self.expiry_event(bank_index, bucket, slot,
+                                                entry))
+                if slot >= 8:
+                    bank.stash[slot - 8] = None
+                else:
+                    bank.ways[bucket][slot] = None
+        self.count("EXPIRIES", len(events))
+        return events
+
     @staticmethod
     def expiry_event(bank_index, bucket, slot, entry):
         data = ((bank_index << 62) | (bucket << 54) | (slot << 50)

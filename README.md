@@ -54,7 +54,7 @@ Closed:
 - RTL of every level at full size, with the bank decision restructured for
   timing and its port trace kept identical to the first decision RTL
   (`make bank-trace-check`, `runs/bank_decision_restructure.rst`).
-- Top-level testbench of eleven runs (`tb/`, cases in `tests/cases/top/`)
+- Top-level testbench of twelve runs (`tb/`, cases in `tests/cases/top/`)
   and the bank's own testbench (`tests/bank/`); all pass on the RTL, also
   from random start states.
 - Constraints by mode for every level, the flow through placement at every
