@@ -35,10 +35,13 @@ the flow's setup repair, with typical-only SRAM timing (an estimate).
 | Utilization (plan formula) | bank 56%, frontend 62% | bank 46.5%, frontend 41.1% before the clock tree and hold buffers | bank-place-6, frontend-place-6 |
 | Channels between partitions | at most 10 um | 5.9 um | top-place-3 |
 | Static IR drop | 2.0% per partition, 1.0% top | not measured | |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff run --only mutants` at the top |
+| Coverage, lines and branches | 90% | met at the top | `signoff run --only coverage` at the top |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design, bench and the early constraint checks pass at every level; the full run has not been made | CI |
 
-The figures come from commit b639eef and the runs named, recorded in
-`runs/README.rst`.
+The figures come from commit 561278c and the runs named, recorded in
+`runs/README.rst`. A whole CI run from a fresh clone took 37 minutes
+(the aim is 20), most of it the bank, frontend and top flows to placement.
 
 ## What is closed and what is open
 
