@@ -179,3 +179,4 @@ $(LEVELS:%=clean-%): clean-%:
 -include tb/bench.mk
 -include scripts/checks.mk
 -include tests/bank/trace.mk
+-include flow/views.mk

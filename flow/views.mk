@@ -1,0 +1,92 @@
+# ============================================================================
+# views.mk: partition views for the top and flat timing
+# ============================================================================
+
+# Database the views are written from: placed, cts, routed or final
+VIEW_STAGE   ?= final
+VIEW_DIR     := $(BUILD)/views
+VIEW_CORNERS := slow fast typical
+
+design_bank     := batzen_bank
+design_frontend := batzen_frontend
+
+# ------------------------------------------------------------------ views ---
+# The flow's environment sets FLOW_SCAN_ENABLE_FREE, so scan_en stays free
+# and the views also carry the shift arcs that the top's shift mode times.
+define view_rules
+$(VIEW_DIR)/$(1)/stage: FORCE
+	@mkdir -p $$(@D)
+	@echo $(VIEW_STAGE) | cmp -s - $$@ || echo $(VIEW_STAGE) > $$@
+
+$(VIEW_DIR)/$(1)/func.sdc: constraints/$(1)/func.sdc
+	@mkdir -p $$(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$< > $$@
+	! grep -n set_driving_cell $$@
+
+$(BUILD)/$(1)/$(design_$(1)).lef: $(VIEW_DIR)/$(1)/stage $(wildcard $(BUILD)/$(1)/$(VIEW_STAGE).odb) \
+    flow/common/views.tcl
+	test -f $(BUILD)/$(1)/$(VIEW_STAGE).odb || \
+	  { echo "views: $(BUILD)/$(1)/$(VIEW_STAGE).odb does not exist"; exit 1; }
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=views_lef VIEW_KIND=lef VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb \
+	  VIEW_LEF=$$@ VIEW_PINS=$(VIEW_DIR)/$(1)/pins.txt > $(VIEW_DIR)/$(1)/lef.log 2>&1 || \
+	  { tail -20 $(VIEW_DIR)/$(1)/lef.log; rm -f $$@; exit 1; }
+	grep '^abstract' $(VIEW_DIR)/$(1)/lef.log
+
+$(BUILD)/$(1)/$(design_$(1))_%.lib: $(VIEW_DIR)/$(1)/stage $(wildcard $(BUILD)/$(1)/$(VIEW_STAGE).odb) \
+    $(VIEW_DIR)/$(1)/func.sdc flow/common/views.tcl
+	test -f $(BUILD)/$(1)/$(VIEW_STAGE).odb || \
+	  { echo "views: $(BUILD)/$(1)/$(VIEW_STAGE).odb does not exist"; exit 1; }
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  RUN_LOG_NAME_STEM=views_$$* VIEW_KIND=lib VIEW_CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) \
+	  VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(VIEW_DIR)/$(1)/func.sdc \
+	  VIEW_SPEF=$(VIEW_DIR)/$(1)/$(VIEW_STAGE)_$$*.spef VIEW_LIB=$$@ \
+	  > $(VIEW_DIR)/$(1)/$$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$(1)/$$*.log; rm -f $$@; exit 1; }
+	test -s $$@
+
+# Each view read alone by OpenSTA and held to the abstract's pins
+.PHONY: $(1)-views
+$(1)-views: $(BUILD)/$(1)/$(design_$(1)).lef $(VIEW_CORNERS:%=$(BUILD)/$(1)/$(design_$(1))_%.lib)
+	VIEW_KIND=check VIEW_DESIGN=$(design_$(1)) VIEW_PINS=$(VIEW_DIR)/$(1)/pins.txt \
+	  VIEW_LIBS="$(VIEW_CORNERS:%=$(BUILD)/$(1)/$(design_$(1))_%.lib)" \
+	  sta -no_splash -exit flow/common/views.tcl
+endef
+
+$(foreach level,bank frontend,$(eval $(call view_rules,$(level))))
+
+.PHONY: views
+views: bank-views frontend-views
+
+# ------------------------------------------------------------ flat timing ---
+# Every level's final netlist and extracted parasitics from the flow. With
+# FLAT_TRIAL=1 other netlists may be named and the parasitics left out.
+FLAT_DIR   := $(VIEW_DIR)/flat
+FLAT_TRIAL ?= 0
+flat_netlist_top      ?= $(call results,top)/6_final.v
+flat_netlist_bank     ?= $(call results,bank)/6_final.v
+flat_netlist_frontend ?= $(call results,frontend)/6_final.v
+flat_spef_top         ?= $(call results,top)/6_final.spef
+flat_spef_bank        ?= $(call results,bank)/6_final.spef
+flat_spef_frontend    ?= $(call results,frontend)/6_final.spef
+
+# The corner's libraries as the top's flow reads them
+flat_libs = $(shell $(call ORFS,top) -s print-$(1) print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
+
+# Slow for setup, fast for hold, one corner a session
+define flat_rules
+.PHONY: check-flat-timing-$(1)
+check-flat-timing-$(1):
+	@mkdir -p $(FLAT_DIR)
+	FLAT_CORNER=$(1) FLAT_TRIAL=$(FLAT_TRIAL) FLAT_LIBS="$$(call flat_libs,$(2))" \
+	  FLAT_SDC=constraints/top/func.sdc FLAT_TOP=batzen_fst \
+	  FLAT_NETLIST_TOP=$$(flat_netlist_top) FLAT_NETLIST_BANK=$$(flat_netlist_bank) \
+	  FLAT_NETLIST_FRONTEND=$$(flat_netlist_frontend) FLAT_SPEF_TOP=$$(flat_spef_top) \
+	  FLAT_SPEF_BANK=$$(flat_spef_bank) FLAT_SPEF_FRONTEND=$$(flat_spef_frontend) \
+	  sta -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$(1).log
+endef
+
+$(eval $(call flat_rules,slow,WC_NLDM_LIB_FILES))
+$(eval $(call flat_rules,fast,BC_NLDM_LIB_FILES))
+
+.PHONY: check-flat-timing
+check-flat-timing: check-flat-timing-slow check-flat-timing-fast
