@@ -5,14 +5,16 @@
 # --------------------------------------------------------- before the tree ---
 # The tree builder would give the six SRAMs a tree of their own, arriving
 # well apart from the flops. Their clock pins are taken off for the build
-# and hung on the nearest leaf of the flop tree afterwards.
+# and driven afterwards by buffers of their own, fed from the flop tree two
+# buffer levels above its leaves.
 if {![info exists ::macro_clock_pins]} {
   set ::macro_clock_pins [detach_macro_clocks clk]
   return
 }
 
 # ---------------------------------------------------------- after the tree ---
-attach_macro_clocks $::macro_clock_pins
+attach_macro_clocks $::macro_clock_pins 2
+detailed_placement
 estimate_parasitics -placement
 
 # Port budgets now count from the mean arrival of the built tree.
@@ -20,7 +22,10 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 
 # --------------------------------------------------------------- repair ---
-repair_timing_helper
+# Hold needs about 6,000 buffers, more than the default limit of 20% of the
+# instances. Most sit on the scan paths between the gated and the ungated
+# trees, which share only the clk port, and on the input ports.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 report_tns

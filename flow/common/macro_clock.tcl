@@ -52,25 +52,52 @@ proc ungated_leaf {inst} {
   return 0
 }
 
-# Connects each detached pin to the nearest ungated leaf net of the tree,
-# found as a net driven by a buffer whose name matches the leaf buffers.
-proc attach_macro_clocks {detached {leaf_pattern clkbuf_leaf_*}} {
+# True when a leaf net clocks registers directly, not clock gates.
+proc register_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The net that feeds a clock buffer's input.
+proc buffer_input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Gives each detached pin a buffer of its own, a copy of the nearest ungated
+# register leaf buffer, fed from the net that lies levels_up buffers above
+# that leaf's output.
+# A macro clock pin loads a leaf with 25 fF, which delays that leaf's flops
+# by about 40 ps and the macro with them. Its own buffer keeps the leaf
+# intact. Fed from two levels up, it makes good the longer wire to the pin,
+# so the macro is clocked with its flops or a little ahead of them.
+proc attach_macro_clocks {detached {levels_up 2} {leaf_pattern clkbuf_leaf_*}} {
   set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   set leaves {}
   foreach inst [$block getInsts] {
     if {![string match $leaf_pattern [$inst getName]] || ![ungated_leaf $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend leaves [list [$iterm getNet] {*}[$inst getLocation]]
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [register_leaf [$iterm getNet]]} {
+        lappend leaves [list $inst {*}[$inst getLocation]]
       }
     }
   }
   if {![llength $leaves] && [llength $detached]} {
-    error "attach_macro_clocks: no ungated leaf buffer matches $leaf_pattern"
+    error "attach_macro_clocks: no ungated register leaf matches $leaf_pattern"
   }
 
+  set count 0
   foreach entry $detached {
     lassign $entry inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -78,15 +105,46 @@ proc attach_macro_clocks {detached {leaf_pattern clkbuf_leaf_*}} {
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y
+      lassign $leaf inst leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best $inst
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "attach_macro_clocks: %s/%s on %s (%.1f um away)" $inst_name $pin_name \
-      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    # tap point
+    set source [$best findITerm Y]
+    set source [$source getNet]
+    set climbed 0
+    set upper $best
+    while {$climbed < $levels_up} {
+      set net [buffer_input_net $upper]
+      if {$net eq "NULL"} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set source $net
+        break
+      }
+      set source $net
+      set upper [$driver getInst]
+      incr climbed
+    }
+
+    # own buffer next to the pin
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr count
+    puts [format "attach_macro_clocks: %s/%s by %s from %s (leaf %s %.1f um away)" \
+      $inst_name $pin_name [$buffer getName] [$source getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
   }
 }
