@@ -36,6 +36,17 @@ bank-cts-2        bank      clock tree, failed in hold repair        +0.30 est. 
 bank-place-4      bank      placement                                -17.98 est.  -124.6 est.  not run      not run   not run  3,635.0   44.9%
 bank-place-5      bank      placement                                +0.30 est.   0.00 est.    not run      not run   not run  3,757.4   46.4%
 bank-place-6      bank      placement                                +2.64 est.   0.00 est.    not run      not run   not run  3,767.3   46.5%
+bank-cts-3        bank      clock tree, failed in hold repair        not kept     not kept     -13.45 est.  not run   not run  not kept  not kept
+bank-cts-4        bank      clock tree                               +0.18 est.   0.00 est.    +10.32 est.  not run   not run  not kept  not kept
+bank-grt-1        bank      global route, stopped                    not kept     not kept     not kept     overflow  not run  not kept  not kept
+bank-grt-2        bank      global route, stopped                    not kept     not kept     not kept     5,735     not run  not kept  not kept
+bank-place-7      bank      placement                                +0.86 est.   0.00 est.    not run      not run   not run  not kept  46.5%
+bank-cts-5        bank      clock tree                               -2.11 est.   -4.43 est.   +9.73 est.   not run   not run  not kept  55.2%
+bank-grt-3        bank      global route, stopped                    not kept     not kept     not kept     overflow  not run  not kept  not kept
+bank-grt-4        bank      global route, failed (GRT-0116)          not kept     not kept     not kept     8         not run  not kept  not kept
+bank-place-8      bank      placement                                +0.61 est.   0.00 est.    not run      not run   not run  3,766     46.5%
+bank-cts-6        bank      clock tree                               +0.26 est.   0.00 est.    +15.0 est.   not run   not run  4,477     55.2%
+bank-route-1      bank      global route, detailed route running     +0.66 est.   0.00 est.    running      0         not run  not kept  not kept
 frontend-synth-1  frontend  synthesis                                not run      not run      not run      not run   not run  4,123     not run
 frontend-place-1  frontend  placement, no setup repair               -108.04      -67,160      not run      not run   not run  not kept  not kept
 frontend-place-2  frontend  placement, stopped by hand               not kept     not kept     not run      not run   not run  not kept  not kept
@@ -51,7 +62,7 @@ top-place-2       top       placement, check failed                  +42.3 est. 
 top-place-3       top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run  1,656.3   6.6%
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
 
-The current databases are bank-place-6, frontend-place-6 and top-place-3.
+The current databases are bank-cts-6 (bank-route-1 running), frontend-place-6 and top-place-3.
 
 2. Records
 ==========
@@ -65,6 +76,7 @@ First Synthesis                     bank-synth-1, frontend-synth-1, top-synth-1 
 Bank Floorplan                      bank-place-1, bank-place-2
 Bank Placement                      bank-place-3 to 6
 Bank Clock Tree Hold Failure        bank-cts-1, bank-cts-2
+Bank Clock Tree and Route           bank-cts-3 to 6, bank-grt-1 to 4, bank-place-7 and 8, bank-route-1
 Bank Decision Restructure           estimate before placement, bank-place-6
 Frontend Outline and Placement      frontend-place-1 to 6
 Top Outline and Placement           top-place-1 to 3
