@@ -12,7 +12,8 @@ bank partition placed four times, a frontend partition, and the top.
 ![Top level at placement: four banks along the south edge, the frontend above banks 1 and 2, the top's own logic in the side strips (run top-place-3)](runs/top_placed.png)
 
 The design is **not signed off**. Every level has been synthesized and
-placed; no level has been routed yet.
+placed, and the bank has a closed clock tree and a global route with no
+overflow; no level has been routed to GDS yet.
 
 ## Targets and measured results
 
@@ -24,7 +25,7 @@ the flow's setup repair, with typical-only SRAM timing (an estimate).
 |---|---|---|---|
 | Core clock at SS (setup WNS) | 1.0 GHz, slack >= 0 | bank +2.6 ps, frontend +0.9 ps, top +42.3 ps (own paths) at placement | bank-place-6, frontend-place-6, top-place-3 |
 | Placed setup WNS | no worse than -50 ps | met at every level | as above |
-| Hold at FF | slack >= 0 | not measured; the bank's clock tree failed in hold repair | bank-cts-2 |
+| Hold at SS and FF | slack >= 0 | bank met after the clock tree in the flow's own timing (6,808 hold buffers); frontend and top not measured | bank-cts-6 |
 | Lookups per 1,000 cycles | at least 950 | 1,000 | bench run `workload` |
 | Inserts per 1,000 cycles | at least 250 | 250 | bench run `workload` |
 | Lookup latency | at most 14 cycles | 10 cycles | bench run `workload` |
@@ -69,9 +70,11 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS, the hand-off views and a whole `signoff run` at
-  every level. The bank's clock tree failed in hold repair
-  (`runs/bank_cts_hold_failure.rst`).
+- Detailed routing, GDS, the routed hand-off views, flat timing and a whole
+  `signoff run` at every level. The bank's clock tree closes and its global
+  route has no overflow (`runs/bank_cts_route.rst`), but the routing over key
+  macro 2 has no margin left; the lasting fix is a floorplan change. The
+  frontend and top clock trees are not closed yet.
 - Utilization is below the targets at placement; the outlines are fixed at
   RTL freeze from the routed figures.
 - The key-compare path of the bank keeps +59 ps at placement, short of the
