@@ -7,7 +7,10 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 
 # --------------------------------------------------------------- repair ---
-repair_timing_helper
+# Hold takes about 5,500 buffers, more than the default limit of 20% of the
+# instances. They sit on the input ports, which are budgeted at -min 0, and
+# on the scan paths between the gated and the ungated trees.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 report_tns

@@ -31,9 +31,10 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 
 # ----------------------------------------------------------- floorplan ---
-# Outline from the first synthesis (the plan's utilization of 62%).
-export DIE_AREA  = 0 0 232.200 40.500
-export CORE_AREA = 1.080 1.080 231.120 39.420
+# Outline for 62% after the tree and hold repair at PENDING_DEPTH 8: 140
+# rows by 3,294 sites.
+export DIE_AREA  = 0 0 180.036 39.960
+export CORE_AREA = 1.080 1.080 178.956 38.880
 
 export FOOTPRINT_TCL      = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/common/post_floorplan.tcl

@@ -31,8 +31,10 @@ foreach bank {0 1 2 3} {
   lappend groups $group
 }
 
+# Bank 0's responses are kept clear of the corner where the lookup and
+# insert inputs enter, because both take hold buffers next to their pins.
 set bus_pins [llength [concat {*}$groups]]
-set edge_margin 2.0
+set edge_margin 10.0
 set gap [expr {($die_width - 2 * $edge_margin - $bus_pins * $bus_pitch) / 3.0}]
 set x $edge_margin
 foreach group $groups {
@@ -43,12 +45,16 @@ foreach group $groups {
 # Lookup and insert enter from the south end. The configuration comes in at
 # the north end, because the band above the frontend is too narrow to route
 # to. The edge needs M4 and M6 together to hold all of them.
+# The streams are spread, in whole M4 tracks of 0.048 um, over the height
+# that the configuration leaves, because every input takes a chain of hold
+# buffers beside its pin.
 set side_pitch 0.064
 set streams [ordered_ports {lkp_valid lkp_ready lkp_tag* lkp_key* ins_valid ins_ready ins_op ins_queue* ins_key*}]
 set config  [ordered_ports {cfg_enable cfg_migration_idle* now_tick* cfg_secret*}]
-place_port_row west {M4 M6} 1.0 $side_pitch $streams
-place_port_row west {M4 M6} [expr {$die_height - 1.0 - [llength $config] * $side_pitch}] \
-  $side_pitch $config
+set config_start [expr {$die_height - 1.0 - [llength $config] * $side_pitch}]
+set stream_pitch [expr {floor(($config_start - 2.0) / [llength $streams] / 0.048) * 0.048}]
+place_port_row west {M4 M6} 1.0 $stream_pitch $streams
+place_port_row west {M4 M6} $config_start $side_pitch $config
 
 # ------------------------------------------------------------- east edge ---
 set east_pitch 0.192
