@@ -728,30 +728,28 @@ the east end on M5 at every fourth track (0.192 um), from x = 109.3 um.
 8.3 Frontend
 ------------
 
-The frontend outline is 232.200 x 40.500 um. Its height is the most that the
-top leaves above the bank row, so the width follows from the area. The sizes
-are derived below.
+The frontend outline is 180.036 x 39.960 um (3,294 sites by 140 rows). It
+was sized from a trial clock tree on the depth-8 placement, so the tree and
+hold buffers are counted, as derived below.
 
 =============================================================  ===================
 Quantity                                                       Value
 =============================================================  ===================
-standard cells after the first synthesis (depth 16)            4,123 um2
-scan swap, taps, clock tree and hold buffers                   546 um2
-cells with 15% growth                                          5,370 um2
-core at 62%, 5,370 / 0.62                                      8,660 um2
-core height                                                    38.34 um
-core width, at least 8,660 / 38.34 = 225.9 um                  230.04 um
-outline, core plus 1.08 um on every side                       232.200 x 40.500 um
+standard cells and taps at placement (depth 8)                 3,627 um2
+clock tree and hold buffers of the trial tree                  540 um2
+cells after the tree                                           4,167 um2
+core at 62%, 4,167 / 0.62                                      6,721 um2
+core, 3,294 sites by 140 rows                                  6,723.7 um2
+outline                                                        180.036 x 39.960 um
 =============================================================  ===================
 
-The outline was sized from a synthesis at a ``PENDING_DEPTH`` of 16. At the
-chosen depth of 8 the same derivation gives a die of about 177 x 40.5 um, and
-the width is set at RTL freeze.
+After the clock tree the frontend reads 61.9% by the plan's formula. It has
+not yet been judged on a routed database.
 
 The four bank buses take the south edge in four groups, each ordered toward
 its bank, with 684 pins (171 a bank). At every fourth M5 track they need
-about 131 um of the 232 um. The west edge carries ``lkp_`` and ``ins_``
-(273 pins) and ``cfg_`` at its north end (162 pins), 435 pins on 40.5 um. It
+about 131 um of the 180 um, and the groups start 10 um in from each end. The west edge carries ``lkp_`` and ``ins_``
+(273 pins) and ``cfg_`` at its north end (162 pins), 435 pins on 40 um. It
 therefore uses M4 and M6 together at 0.064 um steps. The east edge carries
 ``dec_`` and ``drn_`` and ``evt_`` at its north end (72 pins). Clocks, reset
 and scan are on the north edge. The ``cfg_`` and ``evt_`` pins sit at the
@@ -775,8 +773,8 @@ width with the core insets, on the 0.054 um site grid          680.022 um
 height, 1.08 + 95.04 + 5.06 + 40.5 um and the north band       145.8 um
 channels between banks                                         5.90 to 5.95 um
 gap between the bank row and the frontend                      5.06 um
-frontend position (x)                                          223.92 to 456.12 um
-side strips beside the frontend                                about 222 x 48.6 um
+frontend position (x), centred over the two middle banks        249.99 to 430.03 um
+side strips beside the frontend                                about 248 x 48.6 um
 =============================================================  ===================
 
 The channels are within the 10 um limit. The top's own logic fills the two

@@ -54,6 +54,11 @@ frontend-place-3  frontend  placement                                met        
 frontend-place-4  frontend  placement                                +0.52        0.00         not run      not run   not run  4,550.4   51.6%
 frontend-place-5  frontend  placement                                +16.9        0.00         not run      not run   not run  3,600.3   40.8%
 frontend-place-6  frontend  placement                                +0.94        0.00         not run      not run   not run  3,626.7   41.1%
+frontend-place-7  frontend  placement, outline 180.036 x 39.960      met          0.00         not run      not run   not run  not kept  53.6%
+frontend-cts-1    frontend  clock tree (scratch, for sizing)         not kept     not kept     not kept     not run   not run  not kept  not kept
+frontend-grt-1    frontend  global route, failed                     not kept     not kept     not kept     1,019     not run  not kept  not kept
+frontend-cts-2    frontend  clock tree                               -20.6        -20.6        +15.0        not run   not run  not kept  61.9%
+frontend-grt-2    frontend  global route, detailed route running     -11.7        -11.7        +8.7         0         not run  4,164     61.9%
 top-synth-1       top       synthesis, failed in elaboration         not run      not run      not run      not run   not run  not run   not run
 top-synth-2       top       synthesis, netlist unreadable            not run      not run      not run      not run   not run  not run   not run
 top-synth-3       top       synthesis                                not run      not run      not run      not run   not run  1,226.7   not run
@@ -62,7 +67,7 @@ top-place-2       top       placement, check failed                  +42.3 est. 
 top-place-3       top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run  1,656.3   6.6%
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
 
-The current databases are bank-cts-6 (bank-route-1 running), frontend-place-6 and top-place-3.
+The current databases are bank-cts-6 (bank-route-1 running), frontend-cts-2 (frontend-grt-2, detailed route running) and top-place-3. frontend-place-7 to frontend-grt-2 are described in Frontend Clock Tree and Route.
 
 2. Records
 ==========
