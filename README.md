@@ -33,7 +33,7 @@ the flow's setup repair, with typical-only SRAM timing (an estimate).
 | Frontend cells | about 20,000 | 23,086 after synthesis at PENDING_DEPTH 8 | frontend-place-6 |
 | Top cells of its own | about 10,000 | 9,023 after synthesis (partitions included as 5 instances) | top-place-3 |
 | SLVT share per level | at most 35% | bank 8.3%, frontend 5.7%, top 6.6% | placed databases |
-| Utilization (plan formula) | bank 56%, frontend 62% | bank 46.5%, frontend 41.1% before the clock tree and hold buffers | bank-place-6, frontend-place-6 |
+| Utilization (plan formula) | bank 56%, frontend 62% | bank 55.2%, frontend 61.9% after the clock tree; not yet judged routed | bank-cts-6, frontend-cts-2 |
 | Channels between partitions | at most 10 um | 5.9 um | top-place-3 |
 | Static IR drop | 2.0% per partition, 1.0% top | not measured | |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff run --only mutants` at the top |
@@ -74,9 +74,9 @@ Open:
   `signoff run` at every level. The bank's clock tree closes and its global
   route has no overflow (`runs/bank_cts_route.rst`), but the routing over key
   macro 2 has no margin left; the lasting fix is a floorplan change. The
-  frontend and top clock trees are not closed yet.
-- Utilization is below the targets at placement; the outlines are fixed at
-  RTL freeze from the routed figures.
+  frontend's clock tree and global route are done (`runs/frontend_cts_route.rst`); the top's clock tree has not been built.
+- Utilization is judged only on routed databases, which do not exist yet;
+  the outlines are fixed at RTL freeze from the routed figures.
 - The key-compare path of the bank keeps +59 ps at placement, short of the
   100 ps that the late change needs after routing.
 - Peak insert acceptance at the port is one insert every two cycles (the
