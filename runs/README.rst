@@ -46,7 +46,7 @@ bank-grt-3        bank      global route, stopped                    not kept   
 bank-grt-4        bank      global route, failed (GRT-0116)          not kept     not kept     not kept     8         not run  not kept  not kept
 bank-place-8      bank      placement                                +0.61 est.   0.00 est.    not run      not run   not run  3,766     46.5%
 bank-cts-6        bank      clock tree                               +0.26 est.   0.00 est.    +15.0 est.   not run   not run  4,477     55.2%
-bank-route-1      bank      global route, detailed route running     +0.66 est.   0.00 est.    running      0         not run  not kept  not kept
+bank-route-1      bank      global route, stopped after repair       +0.66 est.   0.00 est.    not kept     0         not run  not kept  not kept
 frontend-synth-1  frontend  synthesis                                not run      not run      not run      not run   not run  4,123     not run
 frontend-place-1  frontend  placement, no setup repair               -108.04      -67,160      not run      not run   not run  not kept  not kept
 frontend-place-2  frontend  placement, stopped by hand               not kept     not kept     not run      not run   not run  not kept  not kept
@@ -67,7 +67,7 @@ top-place-2       top       placement, check failed                  +42.3 est. 
 top-place-3       top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run  1,656.3   6.6%
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
 
-The current databases are bank-cts-6 (bank-route-1 running), frontend-cts-2 (frontend-grt-2, detailed route running) and top-place-3. frontend-place-7 to frontend-grt-2 are described in Frontend Clock Tree and Route.
+The current databases are bank-cts-6 (bank-route-1 stopped in the incremental global route after repair), frontend-cts-2 (frontend-grt-2, detailed route running) and top-place-3. frontend-place-7 to frontend-grt-2 are described in Frontend Clock Tree and Route.
 
 2. Records
 ==========

@@ -198,10 +198,22 @@ and the top's pin plan.
 5. Not run or unchecked
 =======================
 
-Detailed routing of bank-route-1 was still running when this record was
-written, and the final stage, the routed picture and the sign-off run had
-not been reached, so no DRC count, extracted timing or routed utilization
-exists yet. The clock slew limit, the port skew limit and the
+bank-route-1 did not reach detailed routing. Its first global route had no
+overflow (36.98% of M2 to M6 used, 387,681 um of wire, 9 min 15 s), and the
+setup and hold repair that follows it took 328 s for 155 endpoints. The
+incremental global route after that repair then stayed in its congestion
+iterations, repeating the warnings below for over 40 minutes, and the run
+was stopped by hand.
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_hit_map.g_group\[54\].u_gate.gated_clk
+
+The repair buffers land in the same columns over key macro 2 that had no
+margin left, which supports the floorplan change above as the next step. No
+DRC count, extracted timing or routed utilization exists yet, and the final
+stage, the routed picture and the sign-off run were not reached. The clock slew limit, the port skew limit and the
 shift mode were not measured on the tree. Global routes 1 to 4 ran on clock
 tree databases outside the make stages, and bank-grt-4 on a placement made
 with the 10% setting. The comments of the two clock scripts were corrected after bank-route-1
