@@ -72,8 +72,9 @@ Open:
 
 - Detailed routing, GDS, the routed hand-off views, flat timing and a whole
   `signoff run` at every level. The bank's clock tree closes and its global
-  route has no overflow (`runs/bank_cts_route.rst`), but the routing over key
-  macro 2 has no margin left; the lasting fix is a floorplan change. The
+  route has no overflow (`runs/bank_cts_route.rst`), but the reroute after the
+  timing repair did not converge over key macro 2, where the routing has no
+  margin left; the next step is a floorplan change. The
   frontend's clock tree and global route are done (`runs/frontend_cts_route.rst`); the top's clock tree has not been built.
 - Utilization is judged only on routed databases, which do not exist yet;
   the outlines are fixed at RTL freeze from the routed figures.
