@@ -2,17 +2,19 @@
 # =============================================================================
 # batzen_cases.py: generates the top-level bench runs
 # =============================================================================
+import copy
 import os
 import sys
 
-from batzen_model import (COUNTER, MISS, REG_AGE_TIMEOUT, REG_CONTROL, REG_ID,
-                          REG_MIGRATION_IDLE, REG_NOW_TICK, REG_SECRET0,
-                          REG_STATUS, REG_TICK_PRESCALE, STASH_ENTRIES, WAYS)
+from batzen_model import (COUNTER, MIGRATION_ENTRIES, MISS, REG_AGE_TIMEOUT,
+                          REG_CONTROL, REG_ID, REG_MIGRATION_IDLE,
+                          REG_NOW_TICK, REG_SECRET0, REG_STATUS,
+                          REG_TICK_PRESCALE, STASH_ENTRIES, WAYS)
 from batzen_script import (FLAG_LATENCY, FLAG_MEASURE, RESET_AXI,
                            RESET_BOTH, RESET_CORE, RESP_EITHER, RESP_OKAY,
                            RESP_SLVERR, STAMP_ANY, STAMP_MARKS, Lookup, Run,
                            axi_read, axi_write, axi_write_read, drain,
-                           exp_ready, insert, reset, update, wait,
+                           exp_ready, field, insert, reset, update, wait,
                            wait_decided, wait_streams)
 
 GENERATOR = "model/batzen_cases.py"
@@ -114,6 +116,94 @@ def events_of(expired):
             events.append((data, STAMP_MARKS, entry.stamp[0],
                            entry.stamp[1]))
     return events
+
+
+def answers_with_reports(run, stream, reports):
+    """Answers on a copy of the model, each report after its lookup."""
+    model = copy.deepcopy(run.model)
+    tag = run.tag
+    answers = []
+    for number, lookup in enumerate(stream):
+        tag = (tag + 1) & 0xFFFF
+        answers.append(model.lookup(lookup.key, tag))
+        for queue_value, index in reports.get(number, []):
+            model.drain_report(queue_value, index)
+    return answers
+
+
+def watch(run, position):
+    """Mark a lookup record for the bench's check of steering order."""
+    run.records[position] |= field(1, 7, 7)
+
+
+def report_beside_steer(run, background, offsets):
+    """Report of T while the flow's next lookup is steered, at each offset.
+
+    The report names the flow's last steered tag, so it drains the entry only
+    if it is applied before the next lookup is steered. Which side it falls
+    on is timing, so the next lookup may take either queue, but every later
+    lookup must take the same one until a report passes it. Each migration
+    entry holds one of the flows, so every entry meets every offset."""
+    model = run.model
+    rng = run.rng
+    placer = Placer(run)
+    block = 30
+    before, steered, after = 2, 14, 18
+    for offset in offsets:
+        flows = [placer.key() for _ in range(MIGRATION_ENTRIES)]
+        queues = distinct_queues(run, 2 * len(flows))
+        old, new = queues[:len(flows)], queues[len(flows):]
+        install(run, flows, old)
+        run.phase(writes=[update(f, q) for f, q in zip(flows, new)])
+        assert all(m.state == "open" for m in model.migrations)
+
+        stream = [Lookup(rng.choice(background))
+                  for _ in range(len(flows) * block)]
+        ctl = []
+        early = {}
+        late = {}
+        tags = []
+        for number, flow in enumerate(flows):
+            base = number * block
+            for position in (before, steered, after):
+                stream[base + position] = Lookup(flow)
+            tag = (run.tag + base + before + 1) & 0xFFFF
+            tags.append(tag)
+            early[base + before] = [(old[number], tag)]
+            late[base + steered] = [(old[number], tag)]
+            ctl += [wait_decided(base + steered - offset),
+                    drain(old[number], tag, slot=number)]
+        early = answers_with_reports(run, stream, early)
+        late = answers_with_reports(run, stream, late)
+        start = len(run.records)
+        run.phase(lookups=stream, ctl=ctl,
+                  extra_dependencies={flow: [(number, [new[number]])]
+                                      for number, flow in enumerate(flows)})
+        for number, flow in enumerate(flows):
+            base = number * block
+            assert early[base + steered] == early[base + after] == new[number]
+            assert late[base + steered] == late[base + after] == old[number]
+            last = (tags[number] + after - before) & 0xFFFF
+            run.records[start + 1 + base + after] = Run.lookup_word(
+                stream[base + after], last, old[number],
+                [(number, [old[number], new[number]])])
+            for position in (before, steered, after):
+                watch(run, start + 1 + base + position)
+
+            # The model takes the report after the steered lookup
+            assert not model.drain_report(old[number], tags[number])
+
+        # A report of the last lookup drains the entry on either side
+        ctl = []
+        for number in range(len(flows)):
+            last = (tags[number] + after - before) & 0xFFFF
+            assert model.drain_report(old[number], last)
+            ctl.append(drain(old[number], last))
+        run.phase(ctl=ctl + [wait(100)], settle=32)
+        start = len(run.records)
+        run.phase(lookups=[Lookup(f) for f in flows for _ in range(2)])
+        for position in range(2 * len(flows)):
+            watch(run, start + 1 + position)
 
 
 # -----------------------------------------------------------------------------
@@ -334,6 +424,21 @@ def build_starvation():
                   write_start=20,
                   ctl=[wait(250), axi_read(installed, expected)])
         run.phase(lookups=[Lookup(k) for k in burst])
+
+    # Each migration entry in turn commits alone under the bank 0 stream
+    run.phase(ctl=[run.write_register(REG_MIGRATION_IDLE, 0xFFFF)])
+    movers = [placer.key(0) for _ in range(MIGRATION_ENTRIES)]
+    queues = distinct_queues(run, 2 * len(movers))
+    install(run, movers, queues[:len(movers)])
+    run.phase(writes=[update(k, q)
+                      for k, q in zip(movers, queues[len(movers):])])
+    assert all(m.state == "open" for m in run.model.migrations)
+    commit_count = 0x100 + 8 * COUNTER["COMMITS"]
+    for mover in movers:
+        commits = run.model.counters[COUNTER["COMMITS"]] + 1
+        report_during_lookups(run, mover, home, count=400, report_at=200,
+                              ctl_after=[wait(80),
+                                         axi_read(commit_count, commits)])
     run.finish()
     return run
 
@@ -485,6 +590,32 @@ def build_wrap():
     run.phase(lookups=[Lookup(flow)])
     report(0)
     run.phase(lookups=[Lookup(flow), Lookup(background[0])])
+
+    # Every migration entry past 2^16 tags: a report of T - 1, then of T
+    run.phase(lookups=[Lookup(rng.choice(background), repeat=255)],
+              settle=32)
+    assert run.model.newest_tag >= 1 << 16
+    movers = [placer.key() for _ in range(MIGRATION_ENTRIES)]
+    queues = distinct_queues(run, 2 * len(movers))
+    old_queues, new_queues = queues[:len(movers)], queues[len(movers):]
+    install(run, movers, old_queues)
+
+    # The report input then holds an index below every first report, so an
+    # entry that took the first report as a later one would read it a wrap
+    # low.
+    assert not run.model.drain_report(0xFFF, 0)
+    run.phase(ctl=[drain(0xFFF, 0)], settle=32)
+    run.phase(writes=[update(k, q) for k, q in zip(movers, new_queues)])
+    run.phase(lookups=[Lookup(k) for k in movers])
+    for offset in (-1, 0):
+        ctl = []
+        for mover, old_value in zip(movers, old_queues):
+            target = (last_tag(run, mover) + offset) & 0xFFFF
+            drained = run.model.drain_report(old_value, target)
+            assert bool(drained) == (offset == 0)
+            ctl.append(drain(old_value, target))
+        run.phase(ctl=ctl, settle=32)
+        run.phase(lookups=[Lookup(k) for k in movers])
     run.finish()
     return run
 
@@ -1012,6 +1143,10 @@ def build_drain():
               extra_dependencies={flow["first"]: [(0, [new["first"]])]})
     run.phase(ctl=[wait(60), counter("COMMITS"),
                    counter("DRAINS_BY_REPORT")])
+
+    # Report of T beside the next steered lookup, over a range of offsets
+    report_beside_steer(run, background, range(10))
+    run.phase(ctl=[counter("COMMITS"), counter("DRAINS_BY_REPORT")])
 
     # First reports at T + 16,384 and T + 16,385
     run.phase(writes=[update(flow["edge"], new["edge"]),

@@ -44,6 +44,8 @@ module batzen_tb;
   localparam int FIRST_PHASE_EDGE   = 10;
   localparam int MIN_CORE_RESET     = 8;
   localparam int MIN_AXI_RESET      = 8;
+  localparam int REPORT_LOG         = 32;
+  localparam int WATCHED_FLOWS      = 16;
 
   localparam logic [11:0] REG_CONTROL = 12'h004;
 
@@ -250,6 +252,19 @@ module batzen_tb;
   bit           event_matched [MAX_EVENTS];
   bit           exp_stalled;
   logic [63:0]  exp_stalled_data;
+
+  // Drain reports and the watched flow
+  logic [11:0]  report_queue [REPORT_LOG];
+  logic [15:0]  report_index [REPORT_LOG];
+  longint       report_edge  [REPORT_LOG];
+  int           report_count;
+  int           watch_count;
+  logic [119:0] watch_key     [WATCHED_FLOWS];
+  logic [11:0]  watch_old     [WATCHED_FLOWS];
+  logic [15:0]  watch_tag     [WATCHED_FLOWS];
+  longint       watch_edge    [WATCHED_FLOWS];
+  bit           watch_steered [WATCHED_FLOWS];
+  bit           watch_moved   [WATCHED_FLOWS];
 
   // Runtime counts since the last core reset
   longint       seen_lookups;
@@ -492,6 +507,8 @@ module batzen_tb;
                                answer_text(record[88:76]),
                                answer_text(record[75:63]),
                                write_edge[record[100:89]])));
+    if (record[7])
+      check_steering(record, seen, board_edge[slot]);
     if ((flags & FLAG_LATENCY) != 0)
       latency = edges - board_edge[slot];
     phase_decisions++;
@@ -501,6 +518,60 @@ module batzen_tb;
         seen_hits++;
     end
     board_head++;
+  endfunction
+
+  // ==========================================================================
+  // Steering order of a watched flow
+  // ==========================================================================
+  // A flow leaves its old queue only after a report of that queue passes the
+  // last lookup answered with it, and never returns to it.
+  function automatic bit report_passes(logic [11:0] queue, logic [15:0] tag,
+                                       longint accepted, longint decided);
+    int first;
+    first = report_count > REPORT_LOG ? report_count - REPORT_LOG : 0;
+    for (int i = first; i < report_count; i++) begin
+      if (report_queue[i % REPORT_LOG] == queue
+          && report_edge[i % REPORT_LOG] > accepted
+          && report_edge[i % REPORT_LOG] < decided
+          && 16'(report_index[i % REPORT_LOG] - tag) < 16'h8000)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // A flow is watched from its first marked lookup, whose record names the
+  // old queue. The oldest watched flow makes room for a new one.
+  function automatic void check_steering(logic [255:0] record,
+                                         logic [12:0] seen,
+                                         longint accepted);
+    int flow;
+    flow = -1;
+    for (int i = 0; i < WATCHED_FLOWS && i < watch_count; i++)
+      if (watch_key[i] == record[251:132])
+        flow = i;
+    if (flow < 0) begin
+      flow                = watch_count % WATCHED_FLOWS;
+      watch_key[flow]     = record[251:132];
+      watch_old[flow]     = record[114:103];
+      watch_steered[flow] = 0;
+      watch_moved[flow]   = 0;
+      watch_count++;
+    end
+    if (!seen[12] && seen[11:0] == watch_old[flow]) begin
+      if (watch_moved[flow])
+        fail($sformatf("tag %0d steered back to old queue %0d", dec_tag,
+                       watch_old[flow]));
+      watch_tag[flow]     = dec_tag;
+      watch_edge[flow]    = accepted;
+      watch_steered[flow] = 1;
+    end else begin
+      if (watch_steered[flow] && !watch_moved[flow]
+          && !report_passes(watch_old[flow], watch_tag[flow],
+                            watch_edge[flow], edges))
+        fail($sformatf("tag %0d left old queue %0d, but no report of it passed tag %0d",
+                       dec_tag, watch_old[flow], watch_tag[flow]));
+      watch_moved[flow] = 1;
+    end
   endfunction
 
   // ==========================================================================
@@ -603,6 +674,10 @@ module batzen_tb;
         drn_queue    = command[243:232];
         drn_index    = command[231:216];
         command_busy = 0;
+        report_queue[report_count % REPORT_LOG] = drn_queue;
+        report_index[report_count % REPORT_LOG] = drn_index;
+        report_edge[report_count % REPORT_LOG]  = edges + 1;
+        report_count++;
         if (command[215])
           write_edge[command[214:203]] = edges + 1;
       end
@@ -989,6 +1064,8 @@ module batzen_tb;
     seen_inserts        = 0;
     seen_updates        = 0;
     exp_stalled         = 0;
+    report_count        = 0;
+    watch_count         = 0;
     if (phase_active)
       skip_to_post_reset();
   endfunction

@@ -29,7 +29,7 @@ endmodule
 endef
 export BENCH_ICG_MODEL
 
-.PHONY: cases bench
+.PHONY: cases bench ci-coverage
 
 # ----------------------------------------------------------------------------
 # Generated stimulus and expected results
@@ -67,5 +67,18 @@ bench: $(BENCH_BINARY)
 	  [ $$verdict = PASS ] || failed=1; \
 	  printf '%-12s %-4s %6.2f s  %s\n' $$run $$verdict $$seconds \
 	    "$$(grep -h '^FIGURE' $(BENCH_DIR)/$$run.log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Coverage of every level, run in CI
+# ----------------------------------------------------------------------------
+COVERAGE_LEVELS := bank frontend top
+
+ci-coverage:
+	@failed=0; \
+	for level in $(COVERAGE_LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage -j $(SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/cov-$$level || failed=1; \
 	done; \
 	exit $$failed
