@@ -11,8 +11,11 @@ BUILD     := $(CURDIR)/build
 LEVELS    := bank frontend top
 STAGES    := synth floorplan place cts route final
 
-# Threads per OpenROAD run
-NUM_CORES ?= 4
+# Threads per OpenROAD run, fixed per level, since a run repeats exactly
+# only at the same thread count. The bank and the frontend run side by side.
+NUM_CORES_bank     ?= 8
+NUM_CORES_frontend ?= 6
+NUM_CORES_top      ?= 8
 
 # Yosys and ABC put their scratch files here
 export TMPDIR := /tmp
@@ -24,7 +27,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(NUM_CORES_$(1)) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -35,8 +38,8 @@ RTL_bank     = $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv))
 RTL_frontend = $(RTL_COMMON) $(sort $(wildcard rtl/frontend/*.sv))
 RTL_top      = $(RTL_COMMON) $(sort $(wildcard rtl/*/*.sv))
 
-# The check and abstract scripts run on finished stages and are no stage input.
-FLOW_COMMON := $(filter-out %/check_placed.tcl %/abstract.tcl,$(sort $(wildcard flow/common/*.tcl)))
+# The check and view scripts run on finished stages and are no stage input.
+FLOW_COMMON := $(filter-out %/check_placed.tcl %/views.tcl,$(sort $(wildcard flow/common/*.tcl)))
 
 inputs_synth     = flow/$(1)/config.mk constraints/$(1)/func.sdc $(RTL_$(1)) $(wildcard flow/$(1)/blackboxes.tcl)
 inputs_floorplan = flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
@@ -69,9 +72,10 @@ previous_cts       = place
 previous_route     = cts
 previous_final     = route
 
-# The top reads the partitions' abstracts from its synthesis on.
-extra_hash_top_synth = $(BUILD)/bank/stamps/place.hash $(BUILD)/frontend/stamps/place.hash
-extra_done_top_synth = $(BUILD)/bank/stamps/abstract.done $(BUILD)/frontend/stamps/abstract.done
+# The top reads the partitions' abstract LEFs from its synthesis on and
+# their Liberty views from its floorplan on (views.mk, by content).
+extra_hash_top_synth     = $(BUILD)/bank/stamps/lef.hash $(BUILD)/frontend/stamps/lef.hash
+extra_hash_top_floorplan = $(BUILD)/bank/stamps/lib.hash $(BUILD)/frontend/stamps/lib.hash
 
 # ----------------------------------------------------------- stage stamps ---
 # A stage is redone when the content of its inputs changes, not their
@@ -107,24 +111,11 @@ bank:     bank-final
 frontend: frontend-final
 top:      top-final
 
-# Partition abstracts for the top, from the placed database for now
-define abstract_rules
-$(BUILD)/$(1)/stamps/abstract.done: $(BUILD)/$(1)/stamps/place.done flow/common/abstract.tcl
-	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract ABSTRACT_LEF=$(BUILD)/$(1)/$(1).lef
-	touch $$@
-
-.PHONY: $(1)-abstract
-$(1)-abstract: $(BUILD)/$(1)/stamps/abstract.done
-endef
-
-$(foreach level,bank frontend,$(eval $(call abstract_rules,$(level))))
-
 # Layout picture of the placed database
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 image_lefs_bank     = $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
 image_lefs_frontend =
-image_lefs_top      = $(BUILD)/bank/bank.lef $(BUILD)/frontend/frontend.lef
+image_lefs_top      = $(BUILD)/bank/batzen_bank.lef $(BUILD)/frontend/batzen_frontend.lef
 
 define image_rules
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/stamps/place.done flow/common/image.py
@@ -159,13 +150,33 @@ ci-function:
 	signoff run signoff/frontend.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-frontend
 
 # Constraints of every level before routing: the placed bank, the other
-# levels' synthesized netlists
-ci-early: bank-place frontend-synth top-synth
+# levels' synthesized netlists. The top's synthesis reads the partitions'
+# abstracts, here taken from their placed databases.
+ci-early: bank-place frontend-place
+	$(MAKE) VIEW_STAGE=placed top-synth
 	signoff run signoff/bank.toml --early $(BUILD)/bank/placed.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-bank
 	signoff run signoff/frontend.toml --early $(BUILD)/frontend/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-frontend
 	signoff run signoff/top.toml --early $(BUILD)/top/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-top
 
-ci: ci-function ci-bank-place check-floorplan-bank bank-trace-check ci-early
+ci: ci-function ci-coverage ci-bank-place check-floorplan-bank bank-trace-check ci-early
+
+# ------------------------------------------------------------- sign-off ---
+# Every level to GDS, the partitions' views, then the command at every level
+# and the project's own checks. Every step runs, and the target fails at the
+# end if one of them failed.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) -j 2 bank-final frontend-final || failed="$$failed partitions"; \
+	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) top-final || failed="$$failed top"; \
+	for level in bank frontend top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record \
+	    --out $(BUILD)/signoff/$$level || failed="$$failed signoff-$$level"; \
+	done; \
+	$(MAKE) -k checks check-flat-timing || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step ran; the verdicts are in $(BUILD)/signoff"
 
 # ---------------------------------------------------------------- clean ---
 .PHONY: clean $(LEVELS:%=clean-%)

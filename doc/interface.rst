@@ -392,8 +392,8 @@ given in Batzen-FST Specification, section 4.6.
 ==============
 
 The bank's ports are listed below. All of them are on the north edge,
-clustered at its east end, and are registered next to their pins with the
-same 700 ps and 750 ps budgets as the frontend.
+centred over the middle of the bank, and are registered next to their pins
+with the same 700 ps and 750 ps budgets as the frontend.
 
 ====================  =====  ===  =============================================
 Port                  Width  Dir  Meaning

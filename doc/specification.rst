@@ -693,9 +693,8 @@ one channel and the backs of neighbouring pairs abut. From west to east the
 row is key macros 0 and 1, the state and timestamp macros, then key macros 2
 and 3. The four-way pick sits above the middle channel, where it sees the
 four match bits at the same distance and the state word beside it. The
-request and response registers line the strip north of the key macros. The
-free area above the two 256x64 macros holds the stash, write buffer, hit map
-and sweep.
+free area above the two 256x64 macros holds the stash, write buffer, hit map,
+sweep and the request and response registers, under the pins.
 
 The sizes are derived below.
 
@@ -722,8 +721,11 @@ The hold buffers are counted as five for each of about 700 SRAM inputs,
 which meets their 50 ps hold time at FF. They sit in the channel that the
 input faces.
 
-The bank has 280 signal pins, all on the north edge. They are clustered at
-the east end on M5 at every fourth track (0.192 um), from x = 109.3 um.
+The bank has 280 signal pins, all on the north edge. They are placed on M5
+at every fourth track (0.192 um), from x = 55.68 um, centred over the area
+between key macros 1 and 2 (55.37 to 109.66 um). At the east end, as first
+planned, the nets from the pins to the middle crossed key macro 2, where only
+M6 runs east-west, and global routing ran out of tracks there.
 
 8.3 Frontend
 ------------
@@ -761,7 +763,7 @@ is too narrow to route to.
 
 The top outline is 680.022 x 145.800 um. ``u_bank0`` to ``u_bank3`` stand
 west to east along the south edge in the orientations R0, R0, MY and MY, so
-every bank's pin cluster faces the middle. ``u_frontend`` is centred above
+the bank-bus end of every bank's pin row faces the middle. ``u_frontend`` is centred above
 ``u_bank1`` and ``u_bank2``, 5 um above the bank row. The sizes are derived
 below.
 

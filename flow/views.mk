@@ -50,6 +50,17 @@ $(1)-views: $(BUILD)/$(1)/$(design_$(1)).lef $(VIEW_CORNERS:%=$(BUILD)/$(1)/$(de
 	VIEW_KIND=check VIEW_DESIGN=$(design_$(1)) VIEW_PINS=$(VIEW_DIR)/$(1)/pins.txt \
 	  VIEW_LIBS="$(VIEW_CORNERS:%=$(BUILD)/$(1)/$(design_$(1))_%.lib)" \
 	  sta -no_splash -exit flow/common/views.tcl
+
+# Content hashes of the views, which the top's stages take as inputs
+$(BUILD)/$(1)/stamps/lef.hash: $(BUILD)/$(1)/$(design_$(1)).lef FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$< | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/stamps/lib.hash: $(VIEW_CORNERS:%=$(BUILD)/$(1)/$(design_$(1))_%.lib) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter %.lib,$$^) | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(foreach level,bank frontend,$(eval $(call view_rules,$(level))))

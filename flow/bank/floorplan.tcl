@@ -44,10 +44,13 @@ foreach {pin_right pin_left} $row {
 }
 
 # ------------------------------------------------------------------ ports ---
-# Every port sits on the north edge, clustered at the east end. The banks
-# placed mirrored at the top then have the cluster at their west end, so all
-# four face the frontend. The bank bus is innermost and in the frontend's
-# own order, so it routes straight up.
+# Every port sits on the north edge, centred over the middle area above the
+# state and timestamp macros, which holds the stash, write buffer, hit map
+# and the request and response registers. With the cluster at the east end,
+# the nets from the pins to the middle had to cross key macro 2 on M6 alone,
+# and global routing ran out of tracks there (bank-route-1). The order is
+# unchanged: scan, configuration and expiry to the west, the bank bus to the
+# east in the frontend's own order.
 set ports [ordered_ports {
   scan_in* scan_en scan_out* rst_n
   cfg_age_enable cfg_timeout* now_tick*
@@ -58,6 +61,10 @@ set ports [ordered_ports {
 }]
 
 set pitch 0.192
-set die_xh [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set start [expr {$die_xh - 2.0 - [llength $ports] * $pitch}]
+set middle_xl [expr {[[[$block findInst [lindex $row 2]] getBBox] xMin] / double($dbu)}]
+set middle_xh [expr {[[[$block findInst [lindex $row 3]] getBBox] xMax] / double($dbu)}]
+set centre [expr {($middle_xl + $middle_xh) / 2.0}]
+set start [expr {round(($centre - [llength $ports] * $pitch / 2.0) / $pitch) * $pitch}]
+puts [format "floorplan: %d ports from x = %.3f um, middle area %.2f to %.2f um" \
+  [llength $ports] $start $middle_xl $middle_xh]
 place_port_row north M5 $start $pitch $ports

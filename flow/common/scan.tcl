@@ -401,6 +401,53 @@ proc scan_stitch_chains {{sink_inst ""} {chains 4}} {
     incr filled $size
   }
 
+  # End each chain on the flop of its last domain nearest to the chain's end
+  # pin, so that the path to scan_out[k] (or to the sink's scan_in[k]) is
+  # short. The rest of the chain keeps its serpentine order.
+  set dbu [$block getDbUnitsPerMicron]
+  for {set k 0} {$k < $chains} {incr k} {
+    set chain_list [lindex $chain_units $k]
+    if {[llength $chain_list] < 2} {
+      continue
+    }
+    if {$sink_inst ne ""} {
+      set end_term [$sink findITerm "scan_in\[$k\]"]
+      if {$end_term eq "NULL"} {
+        error "scan_stitch_chains: $sink_inst has no scan_in\[$k\]"
+      }
+      lassign [$end_term getAvgXY] found end_x end_y
+    } else {
+      set end_bterm [$block findBTerm "scan_out\[$k\]"]
+      if {$end_bterm eq "NULL"} {
+        error "scan_stitch_chains: no port scan_out\[$k\]"
+      }
+      set box [$end_bterm getBBox]
+      set end_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set end_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set last_domain [lindex [lindex $chain_list end] 0]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach unit $chain_list {
+      lassign $unit unit_domain members
+      if {$unit_domain eq $last_domain} {
+        lassign [[lindex $members end] getLocation] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    set moved [lindex $chain_list $best]
+    set chain_list [concat [lreplace $chain_list $best $best] [list $moved]]
+    lset chain_units $k $chain_list
+    puts [format "scan_stitch_chains: chain %d ends on %s, %.1f um from its end pin" \
+            $k [[lindex [lindex $moved 1] end] getName] [expr {$best_distance / double($dbu)}]]
+  }
+
   # Stitch
   set lockups 0
   for {set k 0} {$k < $chains} {incr k} {

@@ -15,12 +15,18 @@ export PLATFORM        = asap7
 export ASAP7_USE_VT   = LVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The partitions' Liberty views, one corner each, time their ports from the
+# floorplan on. Synthesis reads only the kit's libraries.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(ROOT)/build/bank/batzen_bank_slow.lib \
+                        $(ROOT)/build/frontend/batzen_frontend_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(ROOT)/build/bank/batzen_bank_fast.lib \
+                        $(ROOT)/build/frontend/batzen_frontend_fast.lib
 
-# The partitions enter as abstracts of their placed databases.
-export ADDITIONAL_LEFS = $(ROOT)/build/bank/bank.lef \
-                         $(ROOT)/build/frontend/frontend.lef
+# The partitions enter as the abstracts of their views.
+export ADDITIONAL_LEFS = $(ROOT)/build/bank/batzen_bank.lef \
+                         $(ROOT)/build/frontend/batzen_frontend.lef
 
 # The partitions' RTL is read only for their ports, but it names the SRAM
 # macros, so their views are loaded for the reader as well.

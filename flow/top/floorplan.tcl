@@ -20,7 +20,7 @@ proc master_size {block inst_name} {
 
 # ------------------------------------------------------------- bank row ---
 # The banks stand west to east along the south edge. Banks 2 and 3 are
-# mirrored, so every bank's pin cluster faces the middle.
+# mirrored, so the bank-bus end of every bank's pin row faces the middle.
 lassign [master_size $block u_bank0] bank_width bank_height
 set channel [expr {($core_xh - $core_xl - 4 * $bank_width) / 3.0}]
 if {$channel > 10.0} {
