@@ -64,7 +64,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 export BLOCK_SDC              = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired to 10 ps: flat timing across the hierarchy reads hold
+# inside a partition a few ps worse than the partition alone, and the
+# flow's parasitics differ a little from sign-off's extraction.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ------------------------------------------------------------- routing ---

@@ -401,51 +401,71 @@ proc scan_stitch_chains {{sink_inst ""} {chains 4}} {
     incr filled $size
   }
 
-  # End each chain on the flop of its last domain nearest to the chain's end
-  # pin, so that the path to scan_out[k] (or to the sink's scan_in[k]) is
-  # short. The rest of the chain keeps its serpentine order.
+  # Begin each chain on the flop of its first domain nearest to scan_in[k],
+  # and end it on the one of its last domain nearest to its end pin, so that
+  # the port paths are short. Ungated flops are taken where there are any,
+  # because the port registers must be clocked close to the mean arrival
+  # and the gated trees arrive apart from it. The rest of the chain keeps
+  # its serpentine order.
   set dbu [$block getDbUnitsPerMicron]
   for {set k 0} {$k < $chains} {incr k} {
     set chain_list [lindex $chain_units $k]
-    if {[llength $chain_list] < 2} {
+    if {[llength $chain_list] < 3} {
       continue
     }
+    set start_box [[$block findBTerm "scan_in\[$k\]"] getBBox]
+    set start_xy [list [expr {([$start_box xMin] + [$start_box xMax]) / 2}] \
+                       [expr {([$start_box yMin] + [$start_box yMax]) / 2}]]
     if {$sink_inst ne ""} {
       set end_term [$sink findITerm "scan_in\[$k\]"]
       if {$end_term eq "NULL"} {
         error "scan_stitch_chains: $sink_inst has no scan_in\[$k\]"
       }
-      lassign [$end_term getAvgXY] found end_x end_y
+      set end_xy [lrange [$end_term getAvgXY] 1 2]
     } else {
       set end_bterm [$block findBTerm "scan_out\[$k\]"]
       if {$end_bterm eq "NULL"} {
         error "scan_stitch_chains: no port scan_out\[$k\]"
       }
       set box [$end_bterm getBBox]
-      set end_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set end_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set end_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set last_domain [lindex [lindex $chain_list end] 0]
-    set best -1
-    set best_distance 0
-    set index 0
-    foreach unit $chain_list {
-      lassign $unit unit_domain members
-      if {$unit_domain eq $last_domain} {
-        lassign [[lindex $members end] getLocation] x y
-        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
-        if {$best < 0 || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
+
+    foreach {side target} [list end $end_xy start $start_xy] {
+      set domain [lindex [lindex $chain_list [expr {$side eq "end" ? "end" : 0}]] 0]
+      set best -1
+      set best_key {}
+      set index 0
+      foreach unit $chain_list {
+        lassign $unit unit_domain members
+        set flop [lindex $members [expr {$side eq "end" ? "end" : 0}]]
+        set last [expr {$index == [llength $chain_list] - 1}]
+        if {$unit_domain eq $domain && !($side eq "start" && $last)} {
+          lassign [$flop getLocation] x y
+          set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+          set gated [expr {[llength [[[$flop findITerm CLK] getNet] getBTerms]] == 0}]
+          set key [list $gated $distance]
+          if {$best < 0 || [lindex $key 0] < [lindex $best_key 0] ||
+              ([lindex $key 0] == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
+            set best $index
+            set best_key $key
+          }
         }
+        incr index
       }
-      incr index
+      set moved [lindex $chain_list $best]
+      set rest [lreplace $chain_list $best $best]
+      if {$side eq "end"} {
+        set chain_list [concat $rest [list $moved]]
+      } else {
+        set chain_list [concat [list $moved] $rest]
+      }
+      set flop [lindex [lindex $moved 1] [expr {$side eq "end" ? "end" : 0}]]
+      puts [format "scan_stitch_chains: chain %d %ss on %s%s, %.1f um from its pin" $k $side \
+              [$flop getName] [expr {[lindex $best_key 0] ? " (gated)" : ""}] \
+              [expr {[lindex $best_key 1] / double($dbu)}]]
     }
-    set moved [lindex $chain_list $best]
-    set chain_list [concat [lreplace $chain_list $best $best] [list $moved]]
     lset chain_units $k $chain_list
-    puts [format "scan_stitch_chains: chain %d ends on %s, %.1f um from its end pin" \
-            $k [[lindex [lindex $moved 1] end] getName] [expr {$best_distance / double($dbu)}]]
   }
 
   # Stitch

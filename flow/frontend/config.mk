@@ -54,7 +54,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 export BLOCK_SDC              = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired to 10 ps: flat timing across the hierarchy reads hold
+# inside a partition a few ps worse than the partition alone, and the
+# flow's parasitics differ a little from sign-off's extraction.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ------------------------------------------------------------- routing ---
