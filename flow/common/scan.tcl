@@ -277,7 +277,18 @@ proc scan_connect_output {block port net} {
       odb::dbNet_destroy $port_net
     }
   }
-  $bterm connect $net
+
+  # Output buffer at the pin, as the flow gives every other output port
+  set name [string map {[ _ ] {}} $port]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set output [odb::dbNet_create $block ${name}_buffered]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $bterm connect $output
 }
 
 # The scan input that the chain starts from. A port buffer from the flow
