@@ -53,6 +53,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # --------------------------------------------------------------- place ---
+# Slew repaired with 20% to spare, because routed nets came out slower than
+# estimated and 64 pins broke the 320 ps limit at SS (bank-route-2).
+export SLEW_MARGIN           = 20
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/post_detail_place.tcl
@@ -60,6 +63,10 @@ export FLOW_SCAN_ENABLE_FREE = 1
 
 # ---------------------------------------------------------- clock tree ---
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Leaf clusters at most 20 um across. The stash's gated field registers are
+# spread over the middle area, and a leaf of 7 of them over 52 um gave
+# 73 ps of clock slew at TT against sign-off's 60 (bank-route-2).
+export CTS_CLUSTER_DIAMETER   = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
