@@ -22,6 +22,10 @@ export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
 
 # ----------------------------------------------------------- synthesis ---
 export SYNTH_HDL_FRONTEND = slang
+# Read unpacked arrays as plain registers. As memories, their entries are
+# folded into wide words that reuse the names [0] and [1], and the RTL
+# compare then pairs them with the wrong entries.
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
 export VERILOG_FILES      = $(ROOT)/rtl/common/batzen_pkg.sv \
                             $(filter-out %/batzen_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/common/*.sv))) \
                             $(sort $(wildcard $(ROOT)/rtl/frontend/*.sv))
