@@ -31,15 +31,20 @@ foreach bank {0 1 2 3} {
   lappend groups $group
 }
 
-# Bank 0's responses are kept clear of the corner where the lookup and
-# insert inputs enter, because both take hold buffers next to their pins.
-set bus_pins [llength [concat {*}$groups]]
-set edge_margin 10.0
-set gap [expr {($die_width - 2 * $edge_margin - $bus_pins * $bus_pitch) / 3.0}]
-set x $edge_margin
-foreach group $groups {
-  set x [expr {[place_port_row south M5 $x $bus_pitch $group] + $gap}]
-}
+# The groups of banks 1 and 2 lie straight above those banks' bus pins at
+# the top, which fall at -1.4 to 31.3 um and 148.7 to 181.4 um of the
+# frontend's width, so they take every third M5 track (0.144 um) to fit
+# inside it. Banks 0 and 3 sit beside them and turn outward under the
+# frontend, toward the side strips. With four even groups at the top, the
+# buses of banks 1 and 2 jogged sideways under the frontend and global
+# routing overflowed there.
+set near_pitch 0.144
+lassign $groups group_0 group_1 group_2 group_3
+set x [place_port_row south M5 0.6 $near_pitch $group_1]
+set x [place_port_row south M5 [expr {$x + 1.0}] $bus_pitch $group_0]
+set end [expr {$die_width - 0.6 - [llength $group_2] * $near_pitch}]
+place_port_row south M5 $end $near_pitch $group_2
+place_port_row south M5 [expr {$end - 1.0 - [llength $group_3] * $bus_pitch}] $bus_pitch $group_3
 
 # ------------------------------------------------------------- west edge ---
 # Lookup and insert enter from the south end. The configuration comes in at
