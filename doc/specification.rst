@@ -748,10 +748,14 @@ outline                                                        180.036 x 39.960 
 After the clock tree the frontend reads 61.9% by the plan's formula. It has
 not yet been judged on a routed database.
 
-The four bank buses take the south edge in four groups, each ordered toward
-its bank, with 684 pins (171 a bank). At every fourth M5 track they need
-about 131 um of the 180 um, and the groups start 10 um in from each end. The west edge carries ``lkp_`` and ``ins_``
-(273 pins) and ``cfg_`` at its north end (162 pins), 435 pins on 40 um. It
+The four bank buses take the south edge in four groups of 171 pins, each in
+its bank's own pin order. The groups of banks 1 and 2 stand at the west and
+east ends, straight above those banks' bus pins at the top, and take every
+third M5 track (0.144 um) to fit in the frontend's width. The groups of
+banks 0 and 3 follow them inward at every fourth track (0.192 um) and turn
+outward under the frontend toward the side strips.
+
+The west edge carries ``lkp_`` and ``ins_`` (273 pins) and ``cfg_`` at its north end (162 pins), 435 pins on 40 um. It
 therefore uses M4 and M6 together at 0.064 um steps. The east edge carries
 ``dec_`` and ``drn_`` and ``evt_`` at its north end (72 pins). Clocks, reset
 and scan are on the north edge. The ``cfg_`` and ``evt_`` pins sit at the
