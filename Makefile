@@ -131,6 +131,14 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call image_rules,$(level))))
 
+# Feed points of the top's supply on its M7 straps, for sign-off's drop
+# analysis. The generated file is committed; regenerate it when the top's
+# grid changes.
+.PHONY: power-sources
+power-sources: top-floorplan
+	SOURCES_ODB=$(BUILD)/top/floorplan.odb SOURCES_TOML=signoff/top.power.toml \
+	  openroad -no_splash -exit scripts/power_sources.tcl
+
 # ------------------------------------------------------------------- CI ---
 # The bank through placement, failing on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply.

@@ -6,9 +6,10 @@ Batzen-FST Runs
 =======
 
 Batzen-FST is implemented as three levels (bank, frontend and top) in
-ASAP7 with OpenROAD-flow-scripts, driven by ``make``. No level has yet been
-routed or signed off, so every figure below comes from synthesis,
-placement or the one clock-tree attempt.
+ASAP7 with OpenROAD-flow-scripts, driven by ``make``. The rows up to
+top-place-3 come from synthesis, placement and the flow's own timing. The
+routed runs (bank-route-2 and later) give sign-off's figures from a whole
+``signoff run``.
 
 Every run that decided something is listed below, failed runs included.
 Timing is at SS in the functional mode, after the flow's setup repair, with
@@ -65,9 +66,16 @@ top-synth-3       top       synthesis                                not run    
 top-place-1       top       placement, check failed                  met est.     0.00 est.    not run      not run   not run  not kept  not kept
 top-place-2       top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run  1,656.3   6.6%
 top-place-3       top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run  1,656.3   6.6%
+bank-route-2      bank      GDS, whole sign-off run                  -38.8        -834.3       +4.3         0         0        4,404.3   54.3%
+frontend-route-2  frontend  GDS, whole sign-off run                  -18.7        -80.7        +11.6        0         0        4,129.0   61.4%
+top-route-1       top       global route overflowed, stopped         met est.     0.00 est.    not kept     over      not run  not kept  not kept
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
 
-The current databases are bank-cts-6 (bank-route-1 stopped in the incremental global route after repair), frontend-cts-2 (frontend-grt-2, detailed route running) and top-place-3. frontend-place-7 to frontend-grt-2 are described in Frontend Clock Tree and Route.
+The routed runs are described in First Full Pass: Routing and Sign-off,
+which also gives the later runs 3 of the partitions and run 2 of the top.
+DRC there is the router's violation count; sign-off's own deck passed at
+both partitions. frontend-place-7 to frontend-grt-2 are described in
+Frontend Clock Tree and Route.
 
 2. Records
 ==========
@@ -85,12 +93,12 @@ Bank Clock Tree and Route           bank-cts-3 to 6, bank-grt-1 to 4, bank-place
 Bank Decision Restructure           estimate before placement, bank-place-6
 Frontend Outline and Placement      frontend-place-1 to 6
 Top Outline and Placement           top-place-1 to 3
+First Full Pass                     bank-route-2 and 3, frontend-route-2 and 3, top-route-1 and 2
 ==================================  ===============================================
 
 3. Open
 =======
 
-The bank's clock tree failed in hold repair (bank-cts-2) and is open. No
-level has been routed, so no DRC count, routed timing, hold after a
-completed clock tree, IR drop or sign-off result exists. The top's
-check_placed fails until the partitions have Liberty views.
+Neither partition passes sign-off yet, and the top has no routed database.
+The open items are listed in ``signoff/pending`` and in the record of the
+first full pass.

@@ -1,7 +1,7 @@
 # ============================================================================
 # top.toml: sign-off configuration of the top level
 # ============================================================================
-include = "signoff/top.limits.toml"
+include = ["signoff/top.limits.toml", "signoff/top.power.toml"]
 design  = "design.json"
 
 [files]

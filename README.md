@@ -11,38 +11,50 @@ bank partition placed four times, a frontend partition, and the top.
 
 ![Top level at placement: four banks along the south edge, the frontend above banks 1 and 2, the top's own logic in the side strips (run top-place-3)](runs/top_placed.png)
 
-The design is **not signed off**. Every level has been synthesized and
-placed, and the bank has a closed clock tree and a global route with no
-overflow; no level has been routed to GDS yet.
+The design is **not signed off**. The bank and the frontend have been routed
+to GDS and run whole through `signoff`; both fail a few checks, listed
+below and in `signoff/pending`. The top has been built on the partitions'
+views through its clock tree, and its first global route overflowed under
+the frontend (`runs/first_full_pass.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit b639eef, the last commit that changed `rtl/`.
+From here on an RTL change needs a reason from a report, a review or a
+failing test. The bank's port trace (`tests/cases/bank/decision_trace.txt`,
+`make bank-trace-check`) is fixed at the same commit.
 
 ## Targets and measured results
 
 The table below holds the specification's targets against the latest
-measured figures. Timing is at SS in the functional mode at placement, after
-the flow's setup repair, with typical-only SRAM timing (an estimate).
+measured figures. Timing is sign-off's, at SS for setup and at every corner
+for hold, on the routed layouts of the runs named, with typical-only SRAM
+timing derated by 10%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (setup WNS) | 1.0 GHz, slack >= 0 | bank +2.6 ps, frontend +0.9 ps, top +42.3 ps (own paths) at placement | bank-place-6, frontend-place-6, top-place-3 |
-| Placed setup WNS | no worse than -50 ps | met at every level | as above |
-| Hold at SS and FF | slack >= 0 | bank met after the clock tree in the flow's own timing (6,808 hold buffers); frontend and top not measured | bank-cts-6 |
+| Setup slack at SS | slack >= 0 | bank -38.8 ps, frontend -18.7 ps | bank-route-2, frontend-route-2 |
+| Hold slack, every corner | slack >= 0 | bank +4.3 ps, frontend +11.6 ps | as above |
+| Port register skew | sign-off's bar | bank 47.8 ps, frontend 26.7 ps | as above |
+| Clock pin slew at TT | at most 60 ps | bank 73.2 ps (19 pins), frontend 27.7 ps | as above |
 | Lookups per 1,000 cycles | at least 950 | 1,000 | bench run `workload` |
 | Inserts per 1,000 cycles | at least 250 | 250 | bench run `workload` |
 | Lookup latency | at most 14 cycles | 10 cycles | bench run `workload` |
-| Bank cells | about 20,000 | 23,309 after synthesis (macros included) | bank-place-6 |
-| Frontend cells | about 20,000 | 23,086 after synthesis at PENDING_DEPTH 8 | frontend-place-6 |
-| Top cells of its own | about 10,000 | 9,023 after synthesis (partitions included as 5 instances) | top-place-3 |
-| SLVT share per level | at most 35% | bank 8.3%, frontend 5.7%, top 6.6% | placed databases |
-| Utilization (plan formula) | bank 56%, frontend 62% | bank 55.2%, frontend 61.9% after the clock tree; not yet judged routed | bank-cts-6, frontend-cts-2 |
+| Bank cells | about 20,000 | 23,303 after synthesis (macros included), 32,127 placed | bank-route-2 |
+| Frontend cells | about 20,000 | 23,135 after synthesis, 30,020 placed | frontend-route-2 |
+| Top cells of its own | about 10,000 | 9,023 after synthesis (partitions as 5 instances) | top-place-3 |
+| SLVT share per level | at most 35% | bank 6.7%, frontend 5.4% routed | `make checks` on runs 2 |
+| Utilization (plan formula) | bank 56%, frontend 62% | bank 55.1%, frontend 61.7% routed | `make checks` on runs 2 |
 | Channels between partitions | at most 10 um | 5.9 um | top-place-3 |
-| Static IR drop | 2.0% per partition, 1.0% top | not measured | |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff run --only mutants` at the top |
-| Coverage, lines and branches | 90% | met at the top | `signoff run --only coverage` at the top |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | lock, design, bench and the early constraint checks pass at every level; the full run has not been made | CI |
+| Static IR drop | 2.0% per partition, 1.0% top | bank 0.63%, frontend 0.25%; top not run | bank-route-2, frontend-route-2 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20 | `signoff run --only mutants` at the top |
+| Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank and frontend FAIL (slack, clocks, electrical; rtl at the frontend); top not run | bank-route-2, frontend-route-2 |
 
-The figures come from commit 561278c and the runs named, recorded in
-`runs/README.rst`. A whole CI run from a fresh clone took 37 minutes
-(the aim is 20), most of it the bank, frontend and top flows to placement.
+The figures come from commit 42523ac and the runs named, recorded in
+`runs/README.rst` and `runs/first_full_pass.rst`, with sign-off's figures
+in `runs/signoff.csv`. A whole CI run from a fresh clone took 37 minutes
+before coverage was added to it (the aim is 20).
 
 ## What is closed and what is open
 
@@ -70,14 +82,20 @@ Closed:
 
 Open:
 
-- Detailed routing, GDS, the routed hand-off views, flat timing and a whole
-  `signoff run` at every level. The bank's clock tree closes and its global
-  route has no overflow (`runs/bank_cts_route.rst`), but the reroute after the
-  timing repair did not converge over key macro 2, where the routing has no
-  margin left; the next step is a floorplan change. The
-  frontend's clock tree and global route are done (`runs/frontend_cts_route.rst`); the top's clock tree has not been built.
-- Utilization is judged only on routed databases, which do not exist yet;
-  the outlines are fixed at RTL freeze from the routed figures.
+- Sign-off of every level. The bank and the frontend are routed to GDS
+  with 0 router violations and run whole (bank-route-2, frontend-route-2),
+  and fail setup slack, clock slew (bank), slew and unbuffered scan outputs
+  (`electrical`), and the RTL compare (frontend). The causes and the flow
+  changes for each are in `runs/first_full_pass.rst`; runs 3 of both
+  partitions carry them.
+- The top: its first global route overflowed under the frontend
+  (top-route-1), and its port registers spread from -95 to +72 ps around
+  the mean arrival. GDS, IR drop with the feed points of
+  `signoff/top.power.toml`, flat timing across the levels
+  (`make check-flat-timing`) and the top's whole sign-off run have not been
+  made.
+- `make signoff` (every level to GDS, the command at every level and the
+  own checks) has not yet been run from a clean checkout.
 - The key-compare path of the bank keeps +59 ps at placement, short of the
   100 ps that the late change needs after routing.
 - Peak insert acceptance at the port is one insert every two cycles (the
@@ -100,8 +118,13 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the bank through placement with its placement check, the floorplan check, the bank trace check, and the early constraint check of every level |
-| `make <level>-<stage>` | one stage of one level (`bank`, `frontend`, `top`; `synth`, `floorplan`, `place`, `cts`, `route`, `final`), database under `build/<level>/` |
+| `make ci` | the test command: lock, design, bench and mutants through `signoff`, coverage of every level, the bank through placement with its placement check, the floorplan check, the bank trace check, and the early constraint check of every level |
+| `make signoff` | every level to GDS, the partitions' views, `signoff run` whole at every level (`--record`), then `make checks` and `make check-flat-timing`; fails at the end if a step failed |
+| `make ci-coverage` | `signoff run --only coverage` at every level |
+| `make views` | the partitions' abstract LEF and Liberty views, one corner a session, from their final databases |
+| `make check-flat-timing` | flat timing across the levels in `sta`, one corner a session |
+| `make power-sources` | regenerates `signoff/top.power.toml`, the top's feed points on its M7 straps |
+| `make <level>-<stage>` | one stage of one level (`bank`, `frontend`, `top`; `synth`, `floorplan`, `place`, `cts`, `route`, `final`), database under `build/<level>/`, at a fixed thread count per level |
 | `make bench` | the top-level testbench outside `signoff` |
 | `make model` | the Murphi models |
 | `make checks` | the project's own checks on the final databases |
