@@ -11,3 +11,9 @@ set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------- common procs ---
 source [file join [file dirname [info script]] .. common setup.tcl]
+
+# ------------------------------------------------------- routing capacity ---
+# Over the partitions only M7 is free, so every sideways net runs in the
+# gap above the bank row or in the side strips. M5 to M7 carry no cell pins
+# and keep no reserve there.
+set_global_routing_layer_adjustment M5-M7 0.0
