@@ -169,8 +169,8 @@ ci-early: bank-place frontend-place
 ci: ci-function ci-coverage ci-bank-place check-floorplan-bank bank-trace-check ci-early
 
 # ------------------------------------------------------------- sign-off ---
-# Every level to GDS, the partitions' views, then the command at every level
-# and the project's own checks. Every step runs, and the target fails at the
+# Every level to GDS, the partitions' views, then the command at every level,
+# the project's own checks and the hand-off views of every level. Every step runs, and the target fails at the
 # end if one of them failed.
 .PHONY: signoff
 signoff:
@@ -182,7 +182,7 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record \
 	    --out $(BUILD)/signoff/$$level || failed="$$failed signoff-$$level"; \
 	done; \
-	$(MAKE) -k checks check-flat-timing || failed="$$failed checks"; \
+	$(MAKE) -k checks check-flat-timing check-flat-timing-bad handoff || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; the verdicts are in $(BUILD)/signoff"
 

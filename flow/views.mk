@@ -9,6 +9,10 @@ VIEW_CORNERS := slow fast typical
 
 design_bank     := batzen_bank
 design_frontend := batzen_frontend
+design_top      := batzen_fst
+
+# The top's view is timed through its partitions' own views
+extra_libs_top = $(BUILD)/bank/batzen_bank_$(1).lib $(BUILD)/frontend/batzen_frontend_$(1).lib
 
 # ------------------------------------------------------------------ views ---
 # The flow's environment sets FLOW_SCAN_ENABLE_FREE, so scan_en stays free
@@ -41,6 +45,7 @@ $(BUILD)/$(1)/$(design_$(1))_%.lib: $(VIEW_DIR)/$(1)/stage $(wildcard $(BUILD)/$
 	  RUN_LOG_NAME_STEM=views_$$* VIEW_KIND=lib VIEW_CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) \
 	  VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(VIEW_DIR)/$(1)/func.sdc \
 	  VIEW_SPEF=$(VIEW_DIR)/$(1)/$(VIEW_STAGE)_$$*.spef VIEW_LIB=$$@ \
+	  VIEW_EXTRA_LIBS="$$(call extra_libs_$(1),$$*)" \
 	  > $(VIEW_DIR)/$(1)/$$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$(1)/$$*.log; rm -f $$@; exit 1; }
 	test -s $$@
 
@@ -63,10 +68,31 @@ $(BUILD)/$(1)/stamps/lib.hash: $(VIEW_CORNERS:%=$(BUILD)/$(1)/$(design_$(1))_%.l
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(foreach level,bank frontend,$(eval $(call view_rules,$(level))))
+$(foreach level,bank frontend top,$(eval $(call view_rules,$(level))))
 
 .PHONY: views
 views: bank-views frontend-views
+
+# ---------------------------------------------------------------- hand-off ---
+# GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of each level
+HANDOFF_DIR := $(BUILD)/handoff
+
+define handoff_rules
+.PHONY: $(1)-handoff
+$(1)-handoff: $(1)-views
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(design_$(1)).gds
+	cp $(BUILD)/$(1)/$(design_$(1)).lef $(VIEW_CORNERS:%=$(BUILD)/$(1)/$(design_$(1))_%.lib) $(HANDOFF_DIR)/$(1)/
+	cp $(call results,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(design_$(1)).v
+	cp $(call results,$(1))/6_final.spef $(HANDOFF_DIR)/$(1)/$(design_$(1)).spef
+	cp $(call results,$(1))/6_final.sdc $(HANDOFF_DIR)/$(1)/$(design_$(1)).sdc
+	ls -l $(HANDOFF_DIR)/$(1)
+endef
+
+$(foreach level,bank frontend top,$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: bank-handoff frontend-handoff top-handoff
 
 # ------------------------------------------------------------ flat timing ---
 # Every level's final netlist and extracted parasitics from the flow. With
@@ -101,3 +127,19 @@ $(eval $(call flat_rules,fast,BC_NLDM_LIB_FILES))
 
 .PHONY: check-flat-timing
 check-flat-timing: check-flat-timing-slow check-flat-timing-fast
+
+# The same check on constraints that no layout meets must report a failing
+# path, not merely stop.
+.PHONY: check-flat-timing-bad
+check-flat-timing-bad:
+	@mkdir -p $(FLAT_DIR)
+	@FLAT_CORNER=slow FLAT_TRIAL=0 FLAT_LIBS="$(call flat_libs,WC_NLDM_LIB_FILES)" \
+	  FLAT_SDC=tests/cases/checks/flat_timing_tight.sdc FLAT_TOP=batzen_fst \
+	  FLAT_NETLIST_TOP=$(flat_netlist_top) FLAT_NETLIST_BANK=$(flat_netlist_bank) \
+	  FLAT_NETLIST_FRONTEND=$(flat_netlist_frontend) FLAT_SPEF_TOP=$(flat_spef_top) \
+	  FLAT_SPEF_BANK=$(flat_spef_bank) FLAT_SPEF_FRONTEND=$(flat_spef_frontend) \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FLAT TIMING FAIL: worst' $(FLAT_DIR)/bad.log; then \
+	  echo "bad input rejected: check-flat-timing"; \
+	else echo "bad input NOT rejected: check-flat-timing (exit $$status)"; tail -5 $(FLAT_DIR)/bad.log; exit 1; fi

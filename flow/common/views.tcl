@@ -129,6 +129,11 @@ set libs $::env($kit_libs)
 if {[info exists ::env(ADDITIONAL_LIBS)]} {
   lappend libs {*}$::env(ADDITIONAL_LIBS)
 }
+
+# The top's partitions, at the same corner
+if {[info exists ::env(VIEW_EXTRA_LIBS)]} {
+  lappend libs {*}$::env(VIEW_EXTRA_LIBS)
+}
 foreach file $libs {
   read_liberty $file
 }
