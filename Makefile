@@ -131,6 +131,19 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call image_rules,$(level))))
 
+# Layout picture of the final GDS, routing layers M2 to M7
+define routed_image_rules
+$(BUILD)/$(1)/routed.png: $(BUILD)/$(1)/stamps/final.done flow/common/image.py
+	klayout -zz -r flow/common/image.py -rd gds_file=$(BUILD)/$(1)/final.gds -rd png=$$@ -rd width=1200 \
+	  -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd layers="20 30 40 50 60 70" \
+	  > $(BUILD)/$(1)/routed_image.log 2>&1
+
+.PHONY: $(1)-routed-image
+$(1)-routed-image: $(BUILD)/$(1)/routed.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call routed_image_rules,$(level))))
+
 # Feed points of the top's supply on its M7 straps, for sign-off's drop
 # analysis. The generated file is committed; regenerate it when the top's
 # grid changes.

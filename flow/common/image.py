@@ -48,9 +48,16 @@ view.max_hier()
 if gds_file:
     view.load_layer_props(layer_properties)
     shown = [int(number) for number in layers.split()]
+    colours = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2]
     for layer in view.each_layer():
         if layer.source_layer not in shown or layer.source_datatype != 0:
             layer.visible = False
+            continue
+        colour = colours[shown.index(layer.source_layer) % len(colours)]
+        layer.fill_color = colour
+        layer.frame_color = colour
+        layer.dither_pattern = 0
+        layer.transparent = False
 else:
     view.add_missing_layers()
 view.set_config("background-color", "#ffffff")
