@@ -72,10 +72,11 @@ previous_cts       = place
 previous_route     = cts
 previous_final     = route
 
-# The top reads the partitions' abstract LEFs from its synthesis on and
-# their Liberty views from its floorplan on (views.mk, by content).
-extra_hash_top_synth     = $(BUILD)/bank/stamps/lef.hash $(BUILD)/frontend/stamps/lef.hash
-extra_hash_top_floorplan = $(BUILD)/bank/stamps/lib.hash $(BUILD)/frontend/stamps/lib.hash
+# The top reads the partitions' abstract LEFs and Liberty views from its
+# synthesis on, since the flow loads every corner's libraries into its first
+# database (views.mk, by content).
+extra_hash_top_synth = $(BUILD)/bank/stamps/lef.hash $(BUILD)/frontend/stamps/lef.hash \
+                       $(BUILD)/bank/stamps/lib.hash $(BUILD)/frontend/stamps/lib.hash
 
 # ----------------------------------------------------------- stage stamps ---
 # A stage is redone when the content of its inputs changes, not their

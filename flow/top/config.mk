@@ -16,7 +16,7 @@ export ASAP7_USE_VT   = LVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
 # The partitions' Liberty views, one corner each, time their ports from the
-# floorplan on. Synthesis reads only the kit's libraries.
+# synthesis on, where the flow loads them into its first database.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
                         $(ROOT)/build/bank/batzen_bank_slow.lib \
                         $(ROOT)/build/frontend/batzen_frontend_slow.lib
