@@ -2,12 +2,11 @@
 # clock.tcl: top-level clock tree, sourced after the tree
 # ============================================================================
 
-# Port registers within 25 ps of the mean arrival of each clock
+# Register trunk of clk trimmed toward the mean arrival. Moving single port
+# registers onto buffers of their own widened their spread here (top-route-2:
+# -25 to +95 ps before, +102 ps after), so the top does without it.
 set_propagated_clock [all_clocks]
-foreach clock {clk aclk} {
-  trim_register_trunk $clock 10
-  balance_port_registers $clock 25
-}
+trim_register_trunk clk 10
 
 # Port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
