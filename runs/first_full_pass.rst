@@ -150,3 +150,54 @@ core for the target         14,887 (56%)    6,660 (62%)
 ==========================  ==============  ==============
 
 Both outlines are within 2% of what the targets give, so they stand.
+
+6. Runs 3 of the partitions
+===========================
+
+bank-route-3 and frontend-route-3 carry the fixes of section 4, and
+frontend-route-3 also the bank-bus groups of banks 1 and 2 at the ends of
+the south edge. Both routed with 0 router violations and were run whole
+through sign-off with ``--record``.
+
+=======================  ==================  ==================  ==================  ==================
+Figure                   bank-route-2        bank-route-3        frontend-route-2    frontend-route-3
+=======================  ==================  ==================  ==================  ==================
+setup slack at SS        -38.8 ps (50)       -54.5 ps (93)       -18.7 ps (9)        -12.9 ps (7)
+hold slack (worst)       +4.3 ps             +3.7 ps             +11.6 ps            +4.8 ps
+port skew                47.8 ps             34.2 ps             26.7 ps             20.7 ps
+clock pin slew at TT     73.2 ps             107.9 ps            27.7 ps             27.7 ps
+hold buffers, tree       6,934               5,837               5,370               3,751
+cells placed             32,127              31,352              30,020              28,402
+cell area                4,404.3 um2         4,331.4 um2         4,129.0 um2         4,014.8 um2
+IR drop                  0.63%               0.57%               0.25%               0.28%
+failed checks            slack, clocks,      slack, clocks       rtl, slack,         slack
+                         electrical                              electrical, record
+=======================  ==================  ==================  ==================  ==================
+
+The counts in brackets are the failing endpoints. The RTL compare, the
+port buffers and the data slew now pass at both partitions.
+
+.. code-block:: text
+
+   bank      fail setup/func/SS: -0.054465 ns (at least 0), u_decision.d_write[13]$_DFF_P_/QN to u_expiry_queue.tail_slots[8]$_DFFE_PP_/D; 93 of 9824 endpoints miss, by 2.336 ns in all
+   bank      fail slew/func/TT: 107.94 ps (at most 60), u_stash.g_entry[3].stored_stamp[10]$_DFFE_PP_/CLK; 30 of 4520 pins over
+   frontend  fail setup/func/SS: -0.012855 ns (at least 0), u_issue.head_target[0]$_SDFFE_PN0P_/QN to u_issue.gen_request[2].key[90]$_DFF_P_/D; 7 of 8542 endpoints miss, by 0.04135 ns in all
+
+The bank's clock slew grew with the 20 um cluster limit instead of
+falling, again on the stash's gated registers, so that limit did not cure
+it, and the cause is still open. The bank's setup lost 16 ps against run
+2. Its flow timing after the tree and after global routing had met setup
+(+0.03 ps), and detailed routing lost the rest, so the bank needs margin at
+global route. Neither was diagnosed further in this pass. The trunk trim
+found no delay buffers on the bank's new tree, and its port registers lie
+within 34 ps of the mean, inside sign-off's bar.
+
+7. Not run or unchecked
+=======================
+
+Flat timing across the levels and the top's whole sign-off run need the
+top's routed database, which top-route-2 is building at the time of this
+record. The bank's key-compare path was not measured against the 100 ps
+that the late change needs. Runs 2 of the partitions were finished by the
+flow's final step outside ``make``, so their stamps do not match their
+inputs.

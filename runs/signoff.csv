@@ -5,15 +5,33 @@ bank,bench_lookup_latency_cycles,10
 bank,bench_lookups_per_kcycle,1000
 bank,bench_workload_end_ns,6450
 bank,bench_workload_start_ns,2450
-bank,cell_area_um2,4404.27
+bank,cell_area_um2,4331.41
 bank,core_area_um2,15126.8
 bank,die_area_um2,15683.9
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.004319
+bank,hold_slack_ns,0.00373
 bank,period_ns,1
-bank,power_mw,43.6079
-bank,setup_slack_ns,-0.038758
+bank,power_mw,42.7396
+bank,setup_slack_ns,-0.054465
 bank,synth_cells,23303
 bank,timed_endpoints,19832
-bank,wire_length_um,276930
+bank,wire_length_um,274772
+frontend,bench_cycles,12377
+frontend,bench_inserts_per_kcycle,250
+frontend,bench_lookup_latency_cycles,10
+frontend,bench_lookups_per_kcycle,1000
+frontend,bench_workload_end_ns,6450
+frontend,bench_workload_start_ns,2450
+frontend,cell_area_um2,4014.76
+frontend,core_area_um2,6723.71
+frontend,die_area_um2,7194.24
+frontend,excepted_endpoints,0
+frontend,exceptions,2
+frontend,hold_slack_ns,0.004804
+frontend,period_ns,1
+frontend,power_mw,6.7794
+frontend,setup_slack_ns,-0.012855
+frontend,synth_cells,23051
+frontend,timed_endpoints,18358
+frontend,wire_length_um,205121
