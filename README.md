@@ -11,11 +11,15 @@ bank partition placed four times, a frontend partition, and the top.
 
 ![Top level at placement: four banks along the south edge, the frontend above banks 1 and 2, the top's own logic in the side strips (run top-place-3)](runs/top_placed.png)
 
+![Bank partition, routed (run bank-route-3): M2 to M7, six SRAM macros along the south edge, pins over the middle](runs/bank_routed.png)
+
 The design is **not signed off**. The bank and the frontend have been routed
-to GDS and run whole through `signoff`; both fail a few checks, listed
-below and in `signoff/pending`. The top has been built on the partitions'
-views through its clock tree, and its first global route overflowed under
-the frontend (`runs/first_full_pass.rst`).
+to GDS twice and run whole through `signoff`. In their latest runs the
+bank fails setup slack and clock pin slew and the frontend fails setup
+slack, and every other check passes at both. The top has been built on the
+partitions' views through its clock tree; its global route overflows
+inside the partitions' pin gcells, and its detailed route, GDS and sign-off
+run are not finished (`runs/first_full_pass.rst`).
 
 ## RTL freeze
 
@@ -33,25 +37,26 @@ timing derated by 10%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank -38.8 ps, frontend -18.7 ps | bank-route-2, frontend-route-2 |
-| Hold slack, every corner | slack >= 0 | bank +4.3 ps, frontend +11.6 ps | as above |
-| Port register skew | sign-off's bar | bank 47.8 ps, frontend 26.7 ps | as above |
-| Clock pin slew at TT | at most 60 ps | bank 73.2 ps (19 pins), frontend 27.7 ps | as above |
+| Setup slack at SS | slack >= 0 | bank -54.5 ps (93 endpoints), frontend -12.9 ps (7) | bank-route-3, frontend-route-3 |
+| Hold slack, every corner | slack >= 0 | bank +3.7 ps, frontend +4.8 ps | as above |
+| Port register skew | sign-off's bar | bank 34.2 ps, frontend 20.7 ps (pass); top -25 to +95 ps after its tree | as above, top-route-2 |
+| Clock pin slew at TT | at most 60 ps | bank 107.9 ps (30 pins), frontend 27.7 ps | bank-route-3, frontend-route-3 |
 | Lookups per 1,000 cycles | at least 950 | 1,000 | bench run `workload` |
 | Inserts per 1,000 cycles | at least 250 | 250 | bench run `workload` |
 | Lookup latency | at most 14 cycles | 10 cycles | bench run `workload` |
-| Bank cells | about 20,000 | 23,303 after synthesis (macros included), 32,127 placed | bank-route-2 |
-| Frontend cells | about 20,000 | 23,135 after synthesis, 30,020 placed | frontend-route-2 |
+| Bank cells | about 20,000 | 23,303 after synthesis (macros included), 31,352 placed | bank-route-3 |
+| Frontend cells | about 20,000 | 23,051 after synthesis, 28,402 placed | frontend-route-3 |
 | Top cells of its own | about 10,000 | 9,023 after synthesis (partitions as 5 instances) | top-place-3 |
-| SLVT share per level | at most 35% | bank 6.7%, frontend 5.4% routed | `make checks` on runs 2 |
-| Utilization (plan formula) | bank 56%, frontend 62% | bank 55.1%, frontend 61.7% routed | `make checks` on runs 2 |
+| SLVT share per level | at most 35% | bank 6.7%, frontend 6.8% routed | `make checks` on runs 3 |
+| Utilization (plan formula) | bank 56%, frontend 62% | bank 54.2%, frontend 60.0% routed | `make checks` on runs 3 |
 | Channels between partitions | at most 10 um | 5.9 um | top-place-3 |
-| Static IR drop | 2.0% per partition, 1.0% top | bank 0.63%, frontend 0.25%; top not run | bank-route-2, frontend-route-2 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20 | `signoff run --only mutants` at the top |
+| Static IR drop | 2.0% per partition, 1.0% top | bank 0.57%, frontend 0.28%; top not run | bank-route-3, frontend-route-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; bank 27, 19; frontend 27, 18 | `signoff run` |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank and frontend FAIL (slack, clocks, electrical; rtl at the frontend); top not run | bank-route-2, frontend-route-2 |
+| Scan shift, four-state, bench figures | the project's own checks | pass on the routed partitions and the RTL | `make checks` on runs 3 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank FAIL (slack, clocks), frontend FAIL (slack); top not run | bank-route-3, frontend-route-3 |
 
-The figures come from commit 42523ac and the runs named, recorded in
+The figures come from the runs named (bank-route-3 made at commit fd8935f, frontend-route-3 at 1178ef3, top-route-2 at 1178ef3 with the top changes after it), recorded in
 `runs/README.rst` and `runs/first_full_pass.rst`, with sign-off's figures
 in `runs/signoff.csv`. A whole CI run from a fresh clone took 37 minutes
 before coverage was added to it (the aim is 20).
@@ -75,6 +80,14 @@ Closed:
   from random start states.
 - Constraints by mode for every level, the flow through placement at every
   level with the scan flops swapped in and four chains stitched per level.
+- The bank and the frontend routed to GDS with 0 router violations and run
+  whole through `signoff` (runs 2 and 3); equivalence, RTL compare, LVS,
+  DRC, routing, grid, IR drop, power, gate-level bench, crossings, SDC and
+  constraint checks, electrical and port skew pass at both in runs 3.
+- Coverage of 100% of lines and branches at every level, run in CI
+  (`make ci-coverage`); a steering-order monitor in the bench catches the
+  last frontend survivors (28 of 30 and 20 of 20 mutants at the top).
+- RTL freeze at b639eef.
 - The project's own checks (`scripts/checks.mk`): scan shift through every
   chain, four-state simulation after reset, utilization, SLVT share,
   floorplan, and the bench figures; each is shown failing on a bad input
@@ -82,18 +95,17 @@ Closed:
 
 Open:
 
-- Sign-off of every level. The bank and the frontend are routed to GDS
-  with 0 router violations and run whole (bank-route-2, frontend-route-2),
-  and fail setup slack, clock slew (bank), slew and unbuffered scan outputs
-  (`electrical`), and the RTL compare (frontend). The causes and the flow
-  changes for each are in `runs/first_full_pass.rst`; runs 3 of both
-  partitions carry them.
-- The top: its first global route overflowed under the frontend
-  (top-route-1), and its port registers spread from -95 to +72 ps around
-  the mean arrival. GDS, IR drop with the feed points of
-  `signoff/top.power.toml`, flat timing across the levels
-  (`make check-flat-timing`) and the top's whole sign-off run have not been
-  made.
+- Sign-off of every level. The bank fails setup (-54.5 ps) and clock pin
+  slew at TT (107.9 ps on the stash's gated trees), and the frontend fails
+  setup (-12.9 ps), in their runs 3; the causes are open
+  (`runs/first_full_pass.rst`, `signoff/pending`).
+- The top: its global route overflows inside the partitions' gcells that
+  hold the bank-bus pins (top-route-1 and 2), and its port registers spread
+  from -25 to +95 ps around the mean arrival. Its detailed route, GDS, IR
+  drop with the feed points of `signoff/top.power.toml`, flat timing
+  across the levels (`make check-flat-timing`, with its bad input
+  `make check-flat-timing-bad`), the hand-off views (`make handoff`) and
+  the top's whole sign-off run have not been completed.
 - `make signoff` (every level to GDS, the command at every level and the
   own checks) has not yet been run from a clean checkout.
 - The key-compare path of the bank keeps +59 ps at placement, short of the
