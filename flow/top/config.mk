@@ -81,9 +81,3 @@ export SETUP_SLACK_MARGIN     = 0
 
 # ------------------------------------------------------------- routing ---
 export MIN_CLK_ROUTING_LAYER = M4
-
-# Global routing overflows inside the partitions' footprints, in the gcells
-# that hold their bank-bus pins, where only M7 is free (top-route-2). The
-# route goes on to detailed routing, which has the tracks of the gap above
-# the bank row, and its violations are then judged.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
