@@ -22,7 +22,8 @@ bank-cts-trial      98f764b   tree only, outside make: port registers trimmed to
 top-route-1         4a1b0cd   partition views of runs 2; global route overflowed, stopped
 bank-route-3        fd8935f   see section 6
 frontend-route-3    1178ef3   see section 6
-top-route-2         see 6     see section 6
+top-route-2         1178ef3   new frontend views; tree met, 601 hold buffers; route overflowed
+top-route-3         12cf3b9   route and final steps by hand, congestion allowed; stopped
 ==================  ========  ==========================================================
 
 2. Bank pins and routing
@@ -195,9 +196,22 @@ within 34 ps of the mean, inside sign-off's bar.
 7. Not run or unchecked
 =======================
 
-Flat timing across the levels and the top's whole sign-off run need the
-top's routed database, which top-route-2 is building at the time of this
-record. The bank's key-compare path was not measured against the 100 ps
+The top was not routed. top-route-2 took the frontend of run 3, whose
+bank-bus groups for banks 1 and 2 stand above their banks' pins. Its tree
+met setup with 601 hold buffers and its port registers spread from -25 to
++95 ps around the mean. Its global route again overflowed, in 12,178
+gcells of capacity 0 out of 12,794 reported, all within x = 240 to 440 um
+and y = 80 to 140 um, so inside the footprints of the frontend and of banks
+1 and 2, next to their bank-bus pins. top-route-3 ran the route step by
+hand (14 threads, outside make) with congestion allowed and 10
+iterations. It ended with 109,953 gcells of overflow, and the reroute
+after repair stopped with GRT-0116, so the setting was taken back. The
+pins of both partitions lie on M5 at the block edge, and the global router
+places their short jogs in the pin gcells inside the blocks, where only M7
+is free. Moving the pins' access into the gap (pins set back from the
+edge, or the jogs forced into the gap) is the next step. Flat timing
+across the levels, the top's IR drop and the top's whole sign-off run
+therefore have not run. The bank's key-compare path was not measured against the 100 ps
 that the late change needs. Runs 2 of the partitions were finished by the
 flow's final step outside ``make``, so their stamps do not match their
 inputs.
