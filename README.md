@@ -100,7 +100,7 @@ Open:
   setup (-12.9 ps), in their runs 3; the causes are open
   (`runs/first_full_pass.rst`, `signoff/pending`).
 - The top: its global route overflows inside the partitions' gcells that
-  hold the bank-bus pins (top-route-1 and 2), and its port registers spread
+  hold the bank-bus pins (top-route-1 to 3, the last with congestion allowed), and its port registers spread
   from -25 to +95 ps around the mean arrival. Its detailed route, GDS, IR
   drop with the feed points of `signoff/top.power.toml`, flat timing
   across the levels (`make check-flat-timing`, with its bad input
