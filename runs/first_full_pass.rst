@@ -204,8 +204,11 @@ gcells of capacity 0 out of 12,794 reported, all within x = 240 to 440 um
 and y = 80 to 140 um, so inside the footprints of the frontend and of banks
 1 and 2, next to their bank-bus pins. top-route-3 ran the route step by
 hand (14 threads, outside make) with congestion allowed and 10
-iterations. It ended with 109,953 gcells of overflow, and the reroute
-after repair stopped with GRT-0116, so the setting was taken back. The
+iterations. The global router of top-route-2 had not ended with its make
+and ran beside it, both writing the same log, which ends with a total
+overflow of 109,953 gcells and GRT-0116. Which of the two wrote those
+lines was not established, and both were stopped. Allowing congestion
+gave no sign of a routable top, so the setting was taken back. The
 pins of both partitions lie on M5 at the block edge, and the global router
 places their short jogs in the pin gcells inside the blocks, where only M7
 is free. Moving the pins' access into the gap (pins set back from the
