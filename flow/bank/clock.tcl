@@ -16,6 +16,65 @@ if {![info exists ::macro_clock_pins]} {
 
 # ---------------------------------------------------------- after the tree ---
 attach_macro_clocks $::macro_clock_pins 4
+
+# Leaf buffers to their registers
+# The stash's field-gate trees put their leaves at the tree's branch points,
+# 44 to 65 um from the registers, and the leaf wires gave those clock pins
+# up to 108 ps of slew at TT (bank-route-3). Each buffer that drives
+# registers from over 15 um away goes to their centre with its dummy loads,
+# so the long wire feeds one buffer input instead.
+set block [ord::get_db_block]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set followers [list $buffer]
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $buffer} {
+      continue
+    }
+    if {[string match clkload* [$inst getName]]} {
+      lappend followers $inst
+      continue
+    }
+    if {![[$inst getMaster] isSequential]} {
+      set count 0
+      break
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x_sum $pin_x
+    incr y_sum $pin_y
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  set x [expr {$x_sum / $count}]
+  set y [expr {$y_sum / $count}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($x - $buffer_x) + abs($y - $buffer_y) <= 15 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  foreach inst $followers {
+    $inst setLocation $x $y
+  }
+  incr moved
+}
+puts "leaf buffers moved to their registers: $moved"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -75,7 +75,9 @@ export BLOCK_SDC              = $(SDC_FILE)
 # inside a partition a few ps worse than the partition alone, and the
 # flow's parasitics differ a little from sign-off's extraction.
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# Setup is repaired to 50 ps, because sign-off read the routed decision
+# paths 55 ps worse than the global route did (bank-route-3).
+export SETUP_SLACK_MARGIN     = 50
 
 # ------------------------------------------------------------- routing ---
 export MIN_CLK_ROUTING_LAYER = M4

@@ -62,7 +62,9 @@ export BLOCK_SDC              = $(SDC_FILE)
 # inside a partition a few ps worse than the partition alone, and the
 # flow's parasitics differ a little from sign-off's extraction.
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# Setup is repaired to 30 ps, because sign-off read the routed request
+# key paths 16 ps worse than the global route did (frontend-route-3).
+export SETUP_SLACK_MARGIN     = 30
 
 # ------------------------------------------------------------- routing ---
 export MIN_CLK_ROUTING_LAYER = M4
