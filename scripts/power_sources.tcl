@@ -2,15 +2,27 @@
 # power_sources.tcl: top supply feed points on the M7 straps
 # ============================================================================
 
-# The chip grid above the top is taken as horizontal straps every 21.6 um,
-# each joined by vias to every M7 strap it crosses. A feed point stands at
-# each such crossing, on the centre line of the M7 strap.
-set pitch  21.6
+# The chip grid above the top is taken as an M8/M9 mesh whose horizontal
+# straps run every 5.4 um, over the partitions' M6 supply rows, each joined
+# by vias to every M7 strap it crosses. A feed point stands at each such
+# crossing, on the centre line of the M7 strap.
+set pitch  5.4
 set layer  M7
 
 read_db $::env(SOURCES_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+set bank {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "batzen_bank"} {
+    set bank $inst
+    break
+  }
+}
+if {$bank eq ""} {
+  error "power_sources: no batzen_bank instance"
+}
 
 set lines {}
 foreach net_name {VDD VSS} {
@@ -18,6 +30,12 @@ foreach net_name {VDD VSS} {
   if {$net eq "NULL"} {
     error "power_sources: no net $net_name"
   }
+
+  # Chip straps of this net line up with the lowest bank row of the net.
+  set iterm  [$bank findITerm $net_name]
+  set row    [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set origin [expr {([[$iterm getBBox] yMin] + [$row getDY] / 2.0) / $dbu}]
+
   set points {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -27,7 +45,8 @@ foreach net_name {VDD VSS} {
       set x  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y0 [expr {[$box yMin] / double($dbu)}]
       set y1 [expr {[$box yMax] / double($dbu)}]
-      for {set y [expr {$y0 + $pitch / 2.0}]} {$y < $y1} {set y [expr {$y + $pitch}]} {
+      set first [expr {$origin + ceil(($y0 - $origin) / $pitch) * $pitch}]
+      for {set y $first} {$y <= $y1} {set y [expr {$y + $pitch}]} {
         lappend points [format {["%s", %.3f, %.3f]} $layer $x $y]
       }
     }

@@ -66,6 +66,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # --------------------------------------------------------------- place ---
+export SLEW_MARGIN           = 20
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/post_detail_place.tcl
@@ -76,8 +77,12 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 export BLOCK_SDC              = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+# Hold is repaired to 30 ps: the partitions' inputs lost 40 ps of hold
+# from the tree's estimate to the global route's wires.
+export HOLD_SLACK_MARGIN      = 30
+# Setup is repaired to 30 ps. Without a margin, the lookup port's enable
+# net (136 loads) missed by 44 ps at sign-off (top-route-5).
+export SETUP_SLACK_MARGIN     = 30
 
 # ------------------------------------------------------------- routing ---
 export MIN_CLK_ROUTING_LAYER = M4
