@@ -128,7 +128,12 @@ shift.
 ========
 
 The block has one supply and one ground. Its top grid has M7 straps over the
-partitions, and the chip grid must feed them at points on M7. The block's own
+partitions, which are also its supply pins, and the chip grid must feed them
+at points on M7. The drop figure assumes an M8/M9 mesh whose horizontal
+straps of each net run every 5.4 um, in line with the partitions' M6 supply
+rows, with vias down to every M7 strap that they cross. A mesh shifted by
+half a pitch raised the top's drop from 0.56% to 0.90% in a trial on the
+layout of top-route-5. The block's own
 static drop is held to 3% of the supply, divided as 2.0% in each partition and
 1.0% at the top, and the chip's drop above the feed points comes on top of
 it. The six SRAMs of a bank are taken at 21 mW together, so 84 mW of the

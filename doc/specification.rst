@@ -857,7 +857,9 @@ the pin to the first synchronizer stage, with no hold check.
 Each partition has M1 rails, M5 and M6 straps and a macro grid onto the
 SRAMs' M4 pins, with its supply pins on M6. The top adds M7 straps over the
 partitions, joined to their M6 pins, and is fed at points on M7 that stand
-for the chip grid above it.
+for the chip grid above it. The M7 straps over each partition form one set
+with a VDD and VSS pair over its middle, at a pitch of 10.8 um, and they are
+the top's supply pins. The feed points stand every 5.4 um along each strap.
 
 The drops of a partition and the top add, so the 3% static IR limit of every
 rail is divided as 2.0% for each partition and 1.0% for the top. The SRAMs

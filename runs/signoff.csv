@@ -23,18 +23,18 @@ frontend,bench_lookup_latency_cycles,10
 frontend,bench_lookups_per_kcycle,1000
 frontend,bench_workload_end_ns,6450
 frontend,bench_workload_start_ns,2450
-frontend,cell_area_um2,4014.76
+frontend,cell_area_um2,4014.84
 frontend,core_area_um2,6723.71
 frontend,die_area_um2,7194.24
 frontend,excepted_endpoints,0
 frontend,exceptions,2
-frontend,hold_slack_ns,0.004804
+frontend,hold_slack_ns,0.005074
 frontend,period_ns,1
-frontend,power_mw,6.7794
-frontend,setup_slack_ns,-0.012855
+frontend,power_mw,6.77903
+frontend,setup_slack_ns,0.003961
 frontend,synth_cells,23051
 frontend,timed_endpoints,18358
-frontend,wire_length_um,205121
+frontend,wire_length_um,205124
 top,bench_cycles,12377
 top,bench_inserts_per_kcycle,250
 top,bench_lookup_latency_cycles,10
