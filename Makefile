@@ -24,7 +24,9 @@ export TMPDIR := /tmp
 # DFFHQx4 added. Yosys then maps to DFFHQN, which has a scan twin (SDFH).
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# One job at a time inside the flow: under make -j, do-finish and do-gds
+# ran side by side and the GDS was streamed from the previous run's DEF.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES_$(1)) \
