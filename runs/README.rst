@@ -71,9 +71,22 @@ frontend-route-2  frontend  GDS, whole sign-off run                  -18.7      
 top-route-1       top       global route overflowed, stopped         met est.     0.00 est.    not kept     over      not run  not kept  not kept
 top-route-4       top       clock tree, failed in hold repair        not kept     not kept     -502.3       not run   not run  not kept  not kept
 top-route-5       top       GDS, whole sign-off run                  -44.3        -702.9       -121.6       91        0        not kept  5.4%
+bank-route-4      bank      GDS, whole sign-off run                  -2.6         -2.6         -5.1         0         0        4,315.3   54.0%
+frontend-route-4  frontend  GDS, whole sign-off run                  +4.0         0.00         +5.1         0         0        4,014.8   60.0%
+top-trial-6       top       clock tree and global route (scratch)    +37.1 est.   0.00 est.    +30.0 est.   94        not run  not kept  not kept
+top-route-6       top       GDS, whole sign-off run                  -237.2       -1,891       -6.2         103       0        2,037.7   6.4%
+top-route-7       top       GDS, flow's report only, reverted        -418.2       -1,488.6     not kept     not kept  0        not kept  not kept
+bank-eco-8        bank      ECO on a copy, timed only                +11.65       not kept     -7.84        not run   not run  not kept  not kept
+bank-eco-9        bank      ECO on a copy, timed only                +11.65       not kept     -7.84        not run   not run  not kept  not kept
+bank-eco-10       bank      ECO on a copy, timed only                +11.65       not kept     -5.08        not run   not run  not kept  not kept
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
 
-The overflow of top-route-5 is CUGR's wire overflow, which counts
+Runs 4 of the partitions, the top trial and top-route-6 and 7 are described
+in Second Pass: Clock Leaves, Margins and Grid. top-trial-6 started from the
+placed database of top-route-5, and its figures are the estimates of the
+tree step and the global route; the bank ECO trials are timed on the
+extracted wires of bank-route-4 and were not routed or signed off. The
+overflow of top-route-5 and later top runs is CUGR's wire overflow, which counts
 differently from FastRoute's. The routed runs are described in First Full Pass: Routing and Sign-off,
 which also gives the later runs 3 of the partitions and run 2 of the top.
 DRC there is the router's violation count; sign-off's own deck passed at
@@ -99,6 +112,7 @@ Top Outline and Placement           top-place-1 to 3
 First Full Pass                     bank-route-2 and 3, frontend-route-2 and 3, top-route-1 and 2
 Top Global Route and aclk Balance   top global route trials T1 to T9, top-route-4 and 5
 Partition Timing ECO                bank-eco-1 to 7 (scratch copies of bank-route-3)
+Second Pass                         bank-route-4, frontend-route-4, top-trial-6, top-route-6 and 7, bank-eco-8 to 10
 ==================================  ===============================================
 
 3. Open

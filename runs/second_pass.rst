@@ -179,3 +179,29 @@ channel (or a register stage at each end), which is open.
 
 Closing the bank's last misses (setup, 4 hold endpoints, 1 clock pin)
 is open, see section 7.
+
+The top was then rebuilt from its clock tree step at commit efe755e, and its
+final database came out byte for byte equal to the one that sign-off had
+read for top-route-6 (md5 3316297c), so the recorded figures stand for the
+build.
+
+9. Own checks
+=============
+
+``make checks`` on runs 4 and top-route-6:
+
+==========================  ======================  ======================  ==========================
+Check                       bank-route-4            frontend-route-4        top-route-6
+==========================  ======================  ======================  ==========================
+Scan shift                  pass, 4 x 1,130 flops   pass, 4,252 flops       pass, 24,132 flops
+Utilization (plan formula)  54.0%                   60.0%                   6.4% (no target)
+SLVT share                  7.3%                    6.8%                    4.3%
+==========================  ======================  ======================  ==========================
+
+The four-state simulation after reset (one run, ``make check-four-state``)
+passed. Flat timing across the levels (``make check-flat-timing``) fails:
+setup -256.4 ps at the slow corner on bank 0's expiry bus (-203.1 ps from
+the top's tick counter to bank 3), and hold -7.2 ps at the fast corner from
+bank 2's response to the frontend's intake registers, where the top's own
+sign-off on the partitions' views reads hold as met. The top's hand-off views now pass the project's view check (519 ports,
+VDD and VSS among them, in each corner's Liberty view).

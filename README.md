@@ -9,17 +9,16 @@ four-way buckets, each bank with an 8-entry stash and six SRAM macros. The
 design is SystemVerilog for ASAP7 at 1.0 GHz and is built as three levels: a
 bank partition placed four times, a frontend partition, and the top.
 
-![Top level at placement: four banks along the south edge, the frontend above banks 1 and 2, the top's own logic in the side strips (run top-place-3)](runs/top_placed.png)
+![Top level, routed (run top-route-6): four banks along the south edge, the frontend above banks 1 and 2, the top's own logic in the side strips, M7 straps over the partitions](runs/top_routed.png)
 
-![Bank partition, routed (run bank-route-3): M2 to M7, six SRAM macros along the south edge, pins over the middle](runs/bank_routed.png)
+![Bank partition, routed (run bank-route-4): M2 to M6 over its six SRAM macros, with the pins along the middle of the north edge](runs/bank_routed.png)
 
-The design is **not signed off**. The bank and the frontend have been routed
-to GDS twice and run whole through `signoff`. In their latest runs the
-bank fails setup slack and clock pin slew and the frontend fails setup
-slack, and every other check passes at both. The top has been built on the
-partitions' views through its clock tree; its global route overflows
-inside the partitions' pin gcells, and its detailed route, GDS and sign-off
-run are not finished (`runs/first_full_pass.rst`).
+The design is **not signed off**. Every level has been routed to GDS and run
+whole through `signoff`. The frontend passes (SIGNOFF PASS, frontend-route-4).
+The bank misses by a few picoseconds on setup, hold and one clock pin
+(bank-route-4), and the top misses setup on the expiry buses from the banks,
+which cross the die under the frontend (top-route-6). The misses are listed
+in `signoff/pending`.
 
 ## RTL freeze
 
@@ -37,31 +36,33 @@ timing derated by 10%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank -54.5 ps (93 endpoints), frontend -12.9 ps (7), top -44.3 ps (23) | bank-route-3, frontend-route-3, top-route-5 |
-| Hold slack, every corner | slack >= 0 | bank +3.7 ps, frontend +4.8 ps, top -121.6 ps (237 endpoints) | as above |
-| Port register skew | sign-off's bar (50 ps) | bank 34.2 ps, frontend 20.7 ps (pass), top 141.5 ps (fail) | as above |
-| Clock pin slew at TT | at most 60 ps | bank 107.9 ps (30 pins), frontend 27.7 ps | bank-route-3, frontend-route-3 |
+| Setup slack at SS | slack >= 0 | bank -2.6 ps (1 endpoint), frontend +4.0 ps, top -237.2 ps (17) | bank-route-4, frontend-route-4, top-route-6 |
+| Hold slack, every corner | slack >= 0 | bank -5.1 ps at FF (4 endpoints), frontend +5.1 ps, top -6.2 ps at SS (5), met at FF | as above |
+| Port register skew | sign-off's bar (50 ps) | bank 32.7 ps, frontend 20.0 ps (pass), top 80.2 ps on 2 of 608 registers (fail) | as above |
+| Clock pin slew at TT | at most 60 ps | bank 62.4 ps (1 pin), frontend 28.2 ps, top 42.9 ps | as above |
 | Lookups per 1,000 cycles | at least 950 | 1,000 | bench run `workload` |
 | Inserts per 1,000 cycles | at least 250 | 250 | bench run `workload` |
 | Lookup latency | at most 14 cycles | 10 cycles | bench run `workload` |
-| Bank cells | about 20,000 | 23,303 after synthesis (macros included), 31,352 placed | bank-route-3 |
-| Frontend cells | about 20,000 | 23,051 after synthesis, 28,402 placed | frontend-route-3 |
+| Bank cells | about 20,000 | 23,303 after synthesis (macros included), 31,068 placed | bank-route-4 |
+| Frontend cells | about 20,000 | 23,051 after synthesis, 28,402 placed | frontend-route-4 |
 | Top cells of its own | about 10,000 | 9,023 after synthesis (partitions as 5 instances) | top-place-3 |
-| SLVT share per level | at most 35% | bank 6.7%, frontend 6.8%, top 5.2% routed | `make checks` on runs 3 and top-route-5 |
-| Utilization (plan formula) | bank 56%, frontend 62% | bank 54.2%, frontend 60.0% routed | `make checks` on runs 3 |
-| Channels between partitions | at most 10 um | 5.9 um between banks, 9.858 um below the frontend | top-route-5 |
-| Static IR drop | 2.0% per partition, 1.0% top | bank 0.57%, frontend 0.28%, top 2.79% (fail) | bank-route-3, frontend-route-3, top-route-5 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; bank 27, 19; frontend 27, 18 | `signoff run` |
+| SLVT share per level | at most 35% | bank 7.3%, frontend 6.8%, top 4.3% routed | `make checks` on runs 4 and top-route-6 |
+| Utilization (plan formula) | bank 56%, frontend 62% | bank 54.0%, frontend 60.0% routed | `make checks` on runs 4 |
+| Channels between partitions | at most 10 um | 5.9 um between banks, 9.858 um below the frontend | top-route-6 |
+| Static IR drop | 2.0% per partition, 1.0% top | bank 0.56%, frontend 0.27%, top 0.79% | bank-route-4, frontend-route-4, top-route-6 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; bank 27, 19; frontend 27, 18 | `signoff run` of the runs above |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Scan shift, four-state, bench figures | the project's own checks | pass on the routed partitions and the RTL; top scan shift passes (4 chains of 6,033 flops) | `make checks` on runs 3, top-route-5 |
-| Flat timing across the levels | slack >= 0 | setup -164.1 ps (frontend to bank 0), hold -121.6 ps (fail) | `make check-flat-timing` on top-route-5 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank FAIL (slack, clocks), frontend FAIL (slack), top FAIL (see below) | bank-route-3, frontend-route-3, top-route-5 |
+| Scan shift, four-state, bench figures | the project's own checks | pass on the routed partitions and the RTL; top scan shift passes (24,132 flops in 4 chains through every level) | `make checks` on runs 4, top-route-6 |
+| Flat timing across the levels | slack >= 0 | setup -256.4 ps (bank 0 to the top's expiry stage), hold -7.2 ps from bank 2 to the frontend (fail) | `make check-flat-timing` on top-route-6 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank OPEN (slack, clocks), frontend PASS, top FAIL (see below) | bank-route-4, frontend-route-4, top-route-6 |
 
-The figures come from the runs named (bank-route-3 made at commit fd8935f, frontend-route-3 at 1178ef3, top-route-5 at 5ea073e on the partitions' runs 3), recorded in
-`runs/README.rst`, `runs/first_full_pass.rst` and `runs/top_route.rst`, with sign-off's figures
-in `runs/signoff.csv`. A whole CI run (`.ci/run`) from a fresh clone of commit a25aa3e passed in
-22 minutes on this machine, without the lock comparison, because the clone
-had no locked limits beside it.
+The figures come from the runs named (bank-route-4 and frontend-route-4
+made at commit 5de871b, top-route-6 at 06d67d0 on the partitions' runs 4),
+recorded in `runs/README.rst` and `runs/second_pass.rst`, with sign-off's
+figures in `runs/signoff.csv`. The earlier runs are described in
+`runs/first_full_pass.rst` and `runs/top_route.rst`. A whole CI run (`.ci/run`) from a fresh clone of commit
+f947a5f passed in 29 minutes on this machine, without the lock comparison,
+because the clone had no locked limits beside it.
 
 ## What is closed and what is open
 
@@ -82,20 +83,27 @@ Closed:
   from random start states.
 - Constraints by mode for every level, the flow through placement at every
   level with the scan flops swapped in and four chains stitched per level.
-- The bank and the frontend routed to GDS with 0 router violations and run
-  whole through `signoff` (runs 2 and 3); equivalence, RTL compare, LVS,
-  DRC, routing, grid, IR drop, power, gate-level bench, crossings, SDC and
-  constraint checks, electrical and port skew pass at both in runs 3.
+- The frontend signs off: SIGNOFF PASS in its whole run of
+  frontend-route-4 (setup +4.0 ps, hold +5.1 ps).
+- The bank routed to GDS with 0 router violations and run whole through
+  `signoff` (bank-route-4). Every check passes but slack and clock pin slew,
+  which miss by a few picoseconds (see Open). Moving the stash's leaf
+  buffers to their registers cut the clock pin slew from 107.9 ps on 30
+  pins to 62.4 ps on one.
 - Coverage of 100% of lines and branches at every level, run in CI
   (`make ci-coverage`); a steering-order monitor in the bench catches the
   last frontend survivors (28 of 30 and 20 of 20 mutants at the top).
 - RTL freeze at b639eef.
-- The top routed to GDS (top-route-5) with 0 router violations and run
-  whole through `signoff` (`runs/top_route.rst`). Its global route uses
+- The top routed to GDS (top-route-6) with 0 router violations and run
+  whole through `signoff` (`runs/second_pass.rst`). Its global route uses
   CUGR with M2 held for pin access, the frontend stands 9.858 um above the
-  bank row and the die is 155.790 um tall. A buffer chain at the aclk port
-  balances aclk to clk. LVS, DRC (on the windows that sign-off draws), routing, grid, gate-level
-  bench and power pass there, and the top's own scan shift passes through all levels.
+  bank row and the die is 155.790 um tall. LVS, DRC (on the windows that
+  sign-off draws), routing, grid, IR drop (0.79%), power, gate-level bench,
+  mutants and coverage pass. The register tree's leaves now stay on their
+  own strip, so hold at FF is met (-121.6 ps in top-route-5) and the port
+  skew is over on 2 of 608 registers (341 before). The M7 straps are the
+  top's supply pins, one set over each partition, and the hand-off views of
+  the top pass the view check (`make top-handoff`).
 - The project's own checks (`scripts/checks.mk`): scan shift through every
   chain, four-state simulation after reset, utilization, SLVT share,
   floorplan, and the bench figures; each is shown failing on a bad input
@@ -103,31 +111,31 @@ Closed:
 
 Open:
 
-- Sign-off of every level. The bank fails setup (-54.5 ps) and clock pin
-  slew at TT (107.9 ps on the stash's gated trees), and the frontend fails
-  setup (-12.9 ps), in their runs 3; the causes are open
-  (`runs/first_full_pass.rst`, `signoff/pending`).
-- The top's sign-off misses in top-route-5: setup -44.3 ps, hold
-  -121.6 ps (scan inputs and the lookup and insert port stages), port
-  register skew 141.5 ps, data slew 375.5 ps on 26 pins, IR drop 2.79%
-  against 1.0%, and the frontend's scan inputs, which the top's own chain
-  segment feeds at layout, differ from the netlist and the RTL
-  (`signoff/pending`). The structure and crossings misses of that run were
-  configuration and now pass in a run of those checks alone.
-- Flat timing across the levels fails: setup -164.1 ps from the frontend to
-  bank 0 at SS, hold -121.6 ps at FF (`make check-flat-timing`).
-- The top's hand-off views (`make top-handoff`) fail the project's view
-  check. The top's database has no supply ports, so its Liberty views carry
-  no VDD and VSS while its abstract does.
-- The partitions' timing ECO (setup of both, the bank's clock pin slew) is
-  written as a scripted stage on the routed databases (`flow/common/eco.tcl`,
-  `flow/eco.mk`, `runs/partition_eco.rst`), but the Makefile does not
-  include it yet. Its detailed route on the bank did not converge (659
-  markers after five passes), and no ECO database has been finished or
-  signed off. The bank's slew cause is found: the stash's field-gate leaf
-  buffers stand 40 to 60 um from their registers.
+- The bank's last misses in bank-route-4: setup -2.6 ps on one endpoint,
+  hold -5.1 ps at FF on four scan inputs of the write buffer, and 62.4 ps of
+  clock pin slew on one register (limit 60). A threshold-swap ECO on the
+  routed bank (`flow/bank/eco.tcl`) met setup on copies but cannot slow the
+  hold paths' LVT buffer, and its clock-leaf swap made hold worse, so it is
+  not in the flow (`runs/second_pass.rst`).
+- The top's sign-off misses in top-route-6: setup -237.2 ps on 17 endpoints
+  and data slew up to 1.2 ns on 45 pins, both on the expiry buses from the
+  banks, whose routes detour in the channel under the frontend; hold
+  -6.2 ps at SS on 5 insert port inputs; port skew 80.2 ps on 2 east port
+  registers far from the register tree's branches; and the frontend's scan
+  inputs, which the top's own chain segment feeds at layout, differ from the
+  netlist and the RTL. Buffering wires over 100 um instead of 175 um made
+  setup worse (top-route-7, reverted). The top's levels check fails with the
+  bank.
+- Flat timing across the levels fails (`make check-flat-timing` on
+  top-route-6): setup -256.4 ps at SS on bank 0's expiry bus and -203.1 ps
+  from the top's tick counter to bank 3, and hold -7.2 ps at FF from bank 2's
+  response to the frontend's intake registers, which the top's own sign-off
+  on the partitions' views reads as met.
 - `make signoff` (every level to GDS, the command at every level and the
-  own checks) has not yet been run from a clean checkout.
+  own checks) has not yet been run from a clean checkout. The runs 4 and
+  top-route-6 rebuilt every level from synthesis in a working build tree.
+  The flow now runs one job at a time inside each stage, because under
+  `make -j` the bank's GDS was streamed from the previous run's DEF.
 - The key-compare path of the bank keeps +59 ps at placement, short of the
   100 ps that the late change needs after routing.
 - Peak insert acceptance at the port is one insert every two cycles (the
