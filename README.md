@@ -102,8 +102,10 @@ Closed:
   mutants and coverage pass. The register tree's leaves now stay on their
   own strip, so hold at FF is met (-121.6 ps in top-route-5) and the port
   skew is over on 2 of 608 registers (341 before). The M7 straps are the
-  top's supply pins, one set over each partition, and the hand-off views of
-  the top pass the view check (`make top-handoff`).
+  top's supply pins, one set over each partition.
+- The hand-off views of every level (GDS, LEF, Liberty of each corner from a
+  session of its own, netlist, SPEF and SDC) are built by `make handoff` and
+  pass the project's view check, on runs 4 and top-route-6.
 - The project's own checks (`scripts/checks.mk`): scan shift through every
   chain, four-state simulation after reset, utilization, SLVT share,
   floorplan, and the bench figures; each is shown failing on a bad input
