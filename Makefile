@@ -41,7 +41,7 @@ RTL_frontend = $(RTL_COMMON) $(sort $(wildcard rtl/frontend/*.sv))
 RTL_top      = $(RTL_COMMON) $(sort $(wildcard rtl/*/*.sv))
 
 # The check, view and ECO scripts run on finished stages and are no stage input.
-FLOW_COMMON := $(filter-out %/check_placed.tcl %/views.tcl %/eco.tcl,$(sort $(wildcard flow/common/*.tcl)))
+FLOW_COMMON := $(filter-out %/check_placed.tcl %/views.tcl %/eco.tcl %/eco_*.tcl,$(sort $(wildcard flow/common/*.tcl)))
 
 inputs_synth     = flow/$(1)/config.mk constraints/$(1)/func.sdc $(RTL_$(1)) $(wildcard flow/$(1)/blackboxes.tcl)
 inputs_floorplan = flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
@@ -74,6 +74,9 @@ previous_cts       = place
 previous_route     = cts
 previous_final     = route
 
+# A level's own order, where it differs (the ECO stage, flow/eco.mk)
+previous = $(or $(previous_$(1)_$(2)),$(previous_$(2)))
+
 # The top reads the partitions' abstract LEFs and Liberty views from its
 # synthesis on, since the flow loads every corner's libraries into its first
 # database (views.mk, by content).
@@ -90,14 +93,14 @@ orfs_args_top_final  = ADDITIONAL_GDS='$(gds_inputs_top)'
 # keeps a hash of its inputs and of the stage before it, and the hash file is
 # rewritten only when that hash changes.
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).hash: $(if $(previous_$(2)),$(BUILD)/$(1)/stamps/$(previous_$(2)).hash) \
+$(BUILD)/$(1)/stamps/$(2).hash: $(if $(call previous,$(1),$(2)),$(BUILD)/$(1)/stamps/$(call previous,$(1),$(2)).hash) \
     $(extra_hash_$(1)_$(2)) FORCE
 	@mkdir -p $$(@D)
 	@{ cat $$(filter %.hash,$$^) /dev/null; sha256sum $$(call inputs_$(2),$(1)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).hash \
-    $(if $(previous_$(2)),$(BUILD)/$(1)/stamps/$(previous_$(2)).done) $(extra_done_$(1)_$(2))
+    $(if $(call previous,$(1),$(2)),$(BUILD)/$(1)/stamps/$(call previous,$(1),$(2)).done) $(extra_done_$(1)_$(2))
 	$$(call ORFS,$(1)) $(orfs_args_$(1)_$(2)) $(steps_$(2)) 2>&1 | tee $(BUILD)/$(1)/$(2).log
 	$$(call save_$(2),$(1))
 	touch $$@
@@ -106,7 +109,10 @@ $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).hash \
 $(1)-$(2): $(BUILD)/$(1)/stamps/$(2).done
 endef
 
+include flow/eco.mk
+
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call stage_rules,$(level),eco)))
 
 .PHONY: FORCE
 FORCE:

@@ -1,27 +1,40 @@
 # ============================================================================
-# eco.mk: timing ECO stage between route and final
+# eco.mk: threshold-swap ECO stage between route and final
 # ============================================================================
 
-ECO_LEVELS := bank frontend
-ECO_CORES  := 6
+# Levels whose routed database goes through flow/common/eco.tcl before the
+# final stage. The stage runs at a thread count of its own, fixed, so that
+# it repeats exactly.
+ECO_LEVELS := bank
+ECO_CORES  := 4
 
 # The ECO reads the routed database that the route stage saved and writes
 # its own, so a rerun starts from the same input. The final stage then
 # finishes the ECO's database in place of the router's.
-inputs_eco = flow/common/eco.tcl flow/$(1)/config.mk flow/$(1)/setup.tcl constraints/$(1)/func.sdc
+inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup.tcl \
+             constraints/$(1)/func.sdc
 
-# The clock pin slew limit of 60 ps is held at SS, where slews are higher
-# than at TT, where sign-off judges it.
+# Sign-off judges the clock pin slew at TT, so the typical corner is loaded
+# beside the two that the flow repairs. Times in ps:
+#   ECO_CLOCK_SLEW    drivers of register clock pins over it at typical go
+#                     to SLVT (sign-off's bar is 60)
+#   ECO_SETUP_MARGIN  setup endpoints within it at slow get SLVT paths
+#   ECO_HOLD_MARGIN   hold endpoints within it at ECO_HOLD_SCENES get their
+#   ECO_HOLD_SCENES   capture clock buffer in SLVT, in up to
+#   ECO_HOLD_ROUNDS   this many rounds
+eco_typical_bank = $$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)
+eco_settings_bank = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
+                    ECO_HOLD_SCENES=fast ECO_HOLD_ROUNDS=4
+
 steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
             NUM_CORES=$(ECO_CORES) \
+            CORNERS='slow fast typical' \
+            TYPICAL_LIB_FILES='$(eco_typical_$(1))' \
             ECO_INPUT=$(BUILD)/$(1)/routed.odb \
             ECO_OUTPUT=$(BUILD)/$(1)/eco.odb \
-            ECO_CLOCK_SLEW=60 \
-            ECO_SETUP_MARGIN=15 \
-            ECO_SETUP_MOVES=sizeup,swap,vt_swap
+            $(eco_settings_$(1))
 
 save_eco = cp $(BUILD)/$(1)/eco.odb $(call results,$(1))/5_route.odb
 
 previous_eco = route
-
-$(foreach level,$(ECO_LEVELS),$(eval $(call stage_rules,$(level),eco)))
+$(foreach level,$(ECO_LEVELS),$(eval previous_$(level)_final := eco))

@@ -1,227 +1,257 @@
 # ============================================================================
-# eco.tcl: timing and clock slew repair on a routed partition
+# eco.tcl: threshold swaps on a routed partition
 # ============================================================================
 
+# The stage takes the routed database and swaps cells between the LVT and
+# SLVT flavour, which share their layout apart from the implant, so no cell
+# moves and no wire changes:
+#   - the driver of a register clock pin whose slew at typical exceeds
+#     ECO_CLOCK_SLEW goes to SLVT;
+#   - the cells on the worst path to each setup endpoint within
+#     ECO_SETUP_MARGIN at slow go to SLVT;
+#   - a hold endpoint within ECO_HOLD_MARGIN at ECO_HOLD_SCENES gets its
+#     capture clock earlier: the clock buffer that drives its register goes
+#     to SLVT, or the first LVT buffer above it, in up to ECO_HOLD_ROUNDS
+#     rounds, since each round moves other paths too.
+# No hold buffer is added, because it needs new wires. On the routed bank the
+# detailed router took 24 minutes for its first pass over 34 new nets and
+# left 789 markers (bank-eco-11), about what a full route costs.
+#
+# The timer crashes when paths are traced after a cell is replaced, and the
+# extraction drops the router's patches from the database that it runs on.
+# Each of these therefore runs in an OpenROAD session of its own, started on
+# this script with ECO_PART set: the extraction, the choice of each round of
+# swaps, and the timing of the result. Times are in ps.
+
 source $::env(SCRIPTS_DIR)/util.tcl
-set_thread_count $::env(NUM_CORES)
+set eco_script [file normalize [info script]]
+foreach {name default} {ECO_PART edit ECO_HOLD_SCENES fast} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $default
+  }
+}
+set part $::env(ECO_PART)
+set slew_limit $::env(ECO_CLOCK_SLEW)
 
-# ------------------------------------------------------------------ design ---
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT)
-source $::env(LAYER_PARASITICS_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
+# ---------------------------------------------------------- shared procs ---
+proc run_part {part odb spef} {
+  exec env ECO_PART=$part ECO_DB=$odb ECO_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
+}
 
-# The port budgets count from the mean arrival of the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC)
-set_propagated_clock [all_clocks]
-
-# --------------------------------------------------------- routed parasitics ---
-# Extraction drops the router's patches from the database that it runs on,
-# and the detailed router then finds 500,000 markers. It runs in a session
-# of its own. One extraction serves both corners, because the kit has one
-# set of rules, and each corner reads it by name. The via resistances of
-# the platform need the libraries' units, so the libraries are read first.
-set spef $::env(OBJECTS_DIR)/eco_input.spef
-exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) << "
-  source $::env(SCRIPTS_DIR)/util.tcl
+proc load_timing {odb spef} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(ECO_INPUT)
-  source $::env(SET_RC_TCL)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-" >@ stdout 2>@ stderr
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_db $odb
+  set ::clock_tree_built 1
+  read_sdc $::env(BLOCK_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
-puts "eco: before"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+proc worst_slack {side scene} {
+  set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+  if {![llength $ends]} {
+    return inf
+  }
+  return [format %.2f [get_property [lindex $ends 0] slack]]
+}
 
-# ------------------------------------------------------------ change record ---
-# Pins, master and location of every net, compared before and after the
-# edits, so that exactly the nets whose pins changed or moved lose their wires.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
+# Register clock pins whose slew at typical exceeds the limit
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -scenes typical $pin
+    set text [sta::redirect_string_end]
+    set worst 0.0
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+      set worst [expr {max($worst, $value)}]
+    }
+    if {$worst > $limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+proc report_state {label limit} {
+  set over [slow_clock_pins $limit]
+  set hold {}
+  foreach scene $::env(ECO_HOLD_SCENES) {
+    lappend hold "[worst_slack min $scene] ps at $scene"
+  }
+  puts "eco: $label, setup [worst_slack max slow] ps at slow, hold [join $hold {, }],\
+    [llength $over] clock pins over $limit ps at typical"
+  foreach pin $over {
+    puts "eco:   clock pin over the limit: $pin"
+  }
+}
+
+# Cells on the worst path to an endpoint, read from the path report, since
+# the timer crashes on the points of some paths
+proc path_cells {endpoint side scene} {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -scenes $scene -to $endpoint -format full -digits 1
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set names {}
+  foreach line [split $text \n] {
+    if {![regexp {\s(\S+)/(\S+) \((\S+)\)$} $line -> name pin_name cell_name]} {
       continue
     }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      continue
     }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-proc instance_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $places
-}
-
-remove_fillers
-set nets_before [net_signatures]
-set places_before [instance_places]
-
-# The repair keeps the global router informed of each change and crashes
-# without one. The router skips every net that keeps its wires, so a plain
-# run routes nothing yet. Congestion is allowed, because its incremental
-# mode stops with GRT-0232 on a routed database.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
-
-# --------------------------------------------------------------- clock slew ---
-# Some leaf buffers of the gated trees (the stash's field gates among them)
-# stand 40 to 60 um from their registers, and the long leaf wire gives the
-# register clock pins up to 108 ps of slew at TT. Each such buffer, with the
-# dummy loads beside it, is moved to the centre of its registers, so the
-# long wire moves above it, where it feeds a single buffer input.
-set clock_slew_limit $::env(ECO_CLOCK_SLEW)
-set drivers {}
-foreach pin [all_registers -clock_pins] {
-  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $clock_slew_limit} {
-    continue
-  }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set drivers [[$iterm getInst] getName] [$net getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      continue
     }
+    lappend names [$inst getName]
   }
+  return $names
 }
-puts "eco: [dict size $drivers] clock drivers feed register clock pins over $clock_slew_limit ps"
 
-set block [ord::get_db_block]
-dict for {driver_name net_name} $drivers {
-  set driver [$block findInst $driver_name]
-  set net [$block findNet $net_name]
-  set followers [list $driver]
-  set x_sum 0
-  set y_sum 0
+# The buffer that drives a net, or NULL for a port, gate or other cell
+proc buffer_driving {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc swap_to_slvt {names} {
+  set block [ord::get_db_block]
   set count 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $driver} {
-      continue
+  foreach name $names {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set other [regsub {_75t_L$} $master _75t_SL]
+    if {$other ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $other]
+      incr count
     }
-    if {[string match clkload* [$inst getName]]} {
-      lappend followers $inst
-      continue
+  }
+  return $count
+}
+
+# -------------------------------------------------------------- sessions ---
+switch $part {
+  extract {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(ECO_DB)
+    source $::env(SET_RC_TCL)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_SPEF)
+    exit
+  }
+  choose {
+    load_timing $::env(ECO_DB) $::env(ECO_SPEF)
+    set setup_margin $::env(ECO_SETUP_MARGIN)
+    # A later search frees the paths of the one before, so each list of
+    # endpoints is read at once.
+    set setup_pins [lmap end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+                                -group_path_count 1000 -endpoint_path_count 1] {
+      get_full_name [get_property $end endpoint]
+    }]
+    puts "eco: [llength $setup_pins] setup endpoints within $setup_margin ps at slow"
+    set swaps {}
+    foreach endpoint $setup_pins {
+      foreach name [path_cells $endpoint max slow] {
+        if {[lsearch -exact $swaps $name] < 0} {
+          lappend swaps $name
+        }
+      }
     }
-    set box [$inst getBBox]
-    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr count
+    set out [open $::env(ECO_TARGETS) w]
+    puts $out [list set swaps $swaps]
+    close $out
+    exit
   }
-  if {$count == 0 || [[$driver getMaster] getType] ne "CORE"} {
-    continue
+  hold {
+    load_timing $::env(ECO_DB) $::env(ECO_SPEF)
+    set hold_pins {}
+    foreach scene $::env(ECO_HOLD_SCENES) {
+      foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $::env(ECO_HOLD_MARGIN) \
+                     -group_path_count 1000 -endpoint_path_count 1] {
+        lappend hold_pins [get_full_name [get_property $end endpoint]]
+      }
+    }
+    set buffers {}
+    foreach pin [lsort -unique $hold_pins] {
+      set clock_pin [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] -filter "is_clock==1"]
+      set net [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
+      set driver [buffer_driving $net]
+      while {$driver ne "NULL" && [string match *_75t_SL [[$driver getMaster] getName]]} {
+        set driver [buffer_driving [[$driver findITerm A] getNet]]
+      }
+      if {$driver eq "NULL"} {
+        puts "eco:   hold endpoint $pin has no LVT clock buffer above it"
+        continue
+      }
+      puts "eco:   hold endpoint $pin, clock buffer [$driver getName]"
+      if {[lsearch -exact $buffers [$driver getName]] < 0} {
+        lappend buffers [$driver getName]
+      }
+    }
+    set out [open $::env(ECO_TARGETS) w]
+    puts $out [list set swaps $buffers]
+    close $out
+    exit
   }
-  set x [expr {$x_sum / $count}]
-  set y [expr {$y_sum / $count}]
-  puts "eco: $driver_name from [$driver getLocation] to $x $y, $count registers"
-  foreach inst $followers {
-    $inst setLocation $x $y
-  }
-}
-
-# -------------------------------------------------------------- setup, hold ---
-# Timing stays on the extracted wires, because an estimate from the global
-# route reads the decision paths about 55 ps better than they route. Setup is
-# repaired by resizing only, since the buffering move crashes without
-# estimated parasitics. The margins cover the wires of the changed nets.
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-repair_timing -setup -sequence $::env(ECO_SETUP_MOVES) \
-  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# ---------------------------------------------------------------- legalize ---
-# Cells that kept their master and place are locked, so only new, resized
-# and moved cells find a legal site.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} {
-    continue
-  }
-  if {[dict get $places_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------- reroute ---
-set destroyed 0
-foreach {name pins} [net_signatures] {
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  after {
+    load_timing $::env(ECO_DB) $::env(ECO_SPEF)
+    report_state after $slew_limit
+    exit
   }
 }
-puts "eco: wires of $destroyed changed nets removed"
 
-# A second plain run routes only the nets without wires. The guides stored
-# with the database stay on the other nets, so the detailed router can still
-# move an old wire that meets a new one.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" && ![$net isSpecial]} {
-    incr unrouted
+# ------------------------------------------------------- routed parasitics ---
+set_thread_count $::env(NUM_CORES)
+set spef      $::env(OBJECTS_DIR)/eco_input.spef
+set clock_odb $::env(OBJECTS_DIR)/eco_clock.odb
+set ::env(ECO_TARGETS) $::env(OBJECTS_DIR)/eco_targets.tcl
+run_part extract $::env(ECO_INPUT) $spef
+load_timing $::env(ECO_INPUT) $spef
+report_state before $slew_limit
+
+# ------------------------------------------------------------- clock slew ---
+set block [ord::get_db_block]
+set drivers {}
+foreach pin [slow_clock_pins $slew_limit] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: clock net [$net getName] has no driving cell"
   }
+  dict set drivers [[$driver getInst] getName] $pin
 }
-puts "eco: $unrouted nets to route"
-write_db $::env(OBJECTS_DIR)/eco_placed.odb
+set swapped [swap_to_slvt [dict keys $drivers]]
+puts "eco: $swapped clock drivers to SLVT for [dict size $drivers] pins over $slew_limit ps"
+write_db $clock_odb
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: nets are left unrouted"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
+# ---------------------------------------------------------- setup swaps ---
+# Chosen on the database with the new clock drivers.
+run_part choose $clock_odb $spef
+source $::env(ECO_TARGETS)
+puts "eco: [swap_to_slvt $swaps] cells to SLVT on the setup paths"
 write_db $::env(ECO_OUTPUT)
 
-# ---------------------------------------------------------------- outcome ---
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco_output.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_output.spef
-}
-puts "eco: after"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-set over 0
-foreach pin [all_registers -clock_pins] {
-  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_slew_limit} {
-    incr over
+# ------------------------------------------------------------ hold rounds ---
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  run_part hold $::env(ECO_OUTPUT) $spef
+  source $::env(ECO_TARGETS)
+  if {![llength $swaps]} {
+    break
   }
+  puts "eco: hold round $round, [swap_to_slvt $swaps] clock buffers to SLVT"
+  write_db $::env(ECO_OUTPUT)
 }
-puts "eco: $over register clock pins over $clock_slew_limit ps"
+
+# ---------------------------------------------------------------- outcome ---
+# The wires are unchanged, so the input's extraction still holds.
+run_part after $::env(ECO_OUTPUT) $spef
