@@ -115,7 +115,8 @@ database has VDD and VSS block pins for the hand-off views.
 7. Bank ECO trials
 ==================
 
-A threshold-swap ECO (``flow/bank/eco.tcl``) was tried on copies of the
+A threshold-swap ECO (a trial script, since replaced by the ECO stage of
+Threshold-Swap ECO Stage) was tried on copies of the
 routed bank of bank-route-4. It swaps cells between LVT and SLVT only, so no
 cell moves and no wire changes. Its own timing on the extracted wires read
 the bank's misses exactly as sign-off did (setup -2.63 ps, hold -5.08 ps).

@@ -10,10 +10,10 @@ bank,core_area_um2,15126.8
 bank,die_area_um2,15683.9
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,-0.005075
+bank,hold_slack_ns,0.001089
 bank,period_ns,1
-bank,power_mw,42.7353
-bank,setup_slack_ns,-0.002634
+bank,power_mw,42.7438
+bank,setup_slack_ns,0.02496
 bank,synth_cells,23303
 bank,timed_endpoints,19832
 bank,wire_length_um,275155

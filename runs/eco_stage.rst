@@ -1,0 +1,117 @@
+========================
+Threshold-Swap ECO Stage
+========================
+
+1. Runs
+=======
+
+The bank of bank-route-4 missed sign-off by a few picoseconds: setup
+-2.6 ps on one endpoint, hold -5.1 ps at FF on four scan inputs of the
+write buffer, and 62.4 ps of clock pin slew at TT on one register (limit
+60). These misses are now repaired by an ECO stage on the routed database
+(``flow/common/eco.tcl``, rules in ``flow/eco.mk``), which the Makefile runs
+between route and final for the bank. The runs of this record are listed
+below.
+
+============  ========================================================  ==========================================
+Run           Change                                                    Result
+============  ========================================================  ==========================================
+bank-eco-11   hold and clock buffers inserted, changed nets rerouted    stopped in the detailed router's 2nd pass
+bank-eco-12   threshold swaps only, in the flow (commit 4c18c99)        see section 4
+top-route-8   the top rebuilt on the views of bank-eco-12, with a       see section 5
+              second pass for late port registers
+============  ========================================================  ==========================================
+
+2. Buffer insertion on the routed bank
+======================================
+
+The first version of the stage gave the register on a long branch net
+(``u_write_buffer.entries[158]``) a leaf buffer of its own, put one BUFx2
+in front of each of 15 hold endpoints, legalized only the 17 new cells (1.5
+um of largest move) and removed the wires of the 17 nets that they cut.
+Global routing then routed the 34 nets without wires, but the detailed
+router worked over the whole die again, as in a first route:
+
+.. code-block:: text
+
+   eco: wires of 17 changed nets removed, 34 nets to route
+   [INFO DRT-0199]   Number of violations = 789.
+   [INFO DRT-0267] cpu time = 01:22:57, elapsed time = 00:23:57
+
+Most markers were metal spacing on M1 and M2 (305 and 390). The second pass
+still held 761 markers at 30% after 6 minutes, so bank-eco-11 was stopped.
+A buffer ECO on the routed bank therefore costs about as much as its first
+route (75 minutes on 8 threads), and the stage makes no new wire.
+
+3. Swaps
+========
+
+Each LVT cell of the kit has an SLVT twin with the same layout apart from
+the implant, so a swap needs no new placement or wire, and the final stage
+only extracts and streams the database again. The stage makes three kinds
+of swap, each chosen in an OpenROAD session of its own on sign-off's
+extraction, since the timer crashes when paths are read after a cell has
+been replaced:
+
+- the driver of a register clock pin over 59 ps at typical goes to SLVT;
+- the cells on the worst path to each setup endpoint within 15 ps at slow
+  go to SLVT;
+- the clock buffer that drives the register of a hold endpoint below 0 ps
+  at fast goes to SLVT, or the first LVT buffer above it, in up to four
+  rounds.
+
+The faster clock driver of ``entries[158]`` (the branch buffer of write
+buffer entry 3's gated tree) clocks that tree's registers earlier, which
+took the worst hold path to -7.84 ps. The hold rounds then clock the
+capturing registers earlier in turn. The stage's own timing on the extracted
+bank gave:
+
+==================================  ===========  ===========  ==========================
+Step                                Setup (ps)   Hold at FF   Clock pins over 59 ps
+                                                 (ps)         at TT
+==================================  ===========  ===========  ==========================
+before (bank-route-4)               -2.63        -5.08        1
+1 clock driver, 11 setup cells      +11.65       -7.84        0
+hold round 1, 4 clock leaves        +8.82 *      -1.71 *      not kept
+hold round 2, 2 clock buffers       +11.68       +1.09        0
+==================================  ===========  ===========  ==========================
+
+The figures marked * were read on a scratch copy with the same swaps, since
+the stage reports only its start and end. The third round found no
+endpoint below 0 ps. A first setting with a 1 ps
+hold margin swapped 7 and then 14 clock buffers, the second round mostly on
+the port registers' leaves, for the same result, so the margin is 0 ps and
+the stage swaps 18 cells in all.
+
+4. Bank sign-off
+================
+
+The bank was finished from the ECO's database (the final stage extracts and
+streams it again) and run whole through ``signoff`` as bank-eco-12, at
+commit 4c18c99 on the routed database of bank-route-4. The verdict is
+SIGNOFF PASS. The table compares the two whole runs.
+
+=================================  =====================  =====================
+Figure                             bank-route-4           bank-eco-12
+=================================  =====================  =====================
+Setup slack at SS (func)           -2.6 ps (1 endpoint)   +25.0 ps
+Hold slack at FF                   -5.1 ps (4 endpoints)  +1.1 ps
+Clock pin slew at TT (limit 60)    62.4 ps (1 pin)        57.0 ps
+Port register skew at SS           32.7 ps                33.9 ps
+IR drop, VDD                       0.56%                  0.56%
+DRC, LVS, routing                  pass                   pass
+Mutants caught (all, control)      27 of 30, 19 of 20     27 of 30, 19 of 20
+Verdict                            OPEN                   PASS
+=================================  =====================  =====================
+
+The worst hold path is now ``u_write_buffer.entries[189]`` to
+``entries[481]`` (scan input) with 1.1 ps to spare at FF. Flat timing reads
+hold inside a block a few picoseconds worse than the block alone, so the
+bank's thin hold margin is judged again there (section 5). The first whole
+run of bank-eco-12 stopped on the pending rows of the repaired misses,
+which were then removed and the run repeated.
+
+5. Top
+======
+
+Not yet recorded.
