@@ -3,10 +3,11 @@
 # ============================================================================
 
 # Levels whose routed database goes through flow/common/eco.tcl before the
-# final stage. The stage runs at a thread count of its own, fixed, so that
-# it repeats exactly.
-ECO_LEVELS := bank
-ECO_CORES  := 4
+# final stage. The stage runs at a thread count of its own for each level,
+# fixed, so that it repeats exactly.
+ECO_LEVELS     := bank top
+eco_cores_bank := 4
+eco_cores_top  := 8
 
 # The ECO reads the routed database that the route stage saved and writes
 # its own, so a rerun starts from the same input. The final stage then
@@ -22,12 +23,23 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #   ECO_HOLD_MARGIN   hold endpoints within it at ECO_HOLD_SCENES get their
 #   ECO_HOLD_SCENES   capture clock buffer in SLVT, in up to
 #   ECO_HOLD_ROUNDS   this many rounds
-eco_typical_bank = $$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)
+#   ECO_ROUTE_REPORT  the router's last marker report, whose nets are
+#                     routed again first
+eco_typical_bank  = $$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)
 eco_settings_bank = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
                     ECO_HOLD_SCENES=fast ECO_HOLD_ROUNDS=4
 
+# The top's port inputs also miss hold at SS and TT, and its router can end
+# with a few markers where the channel under the frontend is full. Its
+# corners take the SRAM views only through the partitions' own.
+eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
+                   $(BUILD)/bank/batzen_bank_typical.lib $(BUILD)/frontend/batzen_frontend_typical.lib
+eco_settings_top = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
+                   ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
+                   ECO_ROUTE_REPORT=$(BUILD)/top/reports/asap7/top/base/5_route_drc.rpt
+
 steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-            NUM_CORES=$(ECO_CORES) \
+            NUM_CORES=$(eco_cores_$(1)) \
             CORNERS='slow fast typical' \
             TYPICAL_LIB_FILES='$(eco_typical_$(1))' \
             ECO_INPUT=$(BUILD)/$(1)/routed.odb \

@@ -18,8 +18,11 @@ Run           Change                                                    Result
 ============  ========================================================  ==========================================
 bank-eco-11   hold and clock buffers inserted, changed nets rerouted    stopped in the detailed router's 2nd pass
 bank-eco-12   threshold swaps only, in the flow (commit 4c18c99)        see section 4
-top-route-8   the top rebuilt on the views of bank-eco-12, with a       see section 5
-              second pass for late port registers
+top-cts-8     the top's tree step with a second pass that moves late    stopped after the tree step
+              port registers onto the net of the nearest port register
+top-cts-9     as top-cts-8, nearest register of the same ungated tree   stopped after the tree step
+top-route-8   the top rebuilt on the views of bank-eco-12               routed with 2 shorts, not signed off
+top-route-9   as top-route-8, the gaps between the banks blocked        see section 5
 ============  ========================================================  ==========================================
 
 2. Buffer insertion on the routed bank
@@ -114,4 +117,38 @@ which were then removed and the run repeated.
 5. Top
 ======
 
-Not yet recorded.
+The bank's new views change the top's inputs, so the top was built again
+from synthesis. Two changes were tried on the way.
+
+The tree step first got a second pass for port registers that balancing
+leaves beyond 35 ps of the mean: each was to join the clock net of the
+nearest register within half of that. In top-cts-8 the candidates were port
+registers, and the two late east port registers (``u_east_port.dec_valid``
+and ``frontend_drn_valid``) joined a leaf 146.6 and 113.6 um away:
+
+.. code-block:: text
+
+   balance_port_registers: after, 609 port registers from -39.1 to +47.3 ps of the mean, 9 beyond 35 ps
+   port registers: u_east_port.frontend_drn_valid$_SDFF_PN0_/CLK (+47.1 ps) joins clknet_leaf_109_clk_regs, 146.6 um away
+   port registers: 9 joined, 609 port registers from -18.5 to +72.2 ps of the mean, 2 beyond 35 ps
+
+top-cts-9 took any register of the same ungated tree and made the same
+moves, because the east port's other registers near the pair are behind
+clock gates. Both were stopped after the tree step and the pass was taken
+out, so the pair is still open.
+
+top-route-8 then routed with the tree step of top-route-6, but the router
+ended its 24 passes with 2 markers, one short on M6 at bank 1's east edge:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: inst:u_bank1 net:net5293
+           bbox = (335.8610, 88.9600) - (335.9760, 88.9920) on Layer M6
+
+net5293 joins two buffers of bank 0's expiry bus, 109 um apart in the
+channel under the frontend. Its route ran down the 5.9 um gap between banks
+1 and 2, along the 1 um strip below the bank row and up the gap between
+banks 0 and 1. Nothing is placed there and every bank pin is on the north
+edge, so the top's global-route step now blocks every signal layer in the
+gaps and the strip, up to 10 um below the bank row's top (top-route-9).

@@ -25,7 +25,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set eco_script [file normalize [info script]]
-foreach {name default} {ECO_PART edit ECO_HOLD_SCENES fast} {
+foreach {name default} {ECO_PART edit ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -34,8 +34,10 @@ set part $::env(ECO_PART)
 set slew_limit $::env(ECO_CLOCK_SLEW)
 
 # ---------------------------------------------------------- shared procs ---
-proc run_part {part odb spef} {
-  exec env ECO_PART=$part ECO_DB=$odb ECO_SPEF=$spef \
+# file is the SPEF that the part reads or writes, or the database that the
+# reroute part writes
+proc run_part {part odb file} {
+  exec env ECO_PART=$part ECO_DB=$odb ECO_FILE=$file \
     openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
 }
 
@@ -146,11 +148,50 @@ switch $part {
     source $::env(SET_RC_TCL)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(ECO_SPEF)
+    write_spef $::env(ECO_FILE)
+    exit
+  }
+  reroute {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(ECO_DB)
+    set block [ord::get_db_block]
+    set report [open $::env(ECO_ROUTE_REPORT)]
+    set names {}
+    foreach line [split [read $report] \n] {
+      if {[regexp {^\s*srcs:} $line]} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+          dict set names $name 1
+        }
+      }
+    }
+    close $report
+    set destroyed 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: net $name of the router's report is not in the database"
+      }
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: wires of $destroyed nets in the router's report removed"
+    remove_fillers
+    global_route {*}[lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -use_cugr] -allow_congestion
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    if {![design_is_routed]} {
+      error "eco: nets are left unrouted"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    write_db $::env(ECO_FILE)
     exit
   }
   choose {
-    load_timing $::env(ECO_DB) $::env(ECO_SPEF)
+    load_timing $::env(ECO_DB) $::env(ECO_FILE)
     set setup_margin $::env(ECO_SETUP_MARGIN)
     # A later search frees the paths of the one before, so each list of
     # endpoints is read at once.
@@ -173,7 +214,7 @@ switch $part {
     exit
   }
   hold {
-    load_timing $::env(ECO_DB) $::env(ECO_SPEF)
+    load_timing $::env(ECO_DB) $::env(ECO_FILE)
     set hold_pins {}
     foreach scene $::env(ECO_HOLD_SCENES) {
       foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $::env(ECO_HOLD_MARGIN) \
@@ -204,19 +245,29 @@ switch $part {
     exit
   }
   after {
-    load_timing $::env(ECO_DB) $::env(ECO_SPEF)
+    load_timing $::env(ECO_DB) $::env(ECO_FILE)
     report_state after $slew_limit
     exit
   }
 }
 
-# ------------------------------------------------------- routed parasitics ---
+# ---------------------------------------------------------- route repair ---
+# The nets named in the router's last report, where it ended with markers,
+# lose their wires and are routed again. The detailed router then passes
+# over the whole die as in a first route.
 set_thread_count $::env(NUM_CORES)
+set input $::env(ECO_INPUT)
+if {$::env(ECO_ROUTE_REPORT) ne "" && [file size $::env(ECO_ROUTE_REPORT)] > 0} {
+  set input $::env(OBJECTS_DIR)/eco_rerouted.odb
+  run_part reroute $::env(ECO_INPUT) $input
+}
+
+# ------------------------------------------------------- routed parasitics ---
 set spef      $::env(OBJECTS_DIR)/eco_input.spef
 set clock_odb $::env(OBJECTS_DIR)/eco_clock.odb
 set ::env(ECO_TARGETS) $::env(OBJECTS_DIR)/eco_targets.tcl
-run_part extract $::env(ECO_INPUT) $spef
-load_timing $::env(ECO_INPUT) $spef
+run_part extract $input $spef
+load_timing $input $spef
 report_state before $slew_limit
 
 # ------------------------------------------------------------- clock slew ---
