@@ -79,9 +79,19 @@ top-route-7       top       GDS, flow's report only, reverted        -418.2     
 bank-eco-8        bank      ECO on a copy, timed only                +11.65       not kept     -7.84        not run   not run  not kept  not kept
 bank-eco-9        bank      ECO on a copy, timed only                +11.65       not kept     -7.84        not run   not run  not kept  not kept
 bank-eco-10       bank      ECO on a copy, timed only                +11.65       not kept     -5.08        not run   not run  not kept  not kept
+bank-eco-11       bank      buffer ECO, stopped in detailed route    not kept     not kept     not kept     not run   789      not kept  not kept
+bank-eco-12       bank      GDS, whole sign-off run (ECO stage)      +25.0        0.00         +1.1         0         0        4,315.3   54.0%
+top-cts-8         top       clock tree, stopped                      not kept     not kept     not kept     not run   not run  not kept  not kept
+top-cts-9         top       clock tree, stopped                      not kept     not kept     not kept     not run   not run  not kept  not kept
+top-route-8       top       GDS, router left 2 markers, not judged   not kept     not kept     not kept     103       2        not kept  not kept
+top-route-9       top       GDS, sign-off stopped in DRC             +5.1         0.00         -10.7        103       7        not kept  not kept
+top-eco-10        top       GDS, whole sign-off run (ECO stage)      +46.0        0.00         -5.3         103       0        not kept  6.4%
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
 
-Runs 4 of the partitions, the top trial and top-route-6 and 7 are described
+bank-eco-12 is the routed bank of bank-route-4 after the flow's ECO stage,
+which swaps cells between LVT and SLVT only, so its area and utilization are
+those of bank-route-4. The DRC column of top-route-8 and 9 is the router's
+marker count at the end of its last pass. Runs 4 of the partitions, the top trial and top-route-6 and 7 are described
 in Second Pass: Clock Leaves, Margins and Grid. top-trial-6 started from the
 placed database of top-route-5, and its figures are the estimates of the
 tree step and the global route; the bank ECO trials are timed on the
@@ -113,11 +123,12 @@ First Full Pass                     bank-route-2 and 3, frontend-route-2 and 3, 
 Top Global Route and aclk Balance   top global route trials T1 to T9, top-route-4 and 5
 Partition Timing ECO                bank-eco-1 to 7 (scratch copies of bank-route-3)
 Second Pass                         bank-route-4, frontend-route-4, top-trial-6, top-route-6 and 7, bank-eco-8 to 10
+Threshold-Swap ECO Stage            bank-eco-11 and 12, top-cts-8 and 9, top-route-8 and 9, top-eco-10
 ==================================  ===============================================
 
 3. Open
 =======
 
-No level passes sign-off yet. The top was routed to GDS for the first time
-in top-route-5. The open items are listed in ``signoff/pending`` and in the
-records of the first full pass and of the top's route.
+The bank (bank-eco-12) and the frontend (frontend-route-4) pass sign-off.
+The top does not. The open items are listed in ``signoff/pending`` and in
+the record Threshold-Swap ECO Stage.

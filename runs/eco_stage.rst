@@ -22,7 +22,8 @@ top-cts-8     the top's tree step with a second pass that moves late    stopped 
               port registers onto the net of the nearest port register
 top-cts-9     as top-cts-8, nearest register of the same ungated tree   stopped after the tree step
 top-route-8   the top rebuilt on the views of bank-eco-12               routed with 2 shorts, not signed off
-top-route-9   as top-route-8, the gaps between the banks blocked        see section 5
+top-route-9   as top-route-8, the gaps between the banks blocked        7 markers, sign-off stopped in DRC
+top-eco-10    top-route-9 through the ECO stage with route repair       see section 5
 ============  ========================================================  ==========================================
 
 2. Buffer insertion on the routed bank
@@ -152,3 +153,80 @@ channel under the frontend. Its route ran down the 5.9 um gap between banks
 banks 0 and 1. Nothing is placed there and every bank pin is on the north
 edge, so the top's global-route step now blocks every signal layer in the
 gaps and the strip, up to 10 um below the bank row's top (top-route-9).
+
+top-route-9 was run through ``signoff`` and stopped during DRC, to free
+the machine for top-eco-10; every other check had finished. With the bank's faster
+outputs and no detour through the gaps, setup at SS is met (+5.1 ps, on
+``lkp_valid`` into the lookup port), where top-route-6 missed it by
+237.2 ps on bank 0's expiry bus. The misses are listed below.
+
+=================================  ==========================================================
+Check                              top-route-9
+=================================  ==========================================================
+Hold                               -10.7 ps at SS on 13 insert port inputs (``ins_key[83]``
+                                   to ``u_insert_port.out_data[95]``), -1.6 ps at TT,
+                                   -2.9 ps at FF (``s_axil_rready`` to ``u_axil``)
+Data slew                          0.589 ns on 40 pins at SS (limit 0.32), bank 0's expiry bus
+Port register skew                 70.3 ps at SS on ``u_east_port.dec_valid`` and
+                                   ``frontend_drn_valid`` (limit 50)
+Routing, LVS                       2 shorts and 5 other markers on M6 at the frontend's west
+                                   edge (``fe_lkp_key[109]``, ``fe_lkp_key[111]``)
+Equivalence, RTL                   the frontend's scan inputs (a tool: row in the pending list)
+=================================  ==========================================================
+
+The router's markers at the frontend's edge are the reason the ECO stage
+now starts with a route repair for the top. On a copy of top-route-9 the
+repair removed the wires of the two nets that crossed the pins and routed
+them again, and the router ended with 0 markers after 6 passes (324, 323,
+323, 2, 2 and 0).
+
+top-eco-10 is top-route-9 through the ECO stage of commit 8273cea. The
+route repair removed the wires of the 4 nets in the router's report, and
+the detailed router ended with 0 markers after 6 passes (385, 323, 323, 2,
+2 and 0). The swaps took 40 cells of setup paths within 15 ps to SLVT, and
+four hold rounds took 9 clock buffers to SLVT, one of them a buffer of the
+aclk delay chain for ``u_axil.s_axil_rvalid``. The stage's own timing then
+read hold -0.01 ps at FF, +12.1 ps at SS and +3.5 ps at TT, but sign-off
+read the port inputs worse at SS, as in top-route-9:
+
+.. code-block:: text
+
+   eco: before, setup 893.94 ps at slow, hold -3.42 ps at fast, 2.52 ps at slow, -2.36 ps at typical, ...
+   eco: after, setup 893.93 ps at slow, hold -0.01 ps at fast, 12.14 ps at slow, 3.46 ps at typical, ...
+
+(The stage's setup figure is the worst of the first path group that the
+timer returns, aclk here, and not the worst of all.) The ECO stage loads
+the three corners into one session, and the input delays of the top's
+ports are set against the mean clock arrival, which such a session mixes
+across corners. Its hold rounds are therefore not to be trusted at the
+top's ports until they judge each corner in a session of its own.
+
+The table compares sign-off's figures of the two top runs.
+
+=================================  ============================  ============================
+Figure                             top-route-9                   top-eco-10
+=================================  ============================  ============================
+Setup slack at SS                  +5.1 ps                       +46.0 ps
+Hold slack at SS                   -10.7 ps (13 endpoints)       -5.3 ps (10 endpoints)
+Hold slack at TT, FF               -1.6 ps, -2.9 ps              +3.6 ps, +0.0 ps
+Data slew at SS (limit 320 ps)     589 ps on 40 pins             589 ps on 40 pins
+Port register skew at SS           70.3 ps (2 of 608)            70.4 ps (2 of 608)
+Routing and LVS                    2 shorts, 7 markers           pass
+DRC, IR drop (limit 1%)            not reached, pass             pass, 0.81%
+Verdict                            not reached                   OPEN
+=================================  ============================  ============================
+
+Flat timing across the levels (``make check-flat-timing`` on bank-eco-12,
+frontend-route-4 and top-eco-10) met setup (+1.0 ps at the slow corner,
+-256.4 ps on top-route-6) and missed hold by 9.2 ps at the fast corner on
+``ins_key[111]`` into the insert port. Every path across a partition
+boundary met hold, the worst by 6.5 ps (the top's east port into the
+frontend's drain index).
+
+6. Not done
+===========
+
+The bank has not been run again through the ECO stage as committed in
+8273cea, whose only change for the bank is the route repair, which the bank
+does not use. The slew on bank 0's expiry bus, the top's port skew and its
+hold at SS on the insert port are open.

@@ -85,7 +85,7 @@ $(CHECK_LEVELS:%=check-floorplan-%): check-floorplan-%:
 # Workload figures
 # ----------------------------------------------------------------------------
 
-check-latency-throughput:
+check-latency-throughput: $(BENCH_LOG)
 	$(CHECK_PYTHON) scripts/check_latency_throughput.py $(BENCH_LOG)
 
 # ----------------------------------------------------------------------------

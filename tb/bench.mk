@@ -70,6 +70,10 @@ bench: $(BENCH_BINARY)
 	done; \
 	exit $$failed
 
+# The workload run alone, which the latency and throughput check reads
+$(BENCH_DIR)/workload.log: $(BENCH_BINARY)
+	$(BENCH_BINARY) +test=workload +period_ns=1 > $@ 2>&1 || { tail -20 $@; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Coverage of every level, run in CI
 # ----------------------------------------------------------------------------

@@ -9,16 +9,18 @@ four-way buckets, each bank with an 8-entry stash and six SRAM macros. The
 design is SystemVerilog for ASAP7 at 1.0 GHz and is built as three levels: a
 bank partition placed four times, a frontend partition, and the top.
 
-![Top level, routed (run top-route-6): four banks along the south edge, the frontend above banks 1 and 2, the top's own logic in the side strips, M7 straps over the partitions](runs/top_routed.png)
+![Top level, routed (run top-eco-10): four banks along the south edge, the frontend above banks 1 and 2, the top's own logic in the side strips, M7 straps over the partitions](runs/top_routed.png)
 
-![Bank partition, routed (run bank-route-4): M2 to M6 over its six SRAM macros, with the pins along the middle of the north edge](runs/bank_routed.png)
+![Bank partition, routed (run bank-route-4, whose layout the ECO of bank-eco-12 keeps): M2 to M6 over its six SRAM macros, with the pins along the middle of the north edge](runs/bank_routed.png)
 
-The design is **not signed off**. Every level has been routed to GDS and run
-whole through `signoff`. The frontend passes (SIGNOFF PASS, frontend-route-4).
-The bank misses by a few picoseconds on setup, hold and one clock pin
-(bank-route-4), and the top misses setup on the expiry buses from the banks,
-which cross the die under the frontend (top-route-6). The misses are listed
-in `signoff/pending`.
+The design is **not signed off** as a whole. Every level has been routed to
+GDS and run whole through `signoff`. The bank passes (SIGNOFF PASS,
+bank-eco-12, after the flow's ECO stage of threshold swaps on its routed
+database) and so does the frontend (frontend-route-4). The top meets setup
+on the bank's new views and routes clean after the ECO stage's route
+repair (top-eco-10), but misses hold at SS on insert port inputs, data slew
+on bank 0's expiry bus and port skew on two registers. The misses are
+listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -36,33 +38,50 @@ timing derated by 10%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank -2.6 ps (1 endpoint), frontend +4.0 ps, top -237.2 ps (17) | bank-route-4, frontend-route-4, top-route-6 |
-| Hold slack, every corner | slack >= 0 | bank -5.1 ps at FF (4 endpoints), frontend +5.1 ps, top -6.2 ps at SS (5), met at FF | as above |
-| Port register skew | sign-off's bar (50 ps) | bank 32.7 ps, frontend 20.0 ps (pass), top 80.2 ps on 2 of 608 registers (fail) | as above |
-| Clock pin slew at TT | at most 60 ps | bank 62.4 ps (1 pin), frontend 28.2 ps, top 42.9 ps | as above |
+| Setup slack at SS | slack >= 0 | bank +25.0 ps, frontend +4.0 ps, top +46.0 ps | bank-eco-12, frontend-route-4, top-eco-10 |
+| Hold slack, every corner | slack >= 0 | bank +1.1 ps (FF), frontend +5.1 ps, top -5.3 ps at SS on 10 insert port inputs, met at TT and FF | as above |
+| Port register skew | sign-off's bar (50 ps) | bank 33.9 ps, frontend 20.0 ps (pass), top 70.4 ps on 2 of 608 registers (fail) | as above |
+| Clock pin slew at TT | at most 60 ps | bank 57.0 ps, frontend 28.2 ps, top 29.5 ps | as above |
 | Lookups per 1,000 cycles | at least 950 | 1,000 | bench run `workload` |
 | Inserts per 1,000 cycles | at least 250 | 250 | bench run `workload` |
 | Lookup latency | at most 14 cycles | 10 cycles | bench run `workload` |
 | Bank cells | about 20,000 | 23,303 after synthesis (macros included), 31,068 placed | bank-route-4 |
 | Frontend cells | about 20,000 | 23,051 after synthesis, 28,402 placed | frontend-route-4 |
 | Top cells of its own | about 10,000 | 9,023 after synthesis (partitions as 5 instances) | top-place-3 |
-| SLVT share per level | at most 35% | bank 7.3%, frontend 6.8%, top 4.3% routed | `make checks` on runs 4 and top-route-6 |
-| Utilization (plan formula) | bank 56%, frontend 62% | bank 54.0%, frontend 60.0% routed | `make checks` on runs 4 |
-| Channels between partitions | at most 10 um | 5.9 um between banks, 9.858 um below the frontend | top-route-6 |
-| Static IR drop | 2.0% per partition, 1.0% top | bank 0.56%, frontend 0.27%, top 0.79% | bank-route-4, frontend-route-4, top-route-6 |
+| SLVT share per level | at most 35% | bank 7.3%, frontend 6.8%, top 4.6% routed | `make checks` on bank-eco-12, frontend-route-4, top-eco-10 |
+| Utilization (plan formula) | bank 56%, frontend 62% | bank 54.0%, frontend 60.0% routed | `make checks` on the runs above |
+| Channels between partitions | at most 10 um | 5.9 um between banks, 9.858 um below the frontend | top-eco-10 |
+| Static IR drop | 2.0% per partition, 1.0% top | bank 0.56%, frontend 0.27%, top 0.81% | bank-eco-12, frontend-route-4, top-eco-10 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; bank 27, 19; frontend 27, 18 | `signoff run` of the runs above |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Scan shift, four-state, bench figures | the project's own checks | pass on the routed partitions and the RTL; top scan shift passes (24,132 flops in 4 chains through every level) | `make checks` on runs 4, top-route-6 |
-| Flat timing across the levels | slack >= 0 | setup -256.4 ps (bank 0 to the top's expiry stage), hold -7.2 ps from bank 2 to the frontend (fail) | `make check-flat-timing` on top-route-6 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank OPEN (slack, clocks), frontend PASS, top FAIL (see below) | bank-route-4, frontend-route-4, top-route-6 |
+| Scan shift, four-state, bench figures | the project's own checks | pass on the routed partitions and the RTL; top scan shift passes (24,132 flops in 4 chains through every level) | `make checks` on bank-eco-12, frontend-route-4, top-eco-10 |
+| Flat timing across the levels | slack >= 0 | setup +1.0 ps, hold -9.2 ps at FF on an insert port input (`ins_key[111]`); every path across a partition boundary meets hold (+6.5 ps or more) | `make check-flat-timing` on bank-eco-12, frontend-route-4, top-eco-10 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank PASS, frontend PASS, top OPEN (see below) | bank-eco-12, frontend-route-4, top-eco-10 |
 
-The figures come from the runs named (bank-route-4 and frontend-route-4
-made at commit 5de871b, top-route-6 at 06d67d0 on the partitions' runs 4),
-recorded in `runs/README.rst` and `runs/second_pass.rst`, with sign-off's
-figures in `runs/signoff.csv`. The earlier runs are described in
-`runs/first_full_pass.rst` and `runs/top_route.rst`. A whole CI run (`.ci/run`) from a fresh clone of commit
-f947a5f passed in 29 minutes on this machine, without the lock comparison,
+The figures come from the runs named. frontend-route-4 was made at commit
+5de871b. bank-eco-12 is bank-route-4 (5de871b) through the ECO stage of
+commit 4c18c99, and top-eco-10 is the top rebuilt on bank-eco-12's views and
+finished by the ECO stage of commit 8273cea. They are recorded in
+`runs/README.rst`, `runs/second_pass.rst` and `runs/eco_stage.rst`, with
+sign-off's figures in `runs/signoff.csv`. The earlier runs are described in
+`runs/first_full_pass.rst` and `runs/top_route.rst`. A whole CI run
+(`.ci/run`) from a fresh clone of commit 8273cea passed on this machine in
+about 37 minutes, beside the flow's runs, without the lock comparison,
 because the clone had no locked limits beside it.
+
+`make signoff` was run from a clean checkout of commit a86a517 (before the
+ECO stage), in a build folder that started empty. The run was stopped by
+mistake after the partitions were routed and was started again in the same
+folder, where the content-hashed stages of the partitions were found done
+and were not repeated. Its routed bank and its frontend and top final
+databases are byte for byte those of bank-route-4, frontend-route-4 and
+top-route-6 (the top's md5 3316297c). Its verdicts were bank OPEN (slack and clocks, as in bank-route-4),
+frontend PASS and top OPEN (equiv, rtl, slack, clocks, electrical and
+levels, as in top-route-6). Of the project's own checks, flat timing
+failed as on top-route-6, and `check-latency-throughput` failed because
+nothing in `make signoff` had run the bench that writes its log. That check
+now runs the workload itself, which passed from an empty bench folder in
+the same clone.
 
 ## What is closed and what is open
 
@@ -85,27 +104,27 @@ Closed:
   level with the scan flops swapped in and four chains stitched per level.
 - The frontend signs off: SIGNOFF PASS in its whole run of
   frontend-route-4 (setup +4.0 ps, hold +5.1 ps).
-- The bank routed to GDS with 0 router violations and run whole through
-  `signoff` (bank-route-4). Every check passes but slack and clock pin slew,
-  which miss by a few picoseconds (see Open). Moving the stash's leaf
-  buffers to their registers cut the clock pin slew from 107.9 ps on 30
-  pins to 62.4 ps on one.
+- The bank signs off: SIGNOFF PASS in its whole run of bank-eco-12 (setup
+  +25.0 ps, hold +1.1 ps at FF, clock pin slew 57.0 ps). The flow's ECO
+  stage (`flow/common/eco.tcl`, `flow/eco.mk`) swaps cells between LVT and
+  SLVT on the routed database, which needs no new wire: the driver of a
+  slow clock pin, the cells of near-critical setup paths, and in rounds the
+  clock buffers that capture hold misses (18 cells in the bank).
 - Coverage of 100% of lines and branches at every level, run in CI
   (`make ci-coverage`); a steering-order monitor in the bench catches the
   last frontend survivors (28 of 30 and 20 of 20 mutants at the top).
 - RTL freeze at b639eef.
-- The top routed to GDS (top-route-6) with 0 router violations and run
-  whole through `signoff` (`runs/second_pass.rst`). Its global route uses
-  CUGR with M2 held for pin access, the frontend stands 9.858 um above the
-  bank row and the die is 155.790 um tall. LVS, DRC (on the windows that
-  sign-off draws), routing, grid, IR drop (0.79%), power, gate-level bench,
-  mutants and coverage pass. The register tree's leaves now stay on their
-  own strip, so hold at FF is met (-121.6 ps in top-route-5) and the port
-  skew is over on 2 of 608 registers (341 before). The M7 straps are the
-  top's supply pins, one set over each partition.
+- The top routed to GDS and run whole through `signoff` (top-eco-10). Its
+  global route uses CUGR with M2 held for pin access and blocks the gaps
+  between the banks, where a bus net had detoured and shorted against bank
+  1 (top-route-8). On the bank's new views setup is met (+46.0 ps at SS,
+  -237.2 ps in top-route-6). The ECO stage first routes again the nets of
+  the router's last markers (top-route-9 left 7 at the frontend's west
+  edge, the repair 0) and then makes the swaps, which met hold at TT and FF.
 - The hand-off views of every level (GDS, LEF, Liberty of each corner from a
   session of its own, netlist, SPEF and SDC) are built by `make handoff` and
-  pass the project's view check, on runs 4 and top-route-6.
+  pass the project's view check, on bank-eco-12, frontend-route-4 and
+  top-eco-10.
 - The project's own checks (`scripts/checks.mk`): scan shift through every
   chain, four-state simulation after reset, utilization, SLVT share,
   floorplan, and the bench figures; each is shown failing on a bad input
@@ -113,31 +132,28 @@ Closed:
 
 Open:
 
-- The bank's last misses in bank-route-4: setup -2.6 ps on one endpoint,
-  hold -5.1 ps at FF on four scan inputs of the write buffer, and 62.4 ps of
-  clock pin slew on one register (limit 60). A threshold-swap ECO on the
-  routed bank (`flow/bank/eco.tcl`) met setup on copies but cannot slow the
-  hold paths' LVT buffer, and its clock-leaf swap made hold worse, so it is
-  not in the flow (`runs/second_pass.rst`).
-- The top's sign-off misses in top-route-6: setup -237.2 ps on 17 endpoints
-  and data slew up to 1.2 ns on 45 pins, both on the expiry buses from the
-  banks, whose routes detour in the channel under the frontend; hold
-  -6.2 ps at SS on 5 insert port inputs; port skew 80.2 ps on 2 east port
-  registers far from the register tree's branches; and the frontend's scan
-  inputs, which the top's own chain segment feeds at layout, differ from the
-  netlist and the RTL. Buffering wires over 100 um instead of 175 um made
-  setup worse (top-route-7, reverted). The top's levels check fails with the
-  bank.
-- Flat timing across the levels fails (`make check-flat-timing` on
-  top-route-6): setup -256.4 ps at SS on bank 0's expiry bus and -203.1 ps
-  from the top's tick counter to bank 3, and hold -7.2 ps at FF from bank 2's
-  response to the frontend's intake registers, which the top's own sign-off
-  on the partitions' views reads as met.
-- `make signoff` (every level to GDS, the command at every level and the
-  own checks) has not yet been run from a clean checkout. The runs 4 and
-  top-route-6 rebuilt every level from synthesis in a working build tree.
-  The flow now runs one job at a time inside each stage, because under
-  `make -j` the bank's GDS was streamed from the previous run's DEF.
+- The top's sign-off misses in top-eco-10: hold -5.3 ps at SS on 10 insert
+  port inputs; data slew up to 0.589 ns on 40 pins of bank 0's expiry bus,
+  which crosses the die in the channel under the frontend; port skew on
+  two east port registers (`u_east_port.dec_valid` and
+  `frontend_drn_valid`), whose leaf lies 150 um from the nearest branch of
+  the register tree, with no ungated register on time near them; and the
+  frontend's scan inputs, which the top's own chain segment feeds at
+  layout. The last is a `tool:` row of `signoff/pending`, because
+  `[[inserted]]` names ports only; the top's scan shift check
+  (`make check-scan-shift-top`) stands in for it.
+- The ECO stage judges hold with the three corners loaded in one session,
+  and at the top's port inputs it read +2.5 ps at SS where sign-off read
+  -10.7 ps (top-route-9). Its hold rounds therefore cannot be trusted at the
+  top's ports.
+- Flat timing across the levels fails on hold at FF (-9.2 ps) on the same
+  insert port inputs. Setup is met (+1.0 ps), and every path across a
+  partition boundary meets hold.
+- `make signoff` from a clean checkout has run only at commit a86a517,
+  before the ECO stage; its verdicts are above. The ECO stage has not yet
+  been through a clean-checkout run, and the bank has not been run again
+  through the stage as committed in 8273cea, whose only change for the
+  bank is the route repair, which the bank does not use.
 - The key-compare path of the bank keeps +59 ps at placement, short of the
   100 ps that the late change needs after routing.
 - Peak insert acceptance at the port is one insert every two cycles (the
