@@ -182,7 +182,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make views` | the partitions' abstract LEF and Liberty views, one corner a session, from their final databases |
 | `make check-flat-timing` | flat timing across the levels in `sta`, one corner a session |
 | `make power-sources` | regenerates `signoff/top.power.toml`, the top's feed points on its M7 straps |
-| `make <level>-<stage>` | one stage of one level (`bank`, `frontend`, `top`; `synth`, `floorplan`, `place`, `cts`, `route`, `final`), database under `build/<level>/`, at a fixed thread count per level |
+| `make <level>-<stage>` | one stage of one level (`bank`, `frontend`, `top`; `synth`, `floorplan`, `place`, `cts`, `route`, `eco` for the bank and the top, `final`), database under `build/<level>/`, at a fixed thread count per level |
 | `make bench` | the top-level testbench outside `signoff` |
 | `make model` | the Murphi models |
 | `make checks` | the project's own checks on the final databases |
