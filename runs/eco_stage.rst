@@ -226,7 +226,8 @@ frontend's drain index).
 6. Not done
 ===========
 
-The bank has not been run again through the ECO stage as committed in
-8273cea, whose only change for the bank is the route repair, which the bank
-does not use. The slew on bank 0's expiry bus, the top's port skew and its
+The bank was run again through the ECO stage and the final stage as
+committed in 8273cea. The ECO and final databases came out byte for byte
+the same (md5 a9c1e116 and 8638c83e), and the GDS differed only in the
+dates stamped on its cells (996 bytes). The slew on bank 0's expiry bus, the top's port skew and its
 hold at SS on the insert port are open.

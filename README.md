@@ -151,9 +151,11 @@ Open:
   partition boundary meets hold.
 - `make signoff` from a clean checkout has run only at commit a86a517,
   before the ECO stage; its verdicts are above. The ECO stage has not yet
-  been through a clean-checkout run, and the bank has not been run again
-  through the stage as committed in 8273cea, whose only change for the
-  bank is the route repair, which the bank does not use.
+  been through a clean-checkout run. The bank's stage, run again as
+  committed in 8273cea, gave a byte-identical database, and so did its
+  final stage; its GDS differed only in the dates that the writer stamps on
+  each cell, which changes the content hash of the top's final stage, so a
+  rerun bank also reruns the top's GDS merge.
 - The key-compare path of the bank keeps +59 ps at placement, short of the
   100 ps that the late change needs after routing.
 - Peak insert acceptance at the port is one insert every two cycles (the
