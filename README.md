@@ -65,8 +65,8 @@ finished by the ECO stage of commit 8273cea. They are recorded in
 `runs/README.rst`, `runs/second_pass.rst` and `runs/eco_stage.rst`, with
 sign-off's figures in `runs/signoff.csv`. The earlier runs are described in
 `runs/first_full_pass.rst` and `runs/top_route.rst`. A whole CI run
-(`.ci/run`) from a fresh clone of commit 8273cea passed on this machine in
-about 37 minutes, beside the flow's runs, without the lock comparison,
+(`.ci/run`) from a fresh clone of commit af015a1 passed on this machine in
+about 31 minutes, beside other runs, without the lock comparison,
 because the clone had no locked limits beside it.
 
 `make signoff` was run from a clean checkout of commit a86a517 (before the
