@@ -47,11 +47,16 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer in its own domain"
 
 # ------------------------------------------------------------------- scan ---
+# The top's chain segment k ends on u_frontend/scan_in[k] after stitching,
+# where the synthesized netlist and the RTL tie that pin to scan_in[k]. In
+# functional mode (scan_en = 0) the frontend's first scan flop does not
+# select its scan input, so the pin is held in the comparison; the chains
+# through it are shifted by make check-scan-shift-top.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_frontend/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own chains are stitched after global placement"
+reason = "the top's own chains are stitched after global placement and end on the frontend's scan inputs"
 
 # ------------------------------------------------------------- structure ---
 [[allow]]

@@ -114,6 +114,14 @@ Closed:
   (`make ci-coverage`); a steering-order monitor in the bench catches the
   last frontend survivors (28 of 30 and 20 of 20 mutants at the top).
 - RTL freeze at b639eef.
+- The top's equivalence and RTL checks pass (`signoff run --only
+  equiv,rtl` on top-eco-10 with signoff 1.6d). The top's chain segment k
+  ends on `u_frontend/scan_in[k]` after stitching, so `[[inserted]]` holds
+  those pins at 0 beside `scan_en`: in functional mode the frontend's
+  first scan flop does not select its scan input. The chains through them
+  are shifted by `make check-scan-shift-top`. These were `tool:` rows until
+  now, from a try that named the pins under `ports`, which takes ports
+  only.
 - The top routed to GDS and run whole through `signoff` (top-eco-10). Its
   global route uses CUGR with M2 held for pin access and blocks the gaps
   between the banks, where a bus net had detoured and shorted against bank
@@ -137,11 +145,7 @@ Open:
   which crosses the die in the channel under the frontend; port skew on
   two east port registers (`u_east_port.dec_valid` and
   `frontend_drn_valid`), whose leaf lies 150 um from the nearest branch of
-  the register tree, with no ungated register on time near them; and the
-  frontend's scan inputs, which the top's own chain segment feeds at
-  layout. The last is a `tool:` row of `signoff/pending`, because
-  `[[inserted]]` names ports only; the top's scan shift check
-  (`make check-scan-shift-top`) stands in for it.
+  the register tree, with no ungated register on time near them.
 - The ECO stage judges hold with the three corners loaded in one session,
   and at the top's port inputs it read +2.5 ps at SS where sign-off read
   -10.7 ps (top-route-9). Its hold rounds therefore cannot be trusted at the
