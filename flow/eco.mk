@@ -25,17 +25,30 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #   ECO_HOLD_ROUNDS   this many rounds
 #   ECO_ROUTE_REPORT  the router's last marker report, whose nets are
 #                     routed again first
+#   ECO_CORNER_SESSIONS  1: every timing judgement with one corner loaded,
+#                     parasitics read before the constraints
+#   ECO_DATA_SLEW     nets with a pin over it at slow (up to ECO_BUFFER_LOADS
+#                     loads) get a buffer halfway, before the route repair
+#   ECO_PORT_SKEW     port registers later than it past the mean at slow get
+#                     a clock buffer of their own higher up the tree
 eco_typical_bank  = $$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)
 eco_settings_bank = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
                     ECO_HOLD_SCENES=fast ECO_HOLD_ROUNDS=4
 
 # The top's port inputs also miss hold at SS and TT, and its router can end
 # with a few markers where the channel under the frontend is full. Its
-# corners take the SRAM views only through the partitions' own.
+# corners take the SRAM views only through the partitions' own. Its port
+# budgets count from the mean clock arrival, so it is judged one corner a
+# session. The bus nets through the channel under the frontend run two to
+# three times their span around the full channel and came up to 589 ps of
+# slew at SS against sign-off's 320 (top-eco-10), and two east port
+# registers lay 70 ps past the mean on a leaf fed 150 um away.
 eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
                    $(BUILD)/bank/batzen_bank_typical.lib $(BUILD)/frontend/batzen_frontend_typical.lib
 eco_settings_top = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
                    ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
+                   ECO_CORNER_SESSIONS=1 ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
+                   ECO_BUFFER_LOADS=4 ECO_PORT_SKEW=40 \
                    ECO_ROUTE_REPORT=$(BUILD)/top/reports/asap7/top/base/5_route_drc.rpt
 
 steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \

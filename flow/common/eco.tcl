@@ -17,6 +17,27 @@
 # detailed router took 24 minutes for its first pass over 34 new nets and
 # left 789 markers (bank-eco-11), about what a full route costs.
 #
+# Where a level routes again anyway (the top, whose router can end with
+# markers), the stage first edits the routed database on its own extraction
+# at slow, before that route:
+#   - ECO_DATA_SLEW: a net with a pin whose slew at slow exceeds it gets a
+#     buffer (ECO_BUFFER_CELL) halfway between its driver and its loads;
+#   - ECO_PORT_SKEW: a group of port registers on one clock buffer that lies
+#     later than this past the mean arrival gets a clock buffer of its own
+#     beside a tree buffer higher up, the one that the placement estimate
+#     says leaves every port register nearest the mean.
+# Only the new cells are legalized; the nets whose pins changed lose their
+# wires and are routed with the router's marker nets.
+#
+# With ECO_CORNER_SESSIONS = 1 every timing judgement (setup, hold, port
+# skew, the summaries) is made as sign-off makes it: with one corner loaded,
+# and with the parasitics read before the constraints (see load_timing). The
+# port budgets count from the mean clock arrival, which a session with
+# several corners mixes; at the top the joint session read hold +2.5 ps at
+# SS where sign-off read -10.7 ps (top-route-9). The bank keeps the joint
+# session and the old order with which its signed-off database
+# (bank-eco-12) was made.
+#
 # The timer crashes when paths are traced after a cell is replaced, and the
 # extraction drops the router's patches from the database that it runs on.
 # Each of these therefore runs in an OpenROAD session of its own, started on
@@ -25,7 +46,10 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set eco_script [file normalize [info script]]
-foreach {name default} {ECO_PART edit ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""} {
+foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
+                        ECO_CORNER_SESSIONS 0 ECO_DATA_SLEW 0 ECO_PORT_SKEW 0
+                        ECO_BUFFER_CELL BUFx4_ASAP7_75t_L ECO_BUFFER_LOADS 4
+                        ECO_REROUTE "" ECO_LABEL after} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -36,15 +60,42 @@ set slew_limit $::env(ECO_CLOCK_SLEW)
 # ---------------------------------------------------------- shared procs ---
 # file is the SPEF that the part reads or writes, or the database that the
 # reroute part writes
-proc run_part {part odb file} {
-  exec env ECO_PART=$part ECO_DB=$odb ECO_FILE=$file \
+# corners, if given, are the only ones that the part loads.
+proc run_part {part odb file {corners ""}} {
+  set settings [list ECO_PART=$part ECO_DB=$odb ECO_FILE=$file]
+  if {$corners ne ""} {
+    lappend settings CORNERS=$corners
+  }
+  exec env {*}$settings \
     openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
 }
 
+# The corners that a judgement at scene is made with
+proc judged_with {scene} {
+  if {$::env(ECO_CORNER_SESSIONS)} {
+    return $scene
+  }
+  return ""
+}
+
+# The constraints' port budgets count from the register nearest the mean
+# clock arrival when they are read, so with corner sessions the parasitics
+# come first, as sign-off reads them. Read before the parasitics, the top's
+# budgets counted from another register, 7.5 ps later on the early path at
+# SS, and the stage read hold at SS +2.2 ps on an insert port input where
+# sign-off read -5.3 ps (top-eco-10).
 proc load_timing {odb spef} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $odb
   set ::clock_tree_built 1
+  if {$::env(ECO_CORNER_SESSIONS)} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    read_sdc $::env(BLOCK_SDC)
+    set_propagated_clock [all_clocks]
+    return
+  }
   read_sdc $::env(BLOCK_SDC)
   set_propagated_clock [all_clocks]
   foreach corner $::env(CORNERS) {
@@ -52,12 +103,13 @@ proc load_timing {odb spef} {
   }
 }
 
+# The worst of every path group's worst path
 proc worst_slack {side scene} {
   set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
   if {![llength $ends]} {
     return inf
   }
-  return [format %.2f [get_property [lindex $ends 0] slack]]
+  return [format %.2f [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]]
 }
 
 # Register clock pins whose slew at typical exceeds the limit
@@ -79,15 +131,30 @@ proc slow_clock_pins {limit} {
 }
 
 proc report_state {label limit} {
-  set over [slow_clock_pins $limit]
+  if {"typical" in $::env(CORNERS)} {
+    set over [slow_clock_pins $limit]
+  }
+  set figures {}
+  if {"slow" in $::env(CORNERS)} {
+    lappend figures "setup [worst_slack max slow] ps at slow"
+  }
   set hold {}
   foreach scene $::env(ECO_HOLD_SCENES) {
-    lappend hold "[worst_slack min $scene] ps at $scene"
+    if {$scene in $::env(CORNERS)} {
+      lappend hold "[worst_slack min $scene] ps at $scene"
+    }
   }
-  puts "eco: $label, setup [worst_slack max slow] ps at slow, hold [join $hold {, }],\
-    [llength $over] clock pins over $limit ps at typical"
-  foreach pin $over {
-    puts "eco:   clock pin over the limit: $pin"
+  if {[llength $hold]} {
+    lappend figures "hold [join $hold {, }]"
+  }
+  if {[info exists over]} {
+    lappend figures "[llength $over] clock pins over $limit ps at typical"
+  }
+  puts "eco: $label, [join $figures {, }]"
+  if {[info exists over]} {
+    foreach pin $over {
+      puts "eco:   clock pin over the limit: $pin"
+    }
   }
 }
 
@@ -140,6 +207,199 @@ proc swap_to_slvt {names} {
   return $count
 }
 
+# Nets with a pin whose slew at slow exceeds limit ps, clock nets aside
+proc slow_data_nets {limit} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Pin location in database units
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# A buffer halfway between the driver of each net and the centre of its
+# loads, which takes every load, for nets of up to ECO_BUFFER_LOADS loads.
+# Returns the nets whose wires must go.
+proc buffer_slow_nets {names cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {$driver eq "NULL" || ![llength $loads] || [llength [$net getBTerms]]} {
+      puts "eco:   slew net $name has no driving cell or drives a port; left as it is"
+      continue
+    }
+    if {[llength $loads] > $::env(ECO_BUFFER_LOADS)} {
+      puts "eco:   slew net $name has [llength $loads] loads, over $::env(ECO_BUFFER_LOADS); left as it is"
+      continue
+    }
+    lassign [pin_xy $driver] driver_x driver_y
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+      lassign [pin_xy $iterm] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set x [expr {($driver_x + $x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $y / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    puts [format "eco:   slew net %s: buffer eco_slew_%d at (%.1f, %.1f) for %d loads" \
+      $name $count $x $y [llength $loads]]
+    lappend changed $name
+    incr count
+  }
+  return $changed
+}
+
+# {pin offset} of the port registers of clock as a dict
+proc offset_dict {clock} {
+  set result {}
+  foreach entry [port_register_offsets $clock] {
+    dict set result {*}$entry
+  }
+  return $result
+}
+
+# The buffers above a clock buffer, nearest first, up to count of them
+proc clock_ancestors {inst count} {
+  set chain {}
+  while {[llength $chain] < $count} {
+    set net [buffer_input_net $inst]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+  }
+  return $chain
+}
+
+# Port registers of clock beyond limit ps late, in groups by the clock
+# buffer that drives them. Each group's buffer is fed instead by a new
+# buffer beside one of the tree buffers two to four levels above it, fed
+# like that tree buffer. Each choice is tried on the placement estimate,
+# and the one kept leaves the worst port register nearest the mean, counted
+# as the extraction's offset plus the estimate's change. Returns the nets
+# whose wires must go.
+proc redrive_late_port_registers {clock limit} {
+  set block [ord::get_db_block]
+  set routed [offset_dict $clock]
+  set groups {}
+  dict for {name offset} $routed {
+    if {$offset <= $limit} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "eco:   late port register $name has no clock buffer of its own; left as it is"
+      continue
+    }
+    dict lappend groups [[$driver getInst] getName] $name
+  }
+  set worst_routed [tcl::mathfunc::max 0.0 {*}[lmap value [dict values $routed] {expr {abs($value)}}]]
+  puts [format "eco: %d port register groups over %.0f ps late at slow, worst offset %.1f ps" \
+    [dict size $groups] $limit $worst_routed]
+  if {![dict size $groups]} {
+    return {}
+  }
+  estimate_parasitics -placement
+  set estimate [offset_dict $clock]
+
+  set changed {}
+  set count 0
+  dict for {leaf_name members} $groups {
+    set leaf [$block findInst $leaf_name]
+    set leaf_input [$leaf findITerm A]
+    set old_net [$leaf_input getNet]
+    set ancestors [lrange [clock_ancestors $leaf 4] 1 end]
+    set best ""
+    set best_cost $worst_routed
+    foreach ancestor $ancestors {
+      set feed [buffer_input_net $ancestor]
+      set buffer [odb::dbInst_create $block [$ancestor getMaster] eco_clock_$count]
+      set output [odb::dbNet_create $block eco_clock_net_$count]
+      $output setSigType CLOCK
+      $buffer setLocation {*}[$ancestor getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      $leaf_input disconnect
+      $leaf_input connect $output
+      estimate_parasitics -placement
+      set cost 0.0
+      dict for {name offset} [offset_dict $clock] {
+        if {[dict exists $routed $name] && [dict exists $estimate $name]} {
+          set predicted [expr {[dict get $routed $name] + $offset - [dict get $estimate $name]}]
+          set cost [expr {max($cost, abs($predicted))}]
+        }
+      }
+      puts [format "eco:   %s (%d port registers): fed beside %s, worst port register %.1f ps" \
+        $leaf_name [llength $members] [$ancestor getName] $cost]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $ancestor
+      }
+      $leaf_input disconnect
+      $leaf_input connect $old_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    if {$best eq ""} {
+      puts "eco:   $leaf_name: no feed leaves its port registers nearer the mean"
+      continue
+    }
+    set feed [buffer_input_net $best]
+    set buffer [odb::dbInst_create $block [$best getMaster] eco_clock_$count]
+    set output [odb::dbNet_create $block eco_clock_net_$count]
+    $output setSigType CLOCK
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $leaf_input disconnect
+    $leaf_input connect $output
+    puts [format "eco:   %s fed by eco_clock_%d beside %s, expected worst port register %.1f ps" \
+      $leaf_name $count [$best getName] $best_cost]
+    lappend changed [$feed getName] [$old_net getName]
+    incr count
+  }
+  return $changed
+}
+
 # -------------------------------------------------------------- sessions ---
 switch $part {
   extract {
@@ -151,20 +411,69 @@ switch $part {
     write_spef $::env(ECO_FILE)
     exit
   }
+  edit {
+    load_timing $::env(ECO_DB) $::env(ECO_FILE)
+    source $::env(LAYER_PARASITICS_FILE)
+    remove_fillers
+    set block [ord::get_db_block]
+    set before [lmap inst [$block getInsts] {$inst getName}]
+    set changed {}
+    if {$::env(ECO_DATA_SLEW) > 0} {
+      set names [slow_data_nets $::env(ECO_DATA_SLEW)]
+      puts "eco: [llength $names] nets with a pin over $::env(ECO_DATA_SLEW) ps of slew at slow"
+      lappend changed {*}[buffer_slow_nets $names $::env(ECO_BUFFER_CELL)]
+    }
+    if {$::env(ECO_PORT_SKEW) > 0} {
+      lappend changed {*}[redrive_late_port_registers clk $::env(ECO_PORT_SKEW)]
+    }
+    # Only the new cells move.
+    set old {}
+    foreach name $before {
+      dict set old $name 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    puts "eco: [expr {[llength [$block getInsts]] - [llength $before]}] cells added,\
+      [llength [lsort -unique $changed]] nets to route again"
+    set out [open $::env(ECO_TARGETS) w]
+    puts $out [list set reroute [lsort -unique $changed]]
+    close $out
+    write_db $::env(ECO_OUTPUT_EDIT)
+    exit
+  }
   reroute {
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $::env(ECO_DB)
     set block [ord::get_db_block]
-    set report [open $::env(ECO_ROUTE_REPORT)]
     set names {}
-    foreach line [split [read $report] \n] {
-      if {[regexp {^\s*srcs:} $line]} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-          dict set names $name 1
+    if {$::env(ECO_ROUTE_REPORT) ne "" && [file size $::env(ECO_ROUTE_REPORT)] > 0} {
+      set report [open $::env(ECO_ROUTE_REPORT)]
+      foreach line [split [read $report] \n] {
+        if {[regexp {^\s*srcs:} $line]} {
+          foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            dict set names $name 1
+          }
         }
       }
+      close $report
     }
-    close $report
+    puts "eco: [dict size $names] nets in the router's report"
+    if {$::env(ECO_REROUTE) ne ""} {
+      source $::env(ECO_REROUTE)
+      foreach name $reroute {
+        dict set names $name 1
+      }
+    }
     set destroyed 0
     foreach name [dict keys $names] {
       set net [$block findNet $name]
@@ -176,7 +485,7 @@ switch $part {
         incr destroyed
       }
     }
-    puts "eco: wires of $destroyed nets in the router's report removed"
+    puts "eco: wires of $destroyed nets removed"
     remove_fillers
     global_route {*}[lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -use_cugr] -allow_congestion
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
@@ -246,29 +555,50 @@ switch $part {
   }
   after {
     load_timing $::env(ECO_DB) $::env(ECO_FILE)
-    report_state after $slew_limit
+    report_state $::env(ECO_LABEL) $slew_limit
     exit
   }
 }
 
-# ---------------------------------------------------------- route repair ---
-# The nets named in the router's last report, where it ended with markers,
-# lose their wires and are routed again. The detailed router then passes
-# over the whole die as in a first route.
+# ------------------------------------------------- edits and route repair ---
+# The edits are chosen on the routed database's own extraction at slow. The
+# nets named in the router's last report, where it ended with markers, and
+# the nets whose pins the edits changed lose their wires and are routed
+# again. The detailed router then passes over the whole die as in a first
+# route.
 set_thread_count $::env(NUM_CORES)
 set input $::env(ECO_INPUT)
-if {$::env(ECO_ROUTE_REPORT) ne "" && [file size $::env(ECO_ROUTE_REPORT)] > 0} {
-  set input $::env(OBJECTS_DIR)/eco_rerouted.odb
-  run_part reroute $::env(ECO_INPUT) $input
+set routed_spef $::env(OBJECTS_DIR)/eco_routed.spef
+set ::env(ECO_TARGETS) $::env(OBJECTS_DIR)/eco_targets.tcl
+set has_report [expr {$::env(ECO_ROUTE_REPORT) ne "" && [file size $::env(ECO_ROUTE_REPORT)] > 0}]
+set has_edits [expr {$::env(ECO_DATA_SLEW) > 0 || $::env(ECO_PORT_SKEW) > 0}]
+if {$has_edits} {
+  run_part extract $input $routed_spef
+  set ::env(ECO_OUTPUT_EDIT) $::env(OBJECTS_DIR)/eco_edited.odb
+  run_part edit $input $routed_spef slow
+  set input $::env(ECO_OUTPUT_EDIT)
+  set ::env(ECO_REROUTE) $::env(OBJECTS_DIR)/eco_reroute.tcl
+  file copy -force $::env(ECO_TARGETS) $::env(ECO_REROUTE)
+}
+if {$has_report || $has_edits} {
+  set rerouted $::env(OBJECTS_DIR)/eco_rerouted.odb
+  run_part reroute $input $rerouted
+  set input $rerouted
 }
 
 # ------------------------------------------------------- routed parasitics ---
 set spef      $::env(OBJECTS_DIR)/eco_input.spef
 set clock_odb $::env(OBJECTS_DIR)/eco_clock.odb
-set ::env(ECO_TARGETS) $::env(OBJECTS_DIR)/eco_targets.tcl
 run_part extract $input $spef
 load_timing $input $spef
 report_state before $slew_limit
+if {$::env(ECO_CORNER_SESSIONS)} {
+  set ::env(ECO_LABEL) "before, alone"
+  foreach corner {slow fast typical} {
+    run_part after $input $spef $corner
+  }
+  set ::env(ECO_LABEL) after
+}
 
 # ------------------------------------------------------------- clock slew ---
 set block [ord::get_db_block]
@@ -287,15 +617,30 @@ write_db $clock_odb
 
 # ---------------------------------------------------------- setup swaps ---
 # Chosen on the database with the new clock drivers.
-run_part choose $clock_odb $spef
+run_part choose $clock_odb $spef [judged_with slow]
 source $::env(ECO_TARGETS)
 puts "eco: [swap_to_slvt $swaps] cells to SLVT on the setup paths"
 write_db $::env(ECO_OUTPUT)
 
 # ------------------------------------------------------------ hold rounds ---
+# With corner sessions, each scene of ECO_HOLD_SCENES is judged alone and
+# the round swaps the buffers that any of them names.
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
-  run_part hold $::env(ECO_OUTPUT) $spef
-  source $::env(ECO_TARGETS)
+  if {$::env(ECO_CORNER_SESSIONS)} {
+    set all {}
+    set scenes $::env(ECO_HOLD_SCENES)
+    foreach scene $scenes {
+      set ::env(ECO_HOLD_SCENES) $scene
+      run_part hold $::env(ECO_OUTPUT) $spef $scene
+      source $::env(ECO_TARGETS)
+      lappend all {*}$swaps
+    }
+    set ::env(ECO_HOLD_SCENES) $scenes
+    set swaps [lsort -unique $all]
+  } else {
+    run_part hold $::env(ECO_OUTPUT) $spef
+    source $::env(ECO_TARGETS)
+  }
   if {![llength $swaps]} {
     break
   }
@@ -304,5 +649,12 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
 }
 
 # ---------------------------------------------------------------- outcome ---
-# The wires are unchanged, so the input's extraction still holds.
-run_part after $::env(ECO_OUTPUT) $spef
+# The swaps change no wire, so the extraction of the routed input still holds.
+if {$::env(ECO_CORNER_SESSIONS)} {
+  set ::env(ECO_LABEL) "after, alone"
+  foreach corner {slow fast typical} {
+    run_part after $::env(ECO_OUTPUT) $spef $corner
+  }
+} else {
+  run_part after $::env(ECO_OUTPUT) $spef
+}
