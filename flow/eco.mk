@@ -29,8 +29,8 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #                     parasitics read before the constraints
 #   ECO_DATA_SLEW     nets with a pin over it at slow (up to ECO_BUFFER_LOADS
 #                     loads) get a buffer halfway, before the route repair
-#   ECO_PORT_SKEW     port registers later than it past the mean at slow get
-#                     a clock buffer of their own higher up the tree
+#   ECO_PORT_SKEW     port registers later than it past the mean at slow,
+#                     behind a repair buffer, get a feed of their own
 eco_typical_bank  = $$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)
 eco_settings_bank = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
                     ECO_HOLD_SCENES=fast ECO_HOLD_ROUNDS=4

@@ -23,9 +23,9 @@
 #   - ECO_DATA_SLEW: a net with a pin whose slew at slow exceeds it gets a
 #     buffer (ECO_BUFFER_CELL) halfway between its driver and its loads;
 #   - ECO_PORT_SKEW: a group of port registers on one clock buffer that lies
-#     later than this past the mean arrival gets a clock buffer of its own
-#     beside a tree buffer higher up, the one that the placement estimate
-#     says leaves every port register nearest the mean.
+#     later than this past the mean arrival, behind a repair buffer of the
+#     flow, gets a copy of the tree buffer above that repair buffer as its
+#     own feed.
 # Only the new cells are legalized; the nets whose pins changed lose their
 # wires and are routed with the router's marker nets.
 #
@@ -289,31 +289,39 @@ proc offset_dict {clock} {
   return $result
 }
 
-# The buffers above a clock buffer, nearest first, up to count of them
-proc clock_ancestors {inst count} {
+# The buffers above a clock buffer, nearest first, up to the first that is
+# not a repair buffer of the flow (wire*, max_length*)
+proc clock_feed_chain {inst} {
   set chain {}
-  while {[llength $chain] < $count} {
+  while {1} {
     set net [buffer_input_net $inst]
     if {$net eq "NULL"} {
-      break
+      return {}
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
+      return {}
     }
     set inst [$driver getInst]
     lappend chain $inst
+    if {![regexp {^(wire|max_length)[0-9]+$} [$inst getName]]} {
+      return $chain
+    }
   }
-  return $chain
 }
 
 # Port registers of clock beyond limit ps late, in groups by the clock
-# buffer that drives them. Each group's buffer is fed instead by a new
-# buffer beside one of the tree buffers two to four levels above it, fed
-# like that tree buffer. Each choice is tried on the placement estimate,
-# and the one kept leaves the worst port register nearest the mean, counted
-# as the extraction's offset plus the estimate's change. Returns the nets
-# whose wires must go.
+# buffer that drives them. Where a repair buffer of the flow stands between
+# that buffer and the tree buffer above it, the group's buffer is fed
+# instead by a new copy of the tree buffer, placed beside it and fed like
+# it, so that the group keeps the tree's depth without the repair stage and
+# its long wires. The tree buffer itself keeps its other loads. Returns the
+# nets whose wires must go.
+#
+# A feed chosen on the placement estimate of each candidate took the pair of
+# top-eco-12 from 70.3 ps late to 71.1 ps early at SS: the estimate put the
+# new 163 um feed wire at about twice its routed delay and the old detoured
+# one below its routed delay.
 proc redrive_late_port_registers {clock limit} {
   set block [ord::get_db_block]
   set routed [offset_dict $clock]
@@ -330,70 +338,33 @@ proc redrive_late_port_registers {clock limit} {
     }
     dict lappend groups [[$driver getInst] getName] $name
   }
-  set worst_routed [tcl::mathfunc::max 0.0 {*}[lmap value [dict values $routed] {expr {abs($value)}}]]
-  puts [format "eco: %d port register groups over %.0f ps late at slow, worst offset %.1f ps" \
-    [dict size $groups] $limit $worst_routed]
-  if {![dict size $groups]} {
-    return {}
-  }
-  estimate_parasitics -placement
-  set estimate [offset_dict $clock]
+  puts [format "eco: %d port register groups over %.0f ps late at slow" [dict size $groups] $limit]
 
   set changed {}
   set count 0
   dict for {leaf_name members} $groups {
     set leaf [$block findInst $leaf_name]
-    set leaf_input [$leaf findITerm A]
-    set old_net [$leaf_input getNet]
-    set ancestors [lrange [clock_ancestors $leaf 4] 1 end]
-    set best ""
-    set best_cost $worst_routed
-    foreach ancestor $ancestors {
-      set feed [buffer_input_net $ancestor]
-      set buffer [odb::dbInst_create $block [$ancestor getMaster] eco_clock_$count]
-      set output [odb::dbNet_create $block eco_clock_net_$count]
-      $output setSigType CLOCK
-      $buffer setLocation {*}[$ancestor getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $output
-      $leaf_input disconnect
-      $leaf_input connect $output
-      estimate_parasitics -placement
-      set cost 0.0
-      dict for {name offset} [offset_dict $clock] {
-        if {[dict exists $routed $name] && [dict exists $estimate $name]} {
-          set predicted [expr {[dict get $routed $name] + $offset - [dict get $estimate $name]}]
-          set cost [expr {max($cost, abs($predicted))}]
-        }
-      }
-      puts [format "eco:   %s (%d port registers): fed beside %s, worst port register %.1f ps" \
-        $leaf_name [llength $members] [$ancestor getName] $cost]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $ancestor
-      }
-      $leaf_input disconnect
-      $leaf_input connect $old_net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-    }
-    if {$best eq ""} {
-      puts "eco:   $leaf_name: no feed leaves its port registers nearer the mean"
+    set chain [clock_feed_chain $leaf]
+    if {[llength $chain] < 2} {
+      puts "eco:   $leaf_name: no repair buffer between it and the tree; left as it is"
       continue
     }
-    set feed [buffer_input_net $best]
-    set buffer [odb::dbInst_create $block [$best getMaster] eco_clock_$count]
+    set tree [lindex $chain end]
+    set leaf_input [$leaf findITerm A]
+    set old_net [$leaf_input getNet]
+    set feed [buffer_input_net $tree]
+    set buffer [odb::dbInst_create $block [$tree getMaster] eco_clock_$count]
     set output [odb::dbNet_create $block eco_clock_net_$count]
     $output setSigType CLOCK
-    $buffer setLocation {*}[$best getLocation]
+    $buffer setLocation {*}[$tree getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
     $leaf_input disconnect
     $leaf_input connect $output
-    puts [format "eco:   %s fed by eco_clock_%d beside %s, expected worst port register %.1f ps" \
-      $leaf_name $count [$best getName] $best_cost]
+    set worst [tcl::mathfunc::max {*}[lmap name $members {dict get $routed $name}]]
+    puts [format "eco:   %s (%d port registers, up to %.1f ps late): fed by eco_clock_%d beside %s, past %s" \
+      $leaf_name [llength $members] $worst $count [$tree getName] [join [lmap inst [lrange $chain 0 end-1] {$inst getName}] {, }]]
     lappend changed [$feed getName] [$old_net getName]
     incr count
   }
