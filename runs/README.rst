@@ -86,7 +86,17 @@ top-cts-9         top       clock tree, stopped                      not kept   
 top-route-8       top       GDS, router left 2 markers, not judged   not kept     not kept     not kept     103       2        not kept  not kept
 top-route-9       top       GDS, sign-off stopped in DRC             +5.1         0.00         -10.7        103       7        not kept  not kept
 top-eco-10        top       GDS, whole sign-off run (ECO stage)      +46.0        0.00         -5.3         103       0        not kept  6.4%
+top-eco-11        top       ECO stage only, not signed off           +894.9 est.  not kept     +0.21 est.   103       0        not kept  not kept
+top-eco-12        top       GDS, sign-off stopped after LVS          +57.2 est.   not kept     +0.07 est.   103       0        not kept  not kept
+top-eco-13        top       GDS, whole sign-off run (ECO stage)      +62.7        0.00         +0.07        103       0        2,044.2   6.4%
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
+
+top-eco-11 to 13 start from the routed top of top-route-9. The figures of
+top-eco-11 and 12 marked "est." are the ECO stage's own (top-eco-11's
+setup figure is that of the aclk group only, and its hold rounds counted
+the port budgets from another register than sign-off); top-eco-12's
+sign-off run was stopped after its LVS check. The overflow column repeats
+top-route-9's global route, which the ECO stage does not redo with CUGR.
 
 bank-eco-12 is the routed bank of bank-route-4 after the flow's ECO stage,
 which swaps cells between LVT and SLVT only, so its area and utilization are
@@ -124,11 +134,13 @@ Top Global Route and aclk Balance   top global route trials T1 to T9, top-route-
 Partition Timing ECO                bank-eco-1 to 7 (scratch copies of bank-route-3)
 Second Pass                         bank-route-4, frontend-route-4, top-trial-6, top-route-6 and 7, bank-eco-8 to 10
 Threshold-Swap ECO Stage            bank-eco-11 and 12, top-cts-8 and 9, top-route-8 and 9, top-eco-10
+Top ECO Edits and Timing Order      top-eco-11 to 13
 ==================================  ===============================================
 
 3. Open
 =======
 
-The bank (bank-eco-12) and the frontend (frontend-route-4) pass sign-off.
-The top does not. The open items are listed in ``signoff/pending`` and in
-the record Threshold-Swap ECO Stage.
+Every level passes sign-off: the bank (bank-eco-12), the frontend
+(frontend-route-4) and the top (top-eco-13). The only pending row is the
+locked planned cell count. Flat timing across the levels misses hold at
+the fast corner (record Top ECO Edits and Timing Order).

@@ -41,16 +41,16 @@ top,bench_lookup_latency_cycles,10
 top,bench_lookups_per_kcycle,1000
 top,bench_workload_end_ns,6450
 top,bench_workload_start_ns,2450
-top,cell_area_um2,2030.38
+top,cell_area_um2,2044.23
 top,core_area_um2,104140
 top,die_area_um2,105941
 top,excepted_endpoints,8
 top,exceptions,10
-top,hold_slack_ns,-0.005336
+top,hold_slack_ns,7e-05
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,184.619
-top,setup_slack_ns,0.045991
+top,power_mw,184.625
+top,setup_slack_ns,0.062743
 top,synth_cells,7991
 top,timed_endpoints,10146
-top,wire_length_um,382863
+top,wire_length_um,372640

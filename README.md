@@ -9,18 +9,17 @@ four-way buckets, each bank with an 8-entry stash and six SRAM macros. The
 design is SystemVerilog for ASAP7 at 1.0 GHz and is built as three levels: a
 bank partition placed four times, a frontend partition, and the top.
 
-![Top level, routed (run top-eco-10): four banks along the south edge, the frontend above banks 1 and 2, the top's own logic in the side strips, M7 straps over the partitions](runs/top_routed.png)
+![Top level, routed (run top-eco-13): four banks along the south edge, the frontend above banks 1 and 2, the top's own logic in the side strips, M7 straps over the partitions](runs/top_routed.png)
 
 ![Bank partition, routed (run bank-route-4, whose layout the ECO of bank-eco-12 keeps): M2 to M6 over its six SRAM macros, with the pins along the middle of the north edge](runs/bank_routed.png)
 
-The design is **not signed off** as a whole. Every level has been routed to
-GDS and run whole through `signoff`. The bank passes (SIGNOFF PASS,
-bank-eco-12, after the flow's ECO stage of threshold swaps on its routed
-database) and so does the frontend (frontend-route-4). The top meets setup
-on the bank's new views and routes clean after the ECO stage's route
-repair (top-eco-10), but misses hold at SS on insert port inputs, data slew
-on bank 0's expiry bus and port skew on two registers. The misses are
-listed in `signoff/pending`.
+Every level passes `signoff` in a whole run: the bank (SIGNOFF PASS,
+bank-eco-12), the frontend (frontend-route-4) and the top (SIGNOFF PASS,
+top-eco-13), the top built on the partitions' views. The one pending row
+is the locked planned cell count, which is twice the specification's
+estimate. The project's own flat timing across the levels still misses
+hold at the fast corner by 4.6 ps (see below), and `make signoff` has not
+yet run whole from a clean checkout of the commit that made top-eco-13.
 
 ## RTL freeze
 
@@ -38,31 +37,34 @@ timing derated by 10%.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank +25.0 ps, frontend +4.0 ps, top +46.0 ps | bank-eco-12, frontend-route-4, top-eco-10 |
-| Hold slack, every corner | slack >= 0 | bank +1.1 ps (FF), frontend +5.1 ps, top -5.3 ps at SS on 10 insert port inputs, met at TT and FF | as above |
-| Port register skew | sign-off's bar (50 ps) | bank 33.9 ps, frontend 20.0 ps (pass), top 70.4 ps on 2 of 608 registers (fail) | as above |
-| Clock pin slew at TT | at most 60 ps | bank 57.0 ps, frontend 28.2 ps, top 29.5 ps | as above |
+| Setup slack at SS | slack >= 0 | bank +25.0 ps, frontend +4.0 ps, top +62.7 ps | bank-eco-12, frontend-route-4, top-eco-13 |
+| Hold slack, every corner | slack >= 0 | bank +1.1 ps (FF), frontend +5.1 ps, top +0.07 ps (FF; +3.1 ps SS, +3.7 ps TT) | as above |
+| Data slew | sign-off's bar (320 ps) | top 293.5 ps at SS, 0 pins over (589 ps on 40 pins in top-eco-10) | top-eco-13 |
+| Port register skew | sign-off's bar (50 ps) | bank 33.9 ps, frontend 20.0 ps, top 35.3 ps | as above |
+| Clock pin slew at TT | at most 60 ps | bank 57.0 ps, frontend 28.2 ps, top 29.2 ps | as above |
 | Lookups per 1,000 cycles | at least 950 | 1,000 | bench run `workload` |
 | Inserts per 1,000 cycles | at least 250 | 250 | bench run `workload` |
 | Lookup latency | at most 14 cycles | 10 cycles | bench run `workload` |
 | Bank cells | about 20,000 | 23,303 after synthesis (macros included), 31,068 placed | bank-route-4 |
 | Frontend cells | about 20,000 | 23,051 after synthesis, 28,402 placed | frontend-route-4 |
 | Top cells of its own | about 10,000 | 9,023 after synthesis (partitions as 5 instances) | top-place-3 |
-| SLVT share per level | at most 35% | bank 7.3%, frontend 6.8%, top 4.6% routed | `make checks` on bank-eco-12, frontend-route-4, top-eco-10 |
+| SLVT share per level | at most 35% | bank 7.3%, frontend 6.8%, top 4.4% routed | `make checks` on bank-eco-12, frontend-route-4, top-eco-13 |
 | Utilization (plan formula) | bank 56%, frontend 62% | bank 54.0%, frontend 60.0% routed | `make checks` on the runs above |
-| Channels between partitions | at most 10 um | 5.9 um between banks, 9.858 um below the frontend | top-eco-10 |
-| Static IR drop | 2.0% per partition, 1.0% top | bank 0.56%, frontend 0.27%, top 0.81% | bank-eco-12, frontend-route-4, top-eco-10 |
+| Channels between partitions | at most 10 um | 5.9 um between banks, 9.858 um below the frontend | top-eco-13 |
+| Static IR drop | 2.0% per partition, 1.0% top | bank 0.56%, frontend 0.27%, top 0.81% | bank-eco-12, frontend-route-4, top-eco-13 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; bank 27, 19; frontend 27, 18 | `signoff run` of the runs above |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Scan shift, four-state, bench figures | the project's own checks | pass on the routed partitions and the RTL; top scan shift passes (24,132 flops in 4 chains through every level) | `make checks` on bank-eco-12, frontend-route-4, top-eco-10 |
-| Flat timing across the levels | slack >= 0 | setup +1.0 ps, hold -9.2 ps at FF on an insert port input (`ins_key[111]`); every path across a partition boundary meets hold (+6.5 ps or more) | `make check-flat-timing` on bank-eco-12, frontend-route-4, top-eco-10 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank PASS, frontend PASS, top OPEN (see below) | bank-eco-12, frontend-route-4, top-eco-10 |
+| Scan shift, four-state, bench figures | the project's own checks | pass on the routed partitions and the RTL; top scan shift passes (24,132 flops in 4 chains through every level) | `make checks` on bank-eco-12, frontend-route-4, top-eco-13 |
+| Flat timing across the levels | slack >= 0 | setup +1.3 ps; hold -4.6 ps at FF on an insert port input (`ins_key[111]`) and -1.66 ps inside bank 0 (fail); every path across a partition boundary meets hold (+9.9 ps or more) | `make check-flat-timing` on bank-eco-12, frontend-route-4, top-eco-13 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank PASS, frontend PASS, top PASS | bank-eco-12, frontend-route-4, top-eco-13 |
 
 The figures come from the runs named. frontend-route-4 was made at commit
 5de871b. bank-eco-12 is bank-route-4 (5de871b) through the ECO stage of
-commit 4c18c99, and top-eco-10 is the top rebuilt on bank-eco-12's views and
-finished by the ECO stage of commit 8273cea. They are recorded in
-`runs/README.rst`, `runs/second_pass.rst` and `runs/eco_stage.rst`, with
+commit 4c18c99. top-eco-13 is top-route-9 (the top rebuilt on bank-eco-12's
+views, route stage of commit 8273cea) finished by the ECO stage of commit
+442da9c; its sign-off run used the pending list and configuration of the
+commit that records it. They are recorded in `runs/README.rst`,
+`runs/second_pass.rst`, `runs/eco_stage.rst` and `runs/top_eco.rst`, with
 sign-off's figures in `runs/signoff.csv`. The earlier runs are described in
 `runs/first_full_pass.rst` and `runs/top_route.rst`. A whole CI run
 (`.ci/run`) from a fresh clone of commit af015a1 passed on this machine in
@@ -122,17 +124,28 @@ Closed:
   are shifted by `make check-scan-shift-top`. These were `tool:` rows until
   now, from a try that named the pins under `ports`, which takes ports
   only.
-- The top routed to GDS and run whole through `signoff` (top-eco-10). Its
-  global route uses CUGR with M2 held for pin access and blocks the gaps
-  between the banks, where a bus net had detoured and shorted against bank
-  1 (top-route-8). On the bank's new views setup is met (+46.0 ps at SS,
-  -237.2 ps in top-route-6). The ECO stage first routes again the nets of
-  the router's last markers (top-route-9 left 7 at the frontend's west
-  edge, the repair 0) and then makes the swaps, which met hold at TT and FF.
+- The top signs off: SIGNOFF PASS in its whole run of top-eco-13 (setup
+  +62.7 ps at SS, hold +0.07 ps at FF, +3.1 ps at SS, data slew 293.5 ps,
+  port skew 35.3 ps, IR drop 0.81%). Its global route uses CUGR with M2
+  held for pin access and blocks the gaps between the banks, where a bus
+  net had detoured and shorted against bank 1 (top-route-8). Its ECO stage
+  (`flow/common/eco.tcl`, settings in `flow/eco.mk`) first edits the
+  routed database on its own extraction at SS: 134 nets over 270 ps of
+  slew, which run two to three times their span around the full channel
+  under the frontend, get a buffer halfway, and the two late east port
+  registers get a copy of the tree buffer above their repair buffer as
+  their own feed. It then routes the changed nets and the router's marker
+  nets again (0 markers) and makes the threshold swaps, judging each corner
+  in a session of its own with the parasitics read before the constraints,
+  as sign-off does. Read the other way round, the constraints' port budgets
+  had counted from another register than sign-off's, which is why earlier
+  runs read hold at SS +2.2 ps where sign-off read -5.3 ps
+  (`runs/top_eco.rst`). The bank keeps the old order; its stage, run again
+  with the new script, gave its database byte for byte.
 - The hand-off views of every level (GDS, LEF, Liberty of each corner from a
   session of its own, netlist, SPEF and SDC) are built by `make handoff` and
   pass the project's view check, on bank-eco-12, frontend-route-4 and
-  top-eco-10.
+  top-eco-13.
 - The project's own checks (`scripts/checks.mk`): scan shift through every
   chain, four-state simulation after reset, utilization, SLVT share,
   floorplan, and the bench figures; each is shown failing on a bad input
@@ -140,26 +153,24 @@ Closed:
 
 Open:
 
-- The top's sign-off misses in top-eco-10: hold -5.3 ps at SS on 10 insert
-  port inputs; data slew up to 0.589 ns on 40 pins of bank 0's expiry bus,
-  which crosses the die in the channel under the frontend; port skew on
-  two east port registers (`u_east_port.dec_valid` and
-  `frontend_drn_valid`), whose leaf lies 150 um from the nearest branch of
-  the register tree, with no ungated register on time near them.
-- The ECO stage judges hold with the three corners loaded in one session,
-  and at the top's port inputs it read +2.5 ps at SS where sign-off read
-  -10.7 ps (top-route-9). Its hold rounds therefore cannot be trusted at the
-  top's ports.
-- Flat timing across the levels fails on hold at FF (-9.2 ps) on the same
-  insert port inputs. Setup is met (+1.0 ps), and every path across a
-  partition boundary meets hold.
-- `make signoff` from a clean checkout has run only at commit a86a517,
-  before the ECO stage; its verdicts are above. The ECO stage has not yet
-  been through a clean-checkout run. The bank's stage, run again as
-  committed in 8273cea, gave a byte-identical database, and so did its
-  final stage; its GDS differed only in the dates that the writer stamps on
-  each cell, which changes the content hash of the top's final stage, so a
-  rerun bank also reruns the top's GDS merge.
+- The top's hold margins are thin: +0.07 ps at FF (`s_axil_rready` into
+  `u_axil.s_axil_rvalid`) and +3.1 ps at SS (insert port inputs). The
+  channel under the frontend stays full; its bus nets are buffered by the
+  ECO stage, not routed shorter.
+- Flat timing across the levels fails on hold at FF: -4.6 ps on an insert
+  port input (flat, the port budgets count from the mean arrival of every
+  register, the partitions' included) and -1.66 ps inside bank 0, whose own
+  sign-off reads +1.1 ps; the second was not analysed. Setup is met
+  (+1.3 ps), and every path across a partition boundary meets hold
+  (+9.9 ps or more).
+- `make signoff` has not run whole from a clean checkout since commit
+  a86a517 (verdicts above). A clean checkout of 308e740 was built in an
+  empty folder through the top's route stage: its frontend, routed bank,
+  bank ECO, bank final and routed top databases are byte for byte those of
+  frontend-route-4, bank-route-4, bank-eco-12 and top-route-9. It was then
+  moved to 442da9c in the same folder and continued; where it got to is
+  stated in `runs/top_eco.rst`. A rerun bank GDS differs only in the dates
+  that the writer stamps on each cell, which reruns the top's GDS merge.
 - The key-compare path of the bank keeps +59 ps at placement, short of the
   100 ps that the late change needs after routing.
 - Peak insert acceptance at the port is one insert every two cycles (the
