@@ -201,10 +201,17 @@ into the frontend's drain index).
 6. Not done
 ===========
 
-``make signoff`` has not run whole from a clean checkout at commit
-442da9c. A clean checkout of 308e740 was built in an empty folder through
-the top's route stage; its frontend, routed bank, bank ECO, bank final and
-routed top databases are byte for byte those of frontend-route-4,
-bank-route-4, bank-eco-12 and top-route-9. That run was then stopped, moved
-to commit 442da9c in the same folder, and continued; its outcome is in the
-README. The flat hold misses above are not repaired.
+``make signoff`` has not run whole from one clean checkout at commit
+442da9c. A clean checkout of 308e740 was built with ``make signoff`` in an
+empty folder through the top's route stage; its frontend, routed bank,
+bank ECO, bank final and routed top databases are byte for byte those of
+frontend-route-4, bank-route-4, bank-eco-12 and top-route-9. That run was
+stopped there by hand and the checkout moved to 442da9c, where ``make
+-j 2 bank-final frontend-final``, ``make views`` and ``make top-final``
+redid the bank's ECO and final stages (same database) and the top's ECO and
+final stages; the top's database came out byte for byte that of top-eco-13
+(md5 32304a4e). The checkout was then moved to 4762b9a (records only) and
+``make signoff`` run again in the same folder: its verdicts were bank PASS,
+frontend PASS and top PASS, and of the project's checks only flat timing
+failed (hold -4.6 ps at the fast corner, as above). The flat hold misses
+are not repaired.

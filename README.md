@@ -19,7 +19,8 @@ top-eco-13), the top built on the partitions' views. The one pending row
 is the locked planned cell count, which is twice the specification's
 estimate. The project's own flat timing across the levels still misses
 hold at the fast corner by 4.6 ps (see below), and `make signoff` has not
-yet run whole from a clean checkout of the commit that made top-eco-13.
+yet run whole from one clean checkout; a clean build resumed at the commit
+that made top-eco-13 gave the same databases and verdicts.
 
 ## RTL freeze
 
@@ -67,8 +68,8 @@ commit that records it. They are recorded in `runs/README.rst`,
 `runs/second_pass.rst`, `runs/eco_stage.rst` and `runs/top_eco.rst`, with
 sign-off's figures in `runs/signoff.csv`. The earlier runs are described in
 `runs/first_full_pass.rst` and `runs/top_route.rst`. A whole CI run
-(`.ci/run`) from a fresh clone of commit af015a1 passed on this machine in
-about 31 minutes, beside other runs, without the lock comparison,
+(`.ci/run`) from a fresh clone of commit 4762b9a passed on this machine in
+17.5 minutes, beside other runs, without the lock comparison,
 because the clone had no locked limits beside it.
 
 `make signoff` was run from a clean checkout of commit a86a517 (before the
@@ -163,14 +164,16 @@ Open:
   sign-off reads +1.1 ps; the second was not analysed. Setup is met
   (+1.3 ps), and every path across a partition boundary meets hold
   (+9.9 ps or more).
-- `make signoff` has not run whole from a clean checkout since commit
+- `make signoff` has not run whole from one clean checkout since commit
   a86a517 (verdicts above). A clean checkout of 308e740 was built in an
-  empty folder through the top's route stage: its frontend, routed bank,
-  bank ECO, bank final and routed top databases are byte for byte those of
-  frontend-route-4, bank-route-4, bank-eco-12 and top-route-9. It was then
-  moved to 442da9c in the same folder and continued; where it got to is
-  stated in `runs/top_eco.rst`. A rerun bank GDS differs only in the dates
-  that the writer stamps on each cell, which reruns the top's GDS merge.
+  empty folder through the top's route stage, stopped by hand, moved to
+  442da9c and then 4762b9a in the same folder, and finished there with
+  `make signoff`. Its databases are byte for byte those of the signed-off
+  runs (the top's md5 32304a4e, as top-eco-13), its verdicts were bank,
+  frontend and top PASS, and of the project's checks only flat timing
+  failed, as above (`runs/top_eco.rst`). A rerun bank GDS differs only in
+  the dates that the writer stamps on each cell, which reruns the top's GDS
+  merge.
 - The key-compare path of the bank keeps +59 ps at placement, short of the
   100 ps that the late change needs after routing.
 - Peak insert acceptance at the port is one insert every two cycles (the
