@@ -32,20 +32,37 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #                     loads) get a buffer halfway, before the route repair
 #   ECO_PORT_SKEW     port registers later than it past the mean at slow,
 #                     behind a repair buffer, get a feed of their own
+#   ECO_CLOCK_UPSIZE  drivers of register clock pins over it at typical go
+#                     two sizes up, before the reroute
+#   ECO_REPAIR        1: repair_design and repair_timing on the routed
+#                     extraction before the reroute, to the margins
+#                     ECO_REPAIR_SETUP_MARGIN, _HOLD_MARGIN, _SLEW_MARGIN (%)
+#   ECO_LATE_REPAIR   1: repair_design and hold repair again after the
+#                     swaps, with one more reroute where they change a net
 eco_typical_bank  = $$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)
 # bank-eco-14 left d_post to exp_data[23] 0.94 ps short at a setup margin of
 # 15 ps, and one data pin at 363 ps of slew at SS against sign-off's 320.
-eco_settings_bank = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=0 \
+# bank-eco-16 left 9 register clock pins at up to 63.5 ps at TT behind SLVT
+# leaf buffers (one BUFx8 for 30 registers), so leaves over 56 ps at the
+# routed extraction go two sizes up before the reroute.
+eco_settings_bank = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=0 \
                     ECO_HOLD_SCENES=fast ECO_HOLD_ROUNDS=4 \
                     ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L ECO_BUFFER_LOADS=4 \
                     ECO_ROUTE_REPORT=$(BUILD)/bank/reports/asap7/bank/base/5_route_drc.rpt
 
 # The frontend's router kept one M3 spacing marker from its 30th pass to
 # its 64th on the thin outline (frontend-route-7): it stops after 20 passes
-# and the ECO stage routes the nets of any marker left again.
+# and the ECO stage routes the nets of any marker left again. Swaps alone
+# left it 35.8 ps short of setup at SS, a shift path 20.2 ps short of hold
+# at FF and 44 data pins over 320 ps (frontend-eco-1), so it is repaired on
+# its routed extraction first, and repaired for slew and hold once more
+# after the swaps.
 eco_typical_frontend  = $$$$(TC_NLDM_LIB_FILES)
 eco_settings_frontend = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
-                        ECO_HOLD_SCENES=fast ECO_HOLD_ROUNDS=4 \
+                        ECO_HOLD_SCENES='fast typical' ECO_HOLD_ROUNDS=4 \
+                        ECO_REPAIR=1 ECO_REPAIR_SETUP_MARGIN=20 ECO_REPAIR_HOLD_MARGIN=5 \
+                        ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
+                        ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L ECO_BUFFER_LOADS=4 \
                         ECO_ROUTE_REPORT=$(BUILD)/frontend/reports/asap7/frontend/base/5_route_drc.rpt
 
 # The top's port inputs also miss hold at SS and TT, and its router can end

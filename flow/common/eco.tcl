@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl: threshold swaps on a routed partition
+# eco.tcl: edits and threshold swaps on a routed level
 # ============================================================================
 
 # The stage takes the routed database and swaps cells between the LVT and
@@ -13,21 +13,27 @@
 #     capture clock earlier: the clock buffer that drives its register goes
 #     to SLVT, or the first LVT buffer above it, in up to ECO_HOLD_ROUNDS
 #     rounds, since each round moves other paths too.
-# No hold buffer is added, because it needs new wires. On the routed bank the
-# detailed router took 24 minutes for its first pass over 34 new nets and
-# left 789 markers (bank-eco-11), about what a full route costs.
-#
-# Where a level routes again anyway (the top, whose router can end with
-# markers), the stage first edits the routed database on its own extraction
-# at slow, before that route:
+# The swaps add no wire. A new cell does, and its reroute costs about what a
+# first detailed route pass costs (24 minutes on the bank, bank-eco-11).
+# Where a level routes again anyway, or a swap can't close it, the stage
+# first edits the routed database on its own extraction, before that route:
 #   - ECO_DATA_SLEW: a net with a pin whose slew at slow exceeds it gets a
 #     buffer (ECO_BUFFER_CELL) halfway between its driver and its loads;
 #   - ECO_PORT_SKEW: a group of port registers on one clock buffer that lies
 #     later than this past the mean arrival, behind a repair buffer of the
 #     flow, gets a copy of the tree buffer above that repair buffer as its
-#     own feed.
-# Only the new cells are legalized; the nets whose pins changed lose their
-# wires and are routed with the router's marker nets.
+#     own feed;
+#   - ECO_CLOCK_UPSIZE: the driver of a register clock pin whose slew at
+#     typical exceeds it goes two sizes up the clock buffer list, since a
+#     threshold swap alone left 9 pins over sign-off's 60 ps (bank-eco-16);
+#   - ECO_REPAIR = 1: repair_design, then repair_timing for setup
+#     (ECO_REPAIR_SETUP_MARGIN) and hold (ECO_REPAIR_HOLD_MARGIN) on the
+#     routed extraction with every corner loaded. The swaps alone left the
+#     frontend 35.8 ps short of setup and 20.2 ps of hold on one shift path
+#     at FF (frontend-eco-1), where a buffer is needed. ECO_LATE_REPAIR = 1
+#     repeats the design and hold repair after the swaps (see there).
+# Only the new and resized cells are legalized; the nets whose pins changed
+# or moved lose their wires and are routed with the router's marker nets.
 #
 # With ECO_CORNER_SESSIONS = 1 every timing judgement (setup, hold, port
 # skew, the summaries) is made as sign-off makes it: with one corner loaded,
@@ -49,7 +55,9 @@ set eco_script [file normalize [info script]]
 foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_CORNER_SESSIONS 0 ECO_DATA_SLEW 0 ECO_PORT_SKEW 0
                         ECO_BUFFER_CELL BUFx4_ASAP7_75t_L ECO_BUFFER_LOADS 4
-                        ECO_REROUTE "" ECO_ACCESS_NETS "" ECO_LABEL after} {
+                        ECO_REROUTE "" ECO_ACCESS_NETS "" ECO_LABEL after
+                        ECO_CLOCK_UPSIZE 0 ECO_REPAIR 0 ECO_REPAIR_SETUP_MARGIN 0
+                        ECO_REPAIR_HOLD_MARGIN 0 ECO_REPAIR_SLEW_MARGIN 0 ECO_LATE_REPAIR 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -280,6 +288,65 @@ proc buffer_slow_nets {names cell} {
   return $changed
 }
 
+# Pins of every net as {instance pin master x y}, so that a net whose pins
+# changed, or whose cells were resized or moved, can be found after edits
+proc net_pins {} {
+  set result {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                      [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+
+# Two sizes up the clock buffer list for the drivers of register clock pins
+# over limit ps at typical
+proc upsize_clock_drivers {limit} {
+  if {"typical" ni $::env(CORNERS)} {
+    error "eco: clock upsizing needs the typical corner loaded"
+  }
+  set sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+  set block [ord::get_db_block]
+  set drivers {}
+  set cells {}
+  foreach pin [slow_clock_pins $limit] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [buffer_driving [sta::sta_to_db_net $net]]
+    if {$driver eq "NULL"} {
+      puts "eco:   clock pin $pin has no buffer driving it; left as it is"
+      continue
+    }
+    set name [$driver getName]
+    dict lappend drivers $name $pin
+    dict set cells $name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  }
+  dict for {name pins} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size flavour]} {
+      puts "eco:   clock driver $name is a $master; left as it is"
+      continue
+    }
+    set index [lsearch -exact $sizes $size]
+    set bigger [lindex $sizes [expr {min($index + 2, [llength $sizes] - 1)}]]
+    if {$index < 0 || $bigger eq $size} {
+      puts "eco:   clock driver $name is a $master, the largest size taken; left as it is"
+      continue
+    }
+    replace_cell [dict get $cells $name] $bigger$flavour
+    puts "eco:   clock driver $name: $master to $bigger$flavour for [llength $pins] pins"
+  }
+  return [dict size $drivers]
+}
+
 # {pin offset} of the port registers of clock as a dict
 proc offset_dict {clock} {
   set result {}
@@ -387,8 +454,15 @@ switch $part {
     source $::env(LAYER_PARASITICS_FILE)
     remove_fillers
     set block [ord::get_db_block]
-    set before [lmap inst [$block getInsts] {$inst getName}]
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set pins_before [net_pins]
     set changed {}
+    if {$::env(ECO_CLOCK_UPSIZE) > 0} {
+      puts "eco: [upsize_clock_drivers $::env(ECO_CLOCK_UPSIZE)] clock drivers up for pins over $::env(ECO_CLOCK_UPSIZE) ps at typical"
+    }
     if {$::env(ECO_DATA_SLEW) > 0} {
       set names [slow_data_nets $::env(ECO_DATA_SLEW)]
       puts "eco: [llength $names] nets with a pin over $::env(ECO_DATA_SLEW) ps of slew at slow"
@@ -397,24 +471,52 @@ switch $part {
     if {$::env(ECO_PORT_SKEW) > 0} {
       lappend changed {*}[redrive_late_port_registers clk $::env(ECO_PORT_SKEW)]
     }
-    # Only the new cells move.
-    set old {}
-    foreach name $before {
-      dict set old $name 1
+    if {$::env(ECO_REPAIR) in {1 late}} {
+      repair_design -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN) -verbose
     }
+    if {$::env(ECO_REPAIR) eq "1"} {
+      repair_timing -setup -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN) \
+        -skip_gate_cloning -verbose
+    }
+    if {$::env(ECO_REPAIR) in {1 late}} {
+      repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -verbose
+    }
+
+    # Only the new and resized cells move.
     set locked {}
+    set resized 0
     foreach inst [$block getInsts] {
-      if {[dict exists $old [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
       }
+      if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+        continue
+      }
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    puts "eco: [expr {[llength [$block getInsts]] - [llength $before]}] cells added,\
+
+    set pins_after [net_pins]
+    dict for {name pins} $pins_after {
+      if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        lappend changed $name
+      }
+    }
+    set added 0
+    foreach inst [$block getInsts] {
+      if {![dict exists $masters [$inst getName]]} {
+        incr added
+      }
+    }
+    puts "eco: $added cells added, $resized resized,\
+      [expr {[dict size $masters] + $added - [llength [$block getInsts]]}] removed,\
       [llength [lsort -unique $changed]] nets to route again"
     set out [open $::env(ECO_TARGETS) w]
     puts $out [list set reroute [lsort -unique $changed]]
@@ -581,21 +683,23 @@ set input $::env(ECO_INPUT)
 set routed_spef $::env(OBJECTS_DIR)/eco_routed.spef
 set ::env(ECO_TARGETS) $::env(OBJECTS_DIR)/eco_targets.tcl
 set has_report [expr {$::env(ECO_ROUTE_REPORT) ne "" && [file size $::env(ECO_ROUTE_REPORT)] > 0}]
-set has_edits [expr {$::env(ECO_DATA_SLEW) > 0 || $::env(ECO_PORT_SKEW) > 0}]
+set has_edits [expr {$::env(ECO_DATA_SLEW) > 0 || $::env(ECO_PORT_SKEW) > 0 ||
+                     $::env(ECO_CLOCK_UPSIZE) > 0 || $::env(ECO_REPAIR) ne "0"}]
 if {$has_edits} {
   run_part extract $input $routed_spef
   set ::env(ECO_OUTPUT_EDIT) $::env(OBJECTS_DIR)/eco_edited.odb
-  run_part edit $input $routed_spef slow
+  run_part edit $input $routed_spef [expr {$::env(ECO_CORNER_SESSIONS) ? "slow" : ""}]
   set input $::env(ECO_OUTPUT_EDIT)
   set ::env(ECO_REROUTE) $::env(OBJECTS_DIR)/eco_reroute.tcl
   file copy -force $::env(ECO_TARGETS) $::env(ECO_REROUTE)
 }
-if {$has_report || $has_edits} {
-  set rerouted $::env(OBJECTS_DIR)/eco_rerouted.odb
+# The reroute is run again, up to three times, each time with one more net
+# that the router found without an access point.
+proc reroute {input output} {
   set ::env(ECO_ACCESS_NETS) $::env(OBJECTS_DIR)/eco_access_nets.txt
   file delete $::env(ECO_ACCESS_NETS)
   set attempt 0
-  while {[catch {run_part reroute $input $rerouted} message]} {
+  while {[catch {run_part reroute $input $output} message]} {
     incr attempt
     set named 0
     if {[file exists $::env(ECO_ACCESS_NETS)]} {
@@ -607,6 +711,11 @@ if {$has_report || $has_edits} {
       error "eco: the reroute failed: $message"
     }
   }
+}
+
+if {$has_report || $has_edits} {
+  set rerouted $::env(OBJECTS_DIR)/eco_rerouted.odb
+  reroute $input $rerouted
   set input $rerouted
 }
 
@@ -672,8 +781,34 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   write_db $::env(ECO_OUTPUT)
 }
 
+# ------------------------------------------------------------ late repair ---
+# The reroute also moves neighbouring clock wires: one gated branch of the
+# frontend came out 60 ps later at FF and left a shift path 20 ps short of
+# hold that no clock swap could mend (frontend-eco-1). With ECO_LATE_REPAIR,
+# repair_design and hold repair run once more on the swapped database, and
+# the nets that they change are routed again.
+if {$::env(ECO_LATE_REPAIR)} {
+  foreach {name value} {ECO_REPAIR late ECO_DATA_SLEW 0 ECO_PORT_SKEW 0 ECO_CLOCK_UPSIZE 0
+                        ECO_ROUTE_REPORT ""} {
+    set ::env($name) $value
+  }
+  set ::env(ECO_OUTPUT_EDIT) $::env(OBJECTS_DIR)/eco_hold_edited.odb
+  run_part edit $::env(ECO_OUTPUT) $spef
+  source $::env(ECO_TARGETS)
+  if {[llength $reroute]} {
+    set ::env(ECO_REROUTE) $::env(OBJECTS_DIR)/eco_hold_reroute.tcl
+    file copy -force $::env(ECO_TARGETS) $::env(ECO_REROUTE)
+    reroute $::env(ECO_OUTPUT_EDIT) $::env(ECO_OUTPUT)
+    set spef $::env(OBJECTS_DIR)/eco_output.spef
+    run_part extract $::env(ECO_OUTPUT) $spef
+  } else {
+    puts "eco: nothing left to repair after the swaps"
+  }
+}
+
 # ---------------------------------------------------------------- outcome ---
-# The swaps change no wire, so the extraction of the routed input still holds.
+# The swaps change no wire, so the extraction of the routed input still holds
+# unless the late repair was routed.
 if {$::env(ECO_CORNER_SESSIONS)} {
   set ::env(ECO_LABEL) "after, alone"
   foreach corner {slow fast typical} {
