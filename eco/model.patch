@@ -8,7 +8,7 @@
  
  FREE = "free"
  OPEN = "open"
-@@ -177,12 +178,20 @@
+@@ -177,12 +178,24 @@
  # Bank tables
  # -----------------------------------------------------------------------------
  class Entry:
@@ -24,13 +24,17 @@
 +
 +
 +def eviction_age(now_tick, tick):
-+    """Age of a way for the eviction pick, 0 to 256, larger is older."""
++    """Age of a way for the eviction pick, 0 to 256, larger is older.
++
++    A wrapped way is at least (now_tick >> 8) + 1 old and any other way at
++    most now_tick >> 8, so this order is the bank's pairwise one: a wrapped
++    way before every other, then the smaller tick[15:8] within each group."""
 +    wrapped = tick > now_tick
 +    return 256 * wrapped + (now_tick >> 8) - (tick >> 8)
  
  
  class Bank:
-@@ -207,20 +216,40 @@
+@@ -207,20 +220,40 @@
              return self.stash[slot - 8]
          return self.ways[bucket][slot]
  
@@ -78,7 +82,7 @@
  
      def occupancy(self, bucket):
          return sum(1 for entry in self.ways[bucket] if entry is not None)
-@@ -269,6 +298,9 @@
+@@ -269,6 +302,9 @@
          self.migrations = [Migration() for _ in range(MIGRATION_ENTRIES)]
          self.counters = [0] * len(COUNTER_NAMES)
          self.newest_tag = 0
@@ -88,7 +92,7 @@
  
      def set_hasher(self):
          words = [self.registers[REG_SECRET0 + 4 * n] for n in range(5)]
-@@ -385,14 +417,17 @@
+@@ -385,14 +421,17 @@
  
      # Inserts and updates -----------------------------------------------------
      def insert(self, key, queue, stamp=None):
@@ -108,7 +112,7 @@
          else:
              self.count("FULL_DROPS")
          return status, slot
-@@ -518,6 +553,7 @@
+@@ -518,6 +557,7 @@
                  if entry.hit:
                      entry.hit = False
                      entry.stamp = stamp

@@ -67,31 +67,33 @@
  
 -  assign install_mask  = first_free;
 -  assign install_index = free_way;
-+  // The victim joins the free-way pick only on these nets
-+  assign install_mask  = first_free | ({WAYS{~any_free}} & victim);
++  // The victim joins the free-way pick in the last select of these nets
++  assign install_mask  = any_free ? first_free : victim;
 +  assign install_index = any_free ? free_way : victim_way;
    assign stash_room    = stash_has_free;
  
    always_comb begin
-@@ -298,6 +310,51 @@
+@@ -298,6 +310,53 @@
    assign stash_install = active && s_request.op == OP_INSERT && !found && !any_free;
  
    // --------------------------------------------------------------------------
 +  // Eviction victim
 +  // --------------------------------------------------------------------------
-+  // No age is formed by subtraction. A stamp above now_tick has wrapped and is
-+  // older than every stamp that has not, and within each group the smaller
-+  // stamp[15:8] is older. The wrapped bits come from the aging unit's own
-+  // compare, so the pick adds only the six pairwise compares.
++  // No age is formed by subtraction. A wrapped stamp is older than every
++  // stamp that has not wrapped, and within each group the smaller
++  // stamp[15:8] is older. The wrapped bits are the aging unit's own compares.
++  // Each pair compares its stamps in a tree of greater and at-least terms,
++  // three levels over the 8 bits, and meets its wrapped bits in the last
++  // select.
 +  function automatic logic above(input logic [7:0] left, input logic [7:0] right);
 +    logic [7:0] greater;
-+    logic [7:0] equal;
-+    greater = left & ~right;
-+    equal   = ~(left ^ right);
++    logic [7:0] at_least;
++    greater  = left & ~right;
++    at_least = left | ~right;
 +    for (int width = 4; width >= 1; width = width / 2) begin
 +      for (int j = 0; j < width; j++) begin
-+        greater[j] = greater[2*j+1] | (equal[2*j+1] & greater[2*j]);
-+        equal[j]   = equal[2*j+1] & equal[2*j];
++        greater[j]  = greater[2*j+1] | (at_least[2*j+1] & greater[2*j]);
++        at_least[j] = greater[2*j+1] | (at_least[2*j+1] & at_least[2*j]);
 +      end
 +    end
 +    return greater[0];
@@ -101,11 +103,11 @@
 +  for (genvar i = 0; i < WAYS; i++) begin : g_pair_row
 +    assign chosen_over[i][i] = 1'b1;
 +    for (genvar j = i + 1; j < WAYS; j++) begin : g_pair
-+      logic same_group;
++      logic stamp_above;
 +      logic upper_older;
 +
-+      assign same_group        = ~(wrapped[i] ^ wrapped[j]);
-+      assign upper_older       = (wrapped[j] & ~wrapped[i]) | (same_group & above(way_stamp[i][15:8], way_stamp[j][15:8]));
++      assign stamp_above       = above(way_stamp[i][15:8], way_stamp[j][15:8]);
++      assign upper_older       = wrapped[i] ? (wrapped[j] & stamp_above) : (wrapped[j] | stamp_above);
 +      assign chosen_over[i][j] = ~upper_older;
 +      assign chosen_over[j][i] = upper_older;
 +    end
@@ -125,7 +127,7 @@
    // Hit fields
    // --------------------------------------------------------------------------
    // The hit fields are masked for a commit on the data side, so the late hit
-@@ -341,6 +398,7 @@
+@@ -341,6 +400,7 @@
      .expire       (expire[WAYS-1:0]),
      .first        (first[WAYS-1:0]),
      .second       (second[WAYS-1:0]),
@@ -133,7 +135,7 @@
      .stay         (way_stay)
    );
  
-@@ -359,6 +417,7 @@
+@@ -359,6 +419,7 @@
      .expire       (expire[AGING_SLOTS-1:WAYS]),
      .first        (first[AGING_SLOTS-1:WAYS]),
      .second       (second[AGING_SLOTS-1:WAYS]),
@@ -141,7 +143,7 @@
      .stay         (stash_stay)
    );
  
-@@ -443,7 +502,7 @@
+@@ -443,7 +504,7 @@
  
    // Response fields as the hit terms ORed with terms that the found bit
    // gates. A sweep visit gives no response, so its fields are left free.
@@ -150,7 +152,7 @@
    assign insert_slot  = (~any_free & stash_room) ? {1'b1, free_entry} : {2'b00, install_index};
    assign miss_queue   = {QUEUE_BITS{insert_op & insert_room}} & s_request.queue;
    assign miss_slot    = {SLOT_BITS{insert_op}} & insert_slot;
-@@ -454,7 +513,9 @@
+@@ -454,7 +515,9 @@
    assign next_queue     = hit_queue | ({QUEUE_BITS{~found}} & miss_queue) | commit_queue;
    assign next_slot      = hit_slot | ({SLOT_BITS{~found}} & miss_slot) | commit_slot;
    assign next_migrating = hit_migrating | (commit_op & commit_migrating);

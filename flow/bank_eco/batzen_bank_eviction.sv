@@ -52,10 +52,9 @@ module batzen_bank_eviction (
   // Pairwise age order
   // ------------------------------------------------------------------------
   // The wrap bits come from the aging unit's 16-bit compares and arrive
-  // after the stamp compares, so the compares are synthesized apart and each
-  // pair meets its wrap bits in the last gate. The upper way of a pair is
-  // older when it alone has wrapped, or when both or neither have and its
-  // stamp is smaller.
+  // after the stamp compares, so each pair meets its wrap bits in its last
+  // select. The upper way of a pair is older when it alone has wrapped, or
+  // when both or neither have and its stamp is smaller.
   batzen_bank_age_order u_age_order (
     .stamp_high (stamp_high),
     .above      (above)
@@ -70,7 +69,7 @@ module batzen_bank_eviction (
       localparam int PAIR = (i == 0) ? j - 1 : i + j;
       logic upper_older;
 
-      assign upper_older       = (wrapped[j] & ~wrapped[i]) | (~(wrapped[i] ^ wrapped[j]) & above[PAIR]);
+      assign upper_older       = wrapped[i] ? (wrapped[j] & above[PAIR]) : (wrapped[j] | above[PAIR]);
       assign chosen_over[i][j] = ~upper_older;
       assign chosen_over[j][i] = upper_older;
     end
@@ -96,7 +95,7 @@ module batzen_bank_eviction (
   // ------------------------------------------------------------------------
   // Install nets
   // ------------------------------------------------------------------------
-  assign install_mask  = first_free | ({4{~any_free}} & victim);
+  assign install_mask  = any_free ? first_free : victim;
   assign install_index = any_free ? free_way : victim_way;
   assign install_way   = base_install_way | (~found & evict);
   assign insert_room   = base_insert_room | any_candidate;

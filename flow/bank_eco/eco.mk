@@ -67,9 +67,8 @@ bank-eco-synth: $(REVISION_BUILD)/synth.v $(REVISION_BUILD)/design.json
 # Eviction pick alone
 # ----------------------------------------------------------------------------
 # Synthesized with the bank's own settings and cell list, then written as
-# BLIF, which the stage reads cell by cell. The stamp compares keep their own
-# module through synthesis (keep_hierarchy), so that the late wrap bits meet
-# the pick near its outputs.
+# BLIF, which the stage reads cell by cell. The stamp compares are library
+# cells in a module of their own, so that ABC cannot map them as a chain.
 REVISION_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz, \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
@@ -88,7 +87,13 @@ $(REVISION_BUILD)/eviction.blif: $(REVISION_PICK) flow/bank/config.mk
 	  read_verilog $(REVISION_BUILD)/eviction.v; hierarchy -top batzen_bank_eviction; setattr -mod -unset keep_hierarchy; flatten; \
 	  write_blif -noalias -conn -impltf $@"
 
-bank-eco-pick: $(REVISION_BUILD)/eviction.blif
+$(REVISION_BUILD)/pick_timing.txt: $(REVISION_BUILD)/eviction.blif flow/bank_eco/measure_pick.tcl
+	MEASURE_LIBS='$(MEASURE_LIBS)' PICK_NETLIST=$(REVISION_BUILD)/eviction.v \
+	  sta -no_init -no_splash -exit flow/bank_eco/measure_pick.tcl > $@.new
+	mv $@.new $@
+
+bank-eco-pick: $(REVISION_BUILD)/eviction.blif $(REVISION_BUILD)/pick_timing.txt
+	@sed -n '/^Eviction pick/,/^any_free/p' $(REVISION_BUILD)/pick_timing.txt
 
 # ----------------------------------------------------------------------------
 # Netlist edit, placement and route of the touched nets
