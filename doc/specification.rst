@@ -963,9 +963,14 @@ timestamps and ``now_tick`` of the decision.
 
 As a number, the age of way w is 256 x wrapped_w + now_tick[15:8] -
 timestamp_w[15:8], which lies between 0 and 256, and the largest age wins.
-It equals (now_tick[15:8] - timestamp_w[15:8]) mod 256 in every case but
-one. A wrapped way whose timestamp[15:8] equals now_tick[15:8] was stamped
-at least 65,281 ticks before, and its age is 256 instead of 0.
+The rule above gives exactly this order. A wrapped way is at least
+now_tick[15:8] + 1 old and any other way at most now_tick[15:8], and within
+each group the age falls as timestamp[15:8] rises. The age equals
+(now_tick[15:8] - timestamp_w[15:8]) mod 256 in every case but one. A
+wrapped way whose timestamp[15:8] equals now_tick[15:8] was stamped at
+least 65,281 ticks before, and its age is 256 instead of 0. A wrapped bit
+taken from timestamp[15:8] > now_tick[15:8] alone would give the mod 256
+age, and would differ from the rule in that case only.
 
 The victim way is written exactly as an insert into a free way. It receives
 the key and its parity, the state word (valid 1, migrating 0, queue parity,
@@ -1040,18 +1045,25 @@ formed from the merged timestamp and state rows and ``now_tick`` alone, in
 parallel with the key compares, as follows.
 
 * The wrapped bit of each way is the aging unit's own 16-bit compare of the
-  stamp with ``now_tick``, which every decision already forms. No age is
-  formed by subtraction.
-* Each of the six pairs of ways compares timestamp[15:8] in a balanced tree
-  of greater and equal terms, three levels deep over the 8 bits.
+  stamp with ``now_tick`` (``no_wrap``), which every decision already forms.
+  No age is formed by subtraction.
+* Each of the six pairs of ways compares timestamp[15:8] in a balanced
+  tree. Each bit gives a greater and an at-least term, and three levels of
+  AND-OR join them over the 8 bits.
+* Each pair meets its two wrapped bits in its last select. If the lower
+  way has wrapped, the upper way is older when it has wrapped too and its
+  stamp is smaller. Otherwise the upper way is older when it has wrapped or
+  its stamp is smaller.
 * A way wins when it is a candidate and is older than every other
   candidate, ties taken by the lower way.
 * The install nets carry the first free way if there is one, else the
-  victim. The victim is ORed into the one-hot ``install_mask``, which
+  victim, through a 2:1 select on ``any_free``, which is the last step of
+  the pick before ``install_mask`` and ``install_index``. The one-hot
+  ``install_mask``
   selects the written state and timestamp words and gives the hit mask, and
-  it meets the free way in a 2:1 select on ``install_index``, which gives
-  ``key_way`` and the response slot. The key compares gate only the post,
-  the hit mask, the status and the credit, as in the base revision.
+  ``install_index`` gives ``key_way`` and the response slot. The key
+  compares gate only the post, the hit mask, the status and the credit, as
+  in the base revision.
 
 The base revision keeps by name through synthesis every net that the
 eviction reads or drives again: ``install_mask``, ``install_index``,
@@ -1060,36 +1072,49 @@ eviction reads or drives again: ``install_mask``, ``install_index``,
 ``no_wrap``. The change is therefore an edit of the routed bank that adds the
 pick between these nets and drives the install nets and the status from it.
 
+In the netlist edit the six stamp compares are library cells
+(``batzen_bank_age_order``), one MAJ cell for each bit pair and two levels
+of AO21 cells, because ABC maps the written tree of the pick synthesized
+alone as a carry chain. Synthesized alone with the bank's settings
+(``make bank-eco-pick``), the pick has 196 cells, and with every input at
+0 ps its longest path from a stamp to ``install_mask`` is 220.7 ps at SS
+(11 cells). The edit adds these cells, one buffer on each of the 32 stamp
+bits and the 3 restored wrap compares, 231 cells in all.
+
 The decision was synthesized alone with the bank's synthesis settings, base
 and changed, and both netlists were timed at SS with an ideal clock, no
 wires, the SRAM outputs at 240 ps and the other inputs at 60 ps
 (``make eco-measure``). These figures are estimates. The changed decision
-has 295 more cells than the base decision (7,470 against 7,175) and the
-same 387 flip-flops. Of these, 167 cells lie between the kept nets, which is
+has 208 more cells than the base decision (7,383 against 7,175) and the
+same 387 flip-flops. Of these, 133 cells lie between the kept nets, which is
 the logic that the edit adds. The rest is the spread of resynthesizing the
-unchanged logic. The worst arrival at any decision register is 698.2 ps in
-the changed decision and 700.9 ps in the base, both from the state and
-timestamp macros to the response queue, so the pick does not lengthen the
-worst decision path. The arrival at single groups of decision registers
-does rise. The largest rise over all start points is given for each group
-below, and the base revision must keep that rise plus 20 ps of setup slack
-on the group for the change to fit without new repair. Paths from the key
-compares, the stash, the hit bits and the other flip-flops, which do not
-pass through the pick, moved by -34.9 to +48.8 ps between the two
-netlists, which is the spread of the synthesis itself.
+unchanged logic. The worst arrival at any decision register is 688.8 ps in
+the changed decision (state and timestamp macros to the credit) and
+700.9 ps in the base (state and timestamp macros to the response queue), so
+the pick does not lengthen the worst decision path. The arrival at single
+groups of decision registers does rise. The largest rise over all start
+points is given for each group below, and the base revision must keep that
+rise plus 20 ps of setup slack on the group for the change to fit without
+new repair. The rise of the timestamp words comes from ``now_tick``, whose
+path now runs through the wrap compares and the pick and arrives at
+517.9 ps, 169.8 ps before the group's worst path from the macros (687.7 ps,
+a rise of 194.7 ps). Paths from the key compares, the stash, the hit bits
+and the other flip-flops, which do not pass through the pick, moved by
+-36.8 to +25.0 ps between the two netlists, which is the spread of the
+synthesis itself.
 
 =======================================  ===========  ==============
 Decision registers                       Added (ps)   Margin (ps)
 =======================================  ===========  ==============
-``d_write`` state words                  42.0         62.0
-``d_write`` timestamp words              299.6        319.6
-``d_write.key_way``                      212.7        232.7
-``d_hit_mask``                           48.8         68.8
-``d_response`` slot                      45.9         65.9
-``d_response`` status                    0.0          20.0
-``d_response`` queue                     5.2          25.2
-``d_post``                               23.5         43.5
-``d_credit``                             12.7         32.7
+``d_write`` state words                  53.1         73.1
+``d_write`` timestamp words              278.9        298.9
+``d_write.key_way``                      200.5        220.5
+``d_hit_mask``                           25.0         45.0
+``d_response`` slot                      57.5         77.5
+``d_response`` status                    4.5          24.5
+``d_response`` queue                     0.6          20.6
+``d_post``                               0.0          20.0
+``d_credit``                             34.7         54.7
 =======================================  ===========  ==============
 
 The change adds or moves at most 250 cells in each bank, and new flip-flops

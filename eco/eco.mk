@@ -70,6 +70,8 @@ MEASURE_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz, \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 
+# The margins table is written beside the report, and scripts/ holds a copy.
 eco-measure: $(MEASURE_DIR)/base.v $(MEASURE_DIR)/eco.v
 	MEASURE_LIBS='$(MEASURE_LIBS)' BASE_NETLIST=$(MEASURE_DIR)/base.v ECO_NETLIST=$(MEASURE_DIR)/eco.v \
+	  MARGIN_TABLE=$(MEASURE_DIR)/decision_margins.txt \
 	  sta -no_init -no_splash -threads 2 -exit eco/measure_decision.tcl | tee $(MEASURE_DIR)/report.txt
