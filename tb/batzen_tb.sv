@@ -160,6 +160,7 @@ module batzen_tb;
   // ==========================================================================
   // Record layouts follow model/batzen_script.py, which writes the cases.
   string        test_name;
+  string        case_directory;
   string        case_names [$];
   int           case_number;
   int           failed_cases;
@@ -1306,7 +1307,7 @@ module batzen_tb;
     test_name = case_names[case_number];
     for (int i = 0; i < SCRIPT_DEPTH; i++)
       script[i] = '0;
-    $readmemh({"tests/cases/top/", test_name, ".hex"}, script);
+    $readmemh({case_directory, test_name, ".hex"}, script);
 
     // Bench state from a known start
     edges            = 0;
@@ -1395,6 +1396,9 @@ module batzen_tb;
     parse_cases(list);
     if (case_names.size() == 0)
       $fatal(1, "BENCH FAIL no case named in +test=%s", list);
+    // The ECO revision's bench reads the cases of its patched copy
+    if (!$value$plusargs("cases=%s", case_directory))
+      case_directory = "tests/cases/top/";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     if (!$value$plusargs("max_errors=%d", max_errors))

@@ -29,9 +29,10 @@ revision_flow = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 # ----------------------------------------------------------------------------
 # The top-level cases are generated again from the patched model, since an
 # insert into a full bucket now evicts (the runs basic and random change),
-# and the eviction run is added beside the wrap run. The bench reads its
-# cases by a path from the project's root, which is pointed at the copy.
-# The design file is the base's, pointed at the patched copy (eco/eco.mk).
+# and the eviction run is added beside the wrap run. Every run reads its
+# cases from the copy (+cases), since the bench runs from the project's
+# root. The design file is the base's, pointed at the patched copy
+# (eco/eco.mk).
 # The netlist that sign-off compares with is the patched RTL synthesized
 # whole with the bank's own settings.
 REVISION_SOURCES = $(patsubst $(CURDIR)/%,%,$(ECO_SRC))
@@ -41,12 +42,11 @@ REVISION_RTL     = $(addprefix $(ECO_SRC)/,rtl/common/batzen_pkg.sv \
 $(ECO_SRC)/.cases: $(ECO_SRC)/.patched
 	cd $(ECO_SRC) && $(PYTHON) model/batzen_cases.py tests/cases/top > /dev/null
 	cd $(ECO_SRC) && $(PYTHON) model/batzen_eco_cases.py tests/cases/top > /dev/null
-	sed -i 's#"tests/cases/top/"#"$(REVISION_SOURCES)/tests/cases/top/"#' $(ECO_SRC)/tb/batzen_tb.sv
 	touch $@
 
 REVISION_DESIGN = def patched: sub("^(?<dir>rtl|tb|tests|model)/"; "\($$source)/\(.dir)/"); \
   .files |= map(patched) | .bench.files |= map(patched) | .bench.data |= map(patched) | .model |= patched | \
-  .bench.plusargs |= map(if . == "+test=wrap" then "+test=wrap,evict" else . end)
+  .bench.plusargs |= map((if . == "+test=wrap" then "+test=wrap,evict" else . end) + " +cases=\($$source)/tests/cases/top/")
 
 $(REVISION_BUILD)/design.json: designs/bank.json $(ECO_SRC)/.cases
 	mkdir -p $(@D)
