@@ -69,6 +69,15 @@
          end
        end
  
+@@ -252,7 +288,7 @@
+         result.hit = 1'b1;
+         result.slot = SLOT_BITS'(slot);
+         result.migrating = 1'b1;
+-        result.check_queue = 1'b0;
++        result.queue = queue;
+         if (slot < 8) begin
+           table_queue[bucket][slot] = queue;
+           table_migrating[bucket][slot] = 1'b0;
 @@ -322,8 +358,12 @@
                || (head.expected.hit && rsp_migrating !== head.expected.migrating)
                || ((head.expected.hit || head.op == OP_INSERT) && head.expected.check_queue
@@ -102,7 +111,7 @@
      if (slot < 4) begin
        if (!table_valid[bucket][slot]) begin
          fail($sformatf("expiry of an empty way: bucket %0d slot %0d", bucket, slot));
-@@ -861,6 +904,484 @@
+@@ -861,6 +904,514 @@
    endtask
  
    // ==========================================================================
@@ -114,7 +123,7 @@
 +
 +  typedef enum int {
 +    DO_TICK, DO_INSERT, DO_LOOKUP, DO_UPDATE, DO_COMMIT, DO_SETTLE, DO_IDLE,
-+    DO_TIMEOUT, DO_AGING, DO_EXP_READY, DO_EXP_WAIT, DO_EVENTS, DO_RESET
++    DO_TIMEOUT, DO_AGING, DO_EXP_READY, DO_EXP_WAIT, DO_EVENTS, DO_RESET, DO_KEYED_COMMIT
 +  } action_t;
 +
 +  typedef struct {
@@ -159,6 +168,12 @@
 +
 +  function automatic void plan_commit(int bucket, int slot, int queue);
 +    plan_add(DO_COMMIT, bucket, queue, -1, slot);
++  endfunction
++
++  // A commit whose key field holds flow index of the bucket, which the bank
++  // must ignore
++  function automatic void plan_keyed_commit(int bucket, int slot, int queue, int index);
++    plan_add(DO_KEYED_COMMIT, bucket, queue, index, slot);
 +  endfunction
 +
 +  // The bank takes now_tick one cycle late, so the tick changes only once
@@ -208,11 +223,13 @@
 +      entry = plan.pop_front();
 +      key = make_key(flow(entry.bucket, entry.value));
 +      case (entry.action)
-+        DO_INSERT, DO_UPDATE, DO_COMMIT: begin
++        DO_INSERT, DO_UPDATE, DO_COMMIT, DO_KEYED_COMMIT: begin
 +          op = entry.action == DO_INSERT ? OP_INSERT : (entry.action == DO_UPDATE ? OP_UPDATE : OP_COMMIT);
-+          write(op, entry.bucket, entry.slot, entry.action == DO_COMMIT ? '0 : key,
-+                entry.action == DO_UPDATE ? '0 : 12'(entry.action == DO_COMMIT ? entry.value : flow(entry.bucket, entry.value)));
-+          if (entry.expected >= 0
++          if (entry.action == DO_COMMIT) key = '0;
++          if (entry.action == DO_KEYED_COMMIT) key = make_key(flow(entry.bucket, entry.expected));
++          write(op, entry.bucket, entry.slot, key,
++                entry.action == DO_UPDATE ? '0 : 12'(op == OP_COMMIT ? entry.value : flow(entry.bucket, entry.value)));
++          if (entry.action != DO_KEYED_COMMIT && entry.expected >= 0
 +              && (pending.size() == 0 || int'(pending[$].expected.status) != entry.expected
 +                  || (entry.expected != STATUS_FULL && int'(pending[$].expected.slot) != entry.slot)))
 +            fail($sformatf("bucket %0d: the case expects status %0d slot %0d from the reference",
@@ -402,7 +419,29 @@
 +    plan_bucket(22);
 +    plan_bucket(23);
 +    plan_bucket(200);
++
++    // Commits of a stash flow and of a way whose key fields name stash flows
++    plan_update(200, 4);
++    plan_update(200, 1);
++    plan_settle();
++    plan_keyed_commit(200, 8, 'h001, 4);
++    plan_keyed_commit(200, 1, 'h002, 5);
++    plan_settle();
++    plan_bucket(200);
++
++    // Way 3 stale by 5 ticks, with bit 3 clear in the tick, the stamp and
++    // the timeout, so that the aging sum needs every carry term
++    plan_add(DO_RESET);
++    plan_add(DO_TIMEOUT, 0, 'h0100);
++    plan_fill(50, 'h1000, 'h1000, 'h1000, 'h1000);
++    plan_tick('h1105);
++    plan_add(DO_AGING, 0, 1);
++    plan_events(4, 4000);
++    plan_add(DO_AGING, 0, 0);
++    plan_events(1, 10);
 +    perform();
++    for (int w = 0; w < WAYS; w++)
++      if (!reported.exists(flow(50, w))) fail($sformatf("way %0d of bucket 50 did not expire 5 ticks past the timeout", w));
 +  endtask
 +
 +  // Evictions against the aging sweep. Each stage checks the one before it
@@ -587,7 +626,7 @@
    // Run
    // ==========================================================================
  
-@@ -875,6 +1396,8 @@
+@@ -875,6 +1426,8 @@
        "stash":   test_stash();
        "sweep":   test_sweep();
        "init":    test_init();
