@@ -257,8 +257,9 @@ and have not been measured.
 =========================
 
 The eviction of the ECO revision reworks the one-cycle decision, so it was
-reviewed in the same way before its RTL was written. The fixes are part of
-Batzen-FST Specification, section 12. The cases are listed below.
+reviewed in the same way before its RTL was written. Case E5 was found later
+by timing the pick that the RTL and the netlist edit had produced. The fixes
+are part of Batzen-FST Specification, section 12. The cases are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +324,36 @@ Batzen-FST Specification, section 12. The cases are listed below.
        dead one and would put the timeout sum into the decision's status.
      - Bank testbench on the ECO sources: ``exp_ready`` held low, a way past
        the timeout evicted, no event for it after ``exp_ready`` is released.
+   * - E5
+     - The balanced trees of E1 did not survive synthesis. ABC, which maps
+       the bank after its techmap even with ``-noabc``, turned the pairwise
+       compares into carry chains of MAJ and AO21 cells. In the pick
+       synthesized alone for the netlist edit, a stamp reached
+       ``install_mask`` in 262.6 ps at SS (six cells of compare), and the
+       routed revision's estimate lost about 350 ps on the row words. The
+       changed decision alone added 299.6 ps to the timestamp words and
+       212.7 ps to ``key_way``.
+     - high
+     - In the netlist edit the compares are library cells, a MAJ cell for
+       each bit pair and two levels of AO21. Each pair takes its wrap bits
+       in its last select, and the install nets take the victim through a
+       2:1 select on ``any_free``. The RTL compares form greater and
+       at-least terms, with the same selects. The pick alone now reaches
+       ``install_mask`` in 220.7 ps with 196 cells (178 before), so the
+       edit adds 231 cells against its limit of 250. The changed decision
+       alone adds 278.9 ps to the timestamp words and 200.5 ps to
+       ``key_way``, and 133 cells between the kept nets (167 before). Its
+       compares are still mapped partly as a chain, and the timestamp rise
+       comes from the ``now_tick`` start, 169.8 ps under the group's worst
+       arrival.
+     - ``make bank-eco-pick`` and ``make eco-measure``, whose margins table
+       is ``scripts/decision_margins.txt``. Bank testbench on the ECO
+       sources (``evict``, ``evict_sweep`` and the five base runs) and the
+       top-level runs of the revision, which pass. Mutants of the revision
+       at 28 of 30 and 19 of 20 (27 and 19 before the bank testbench
+       checked the queue of a commit and a way stale by 5 ticks). The
+       routed figures come from sign-off of the ECO revision, which has not
+       run on this pick.
 
 5. Review of the insert rate and idle limit
 ===========================================

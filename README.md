@@ -143,8 +143,9 @@ Closed:
   the base's kept install nets, the reference model and bench cases as
   `eco/model.patch` and `eco/bench.patch`, applied to a copy by
   `make eco-sources`. The changed decision, synthesized alone at SS
-  (`make eco-measure`), adds 167 cells between the kept nets and at most
-  42 ps on the state words from the request stage.
+  (`make eco-measure`), adds 133 cells between the kept nets and at most
+  53.1 ps on the state words from the request stage. Its margins table is
+  `scripts/decision_margins.txt`.
 - Flat timing counts the top's port budgets from the top's own registers,
   as the top's sign-off does (`scripts/flat_timing.tcl`).
 - The bank at its new outline meets setup (+22.18 ps), hold (+1.11 ps) and
@@ -187,12 +188,15 @@ Open:
   the east strip) and one to bank 1. Not yet checked on the final views.
 - The eviction revision: the routed revision has not reached its final
   stage, so its layout and timing checks, its cell goal and its scan shift
-  check have not run on it, and SIGNOFF PASS is not reached. The stage
-  points the bench at the regenerated top-level cases by editing the
-  testbench in the patched copy, which belongs in a patch under `eco/`.
-  Its mutant draw passes at 26 of 30 and 19 of 20; the survivors have not
-  yet been given better tests. The ECO top, the revision's hand-off and
-  the release are not started.
+  check have not run on it, and SIGNOFF PASS is not reached. The pick
+  synthesized alone reaches `install_mask` from a stamp in 220.7 ps at SS
+  with 196 cells (`make bank-eco-pick`), and the changed decision alone
+  adds 278.9 ps to the timestamp words, against which the routed base of
+  bank-evict-3 keeps only 107.1 ps. Its mutant draw passes at 28 of 30
+  and 19 of 20. A commit whose key field matches a stash flow, a queue
+  parity error on way 0 and a stash load on an operation other than an
+  insert still survive. The ECO top, the revision's hand-off and the
+  release are not started.
 - `make signoff` has not run whole from one clean checkout: in this pass
   the bank's ECO stage stopped on DRT-1231, and the bank's and frontend's
   last stages were run again by hand after the fix (`runs/clean_build.rst`).
