@@ -77,9 +77,15 @@ eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
                    $(BUILD)/bank/batzen_bank_typical.lib $(BUILD)/frontend/batzen_frontend_typical.lib
 # Hold is repaired to 3 ps, because flat timing across the levels reads the
 # top's paths a few tenths of a picosecond apart from its own sign-off, and
-# top-eco-13 signed off at +0.07 ps.
-eco_settings_top = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=3 \
+# top-eco-13 signed off at +0.07 ps. On the re-outlined partitions the
+# routed top came out at -42.7 ps of hold at FF in the lookup port and
+# -82.4 ps of setup at SS, which swaps took only to -31.9 and -12.5 ps
+# (top-trial-9), so it is repaired on its routed extraction as the
+# frontend is, one corner a session.
+eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=3 \
                    ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
+                   ECO_REPAIR=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=5 \
+                   ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
                    ECO_CORNER_SESSIONS=1 ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
                    ECO_BUFFER_LOADS=4 ECO_PORT_SKEW=40 \
                    ECO_ROUTE_REPORT=$(BUILD)/top/reports/asap7/top/base/5_route_drc.rpt

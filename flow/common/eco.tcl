@@ -471,14 +471,14 @@ switch $part {
     if {$::env(ECO_PORT_SKEW) > 0} {
       lappend changed {*}[redrive_late_port_registers clk $::env(ECO_PORT_SKEW)]
     }
-    if {$::env(ECO_REPAIR) in {1 late}} {
+    if {$::env(ECO_REPAIR) in {1 setup late design}} {
       repair_design -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN) -verbose
     }
-    if {$::env(ECO_REPAIR) eq "1"} {
+    if {$::env(ECO_REPAIR) in {1 setup}} {
       repair_timing -setup -setup_margin $::env(ECO_REPAIR_SETUP_MARGIN) \
         -skip_gate_cloning -verbose
     }
-    if {$::env(ECO_REPAIR) in {1 late}} {
+    if {$::env(ECO_REPAIR) in {1 late hold}} {
       repair_timing -hold -hold_margin $::env(ECO_REPAIR_HOLD_MARGIN) -verbose
     }
 
@@ -685,14 +685,67 @@ set ::env(ECO_TARGETS) $::env(OBJECTS_DIR)/eco_targets.tcl
 set has_report [expr {$::env(ECO_ROUTE_REPORT) ne "" && [file size $::env(ECO_ROUTE_REPORT)] > 0}]
 set has_edits [expr {$::env(ECO_DATA_SLEW) > 0 || $::env(ECO_PORT_SKEW) > 0 ||
                      $::env(ECO_CLOCK_UPSIZE) > 0 || $::env(ECO_REPAIR) ne "0"}]
+# With corner sessions, the edits and the design and setup repair are made
+# at slow, the clock upsizing at typical and the hold repair at each hold
+# scene in turn, each session on the database of the one before. Nets that
+# are new since the extraction have no parasitics there. Returns the nets
+# to route again.
+proc edit_in_sessions {input output spef repair} {
+  set saved [array get ::env ECO_*]
+  set sessions {}
+  if {!$::env(ECO_CORNER_SESSIONS)} {
+    lappend sessions [list "" $repair all]
+  } else {
+    lappend sessions [list slow [dict get {0 0 1 setup late design} $repair] some]
+    if {$::env(ECO_CLOCK_UPSIZE) > 0} {
+      lappend sessions [list typical 0 upsize]
+    }
+    if {$repair ne "0"} {
+      foreach scene $::env(ECO_HOLD_SCENES) {
+        lappend sessions [list $scene hold none]
+      }
+    }
+  }
+  set nets {}
+  set database $input
+  set index 0
+  foreach session $sessions {
+    lassign $session corners mode edits
+    set ::env(ECO_REPAIR) $mode
+    if {$edits in {none upsize}} {
+      set ::env(ECO_DATA_SLEW) 0
+      set ::env(ECO_PORT_SKEW) 0
+    }
+    if {$edits in {none some}} {
+      set ::env(ECO_CLOCK_UPSIZE) 0
+    }
+    set ::env(ECO_OUTPUT_EDIT) [file rootname $output]_$index.odb
+    puts "eco: edit session [incr index] at [expr {$corners eq "" ? "every corner" : $corners}]"
+    run_part edit $database $spef $corners
+    source $::env(ECO_TARGETS)
+    lappend nets {*}$reroute
+    set database $::env(ECO_OUTPUT_EDIT)
+    array set ::env $saved
+  }
+  file copy -force $database $output
+  return [lsort -unique $nets]
+}
+
+proc write_reroute_list {nets file} {
+  set out [open $file w]
+  puts $out [list set reroute $nets]
+  close $out
+  set ::env(ECO_REROUTE) $file
+}
+
 if {$has_edits} {
   run_part extract $input $routed_spef
-  set ::env(ECO_OUTPUT_EDIT) $::env(OBJECTS_DIR)/eco_edited.odb
-  run_part edit $input $routed_spef [expr {$::env(ECO_CORNER_SESSIONS) ? "slow" : ""}]
-  set input $::env(ECO_OUTPUT_EDIT)
-  set ::env(ECO_REROUTE) $::env(OBJECTS_DIR)/eco_reroute.tcl
-  file copy -force $::env(ECO_TARGETS) $::env(ECO_REROUTE)
+  set edited $::env(OBJECTS_DIR)/eco_edited.odb
+  set nets [edit_in_sessions $input $edited $routed_spef $::env(ECO_REPAIR)]
+  write_reroute_list $nets $::env(OBJECTS_DIR)/eco_reroute.tcl
+  set input $edited
 }
+
 # The reroute is run again, up to three times, each time with one more net
 # that the router found without an access point.
 proc reroute {input output} {
@@ -788,17 +841,14 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
 # repair_design and hold repair run once more on the swapped database, and
 # the nets that they change are routed again.
 if {$::env(ECO_LATE_REPAIR)} {
-  foreach {name value} {ECO_REPAIR late ECO_DATA_SLEW 0 ECO_PORT_SKEW 0 ECO_CLOCK_UPSIZE 0
-                        ECO_ROUTE_REPORT ""} {
+  foreach {name value} {ECO_DATA_SLEW 0 ECO_PORT_SKEW 0 ECO_CLOCK_UPSIZE 0 ECO_ROUTE_REPORT ""} {
     set ::env($name) $value
   }
-  set ::env(ECO_OUTPUT_EDIT) $::env(OBJECTS_DIR)/eco_hold_edited.odb
-  run_part edit $::env(ECO_OUTPUT) $spef
-  source $::env(ECO_TARGETS)
-  if {[llength $reroute]} {
-    set ::env(ECO_REROUTE) $::env(OBJECTS_DIR)/eco_hold_reroute.tcl
-    file copy -force $::env(ECO_TARGETS) $::env(ECO_REROUTE)
-    reroute $::env(ECO_OUTPUT_EDIT) $::env(ECO_OUTPUT)
+  set edited $::env(OBJECTS_DIR)/eco_late_edited.odb
+  set nets [edit_in_sessions $::env(ECO_OUTPUT) $edited $spef late]
+  if {[llength $nets]} {
+    write_reroute_list $nets $::env(OBJECTS_DIR)/eco_late_reroute.tcl
+    reroute $edited $::env(ECO_OUTPUT)
     set spef $::env(OBJECTS_DIR)/eco_output.spef
     run_part extract $::env(ECO_OUTPUT) $spef
   } else {
