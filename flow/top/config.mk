@@ -63,7 +63,13 @@ export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
 # would reject a fixed macro whose halo leaves the core, so it gets none.
 export MACRO_PLACE_HALO  = 0 0
 export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 1.0
+
+# Rows are cut in whole rows, to the halo rounded down (1.0 um kept rows to
+# 0.81 um of a partition), while the core grid's M5 stripes stop 1.0 um
+# short of it (pdn.tcl). The top rail of the last row under the frontend
+# then met no stripe and dropped 24% (top-trial-9). Five rows (1.35 um) keep
+# every rail at least 0.08 um inside the stripes' reach.
+export MACRO_ROWS_HALO_Y = 1.4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
