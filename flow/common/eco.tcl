@@ -25,7 +25,10 @@
 #     own feed;
 #   - ECO_CLOCK_UPSIZE: the driver of a register clock pin whose slew at
 #     typical exceeds it goes two sizes up the clock buffer list, since a
-#     threshold swap alone left 9 pins over sign-off's 60 ps (bank-eco-16);
+#     threshold swap alone left 9 pins over sign-off's 60 ps (bank-eco-16),
+#     or, with the pin over ECO_CLOCK_REPEAT um from it, the pin gets a
+#     clock buffer halfway (a reset synchroniser of the top lay 135 um from
+#     its leaf at 138.6 ps, top-trial-9);
 #   - ECO_REPAIR = 1: repair_design, then repair_timing for setup
 #     (ECO_REPAIR_SETUP_MARGIN) and hold (ECO_REPAIR_HOLD_MARGIN) on the
 #     routed extraction with every corner loaded. The swaps alone left the
@@ -57,7 +60,8 @@ foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_BUFFER_CELL BUFx4_ASAP7_75t_L ECO_BUFFER_LOADS 4
                         ECO_REROUTE "" ECO_ACCESS_NETS "" ECO_LABEL after
                         ECO_CLOCK_UPSIZE 0 ECO_REPAIR 0 ECO_REPAIR_SETUP_MARGIN 0
-                        ECO_REPAIR_HOLD_MARGIN 0 ECO_REPAIR_SLEW_MARGIN 0 ECO_LATE_REPAIR 0} {
+                        ECO_REPAIR_HOLD_MARGIN 0 ECO_REPAIR_SLEW_MARGIN 0 ECO_LATE_REPAIR 0
+                        ECO_CLOCK_REPEAT 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -315,13 +319,31 @@ proc upsize_clock_drivers {limit} {
   }
   set sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set drivers {}
   set cells {}
+  set repeats 0
   foreach pin [slow_clock_pins $limit] {
     set net [get_nets -of_objects [get_pins $pin]]
     set driver [buffer_driving [sta::sta_to_db_net $net]]
     if {$driver eq "NULL"} {
       puts "eco:   clock pin $pin has no buffer driving it; left as it is"
+      continue
+    }
+
+    # A register far from its leaf gets a repeater halfway instead, since
+    # the leaf's wire, not its drive, sets that pin's slew.
+    lassign [pin_xy [$driver findITerm Y]] driver_x driver_y
+    lassign [pin_xy [sta::sta_to_db_pin [get_pins $pin]]] pin_x pin_y
+    set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+    if {$::env(ECO_CLOCK_REPEAT) > 0 && $distance > $::env(ECO_CLOCK_REPEAT)} {
+      set location [list [expr {($pin_x + $driver_x) / 2.0 / $dbu}] [expr {($pin_y + $driver_y) / 2.0 / $dbu}]]
+      insert_buffer -net $net -load_pins [get_pins $pin] -buffer_cell BUFx8_ASAP7_75t_L \
+        -location $location -buffer_name eco_clock_repeat_$repeats -net_name eco_clock_repeat_net_$repeats
+      [[ord::get_db_block] findNet eco_clock_repeat_net_$repeats] setSigType CLOCK
+      puts [format "eco:   clock pin %s, %.1f um from %s: repeater eco_clock_repeat_%d" \
+        $pin $distance [$driver getName] $repeats]
+      incr repeats
       continue
     }
     set name [$driver getName]
