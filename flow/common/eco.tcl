@@ -22,7 +22,8 @@
 #   - ECO_PORT_SKEW: a group of port registers on one clock buffer that lies
 #     later than this past the mean arrival, behind a repair buffer of the
 #     flow, gets a copy of the tree buffer above that repair buffer as its
-#     own feed;
+#     own feed, and a group that lies earlier than this before the mean gets
+#     a buffer ahead of its clock buffer;
 #   - ECO_CLOCK_UPSIZE: the driver of a register clock pin whose slew at
 #     typical exceeds it goes two sizes up the clock buffer list, since a
 #     threshold swap alone left 9 pins over sign-off's 60 ps (bank-eco-16),
@@ -460,6 +461,53 @@ proc redrive_late_port_registers {clock limit} {
   return $changed
 }
 
+# Port registers of clock more than limit ps early, in groups by the clock
+# buffer that drives them. Each group's buffer gets a BUFx8 ahead of its
+# input, placed beside it, which delays every register that it drives by
+# one buffer. Returns the nets whose wires must go.
+#
+# top-trial-9 had 17 east port registers up to 58.3 ps before the mean
+# arrival at SS, against sign-off's 50 ps.
+proc delay_early_port_registers {clock limit} {
+  set block [ord::get_db_block]
+  set groups {}
+  dict for {name offset} [offset_dict $clock] {
+    if {$offset >= -$limit} {
+      continue
+    }
+    set driver [buffer_driving [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]]
+    if {$driver eq "NULL"} {
+      puts "eco:   early port register $name has no clock buffer of its own; left as it is"
+      continue
+    }
+    dict lappend groups [$driver getName] [list $name $offset]
+  }
+  puts [format "eco: %d port register groups over %.0f ps early at slow" [dict size $groups] $limit]
+
+  set changed {}
+  set count 0
+  dict for {leaf_name members} $groups {
+    set leaf [$block findInst $leaf_name]
+    set leaf_input [$leaf findITerm A]
+    set feed [$leaf_input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] eco_clock_delay_$count]
+    set output [odb::dbNet_create $block eco_clock_delay_net_$count]
+    $output setSigType CLOCK
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $leaf_input disconnect
+    $leaf_input connect $output
+    set worst [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+    puts [format "eco:   %s (%d port registers, down to %.1f ps early): delayed by eco_clock_delay_%d" \
+      $leaf_name [llength $members] $worst $count]
+    lappend changed [$feed getName]
+    incr count
+  }
+  return $changed
+}
+
 # -------------------------------------------------------------- sessions ---
 switch $part {
   extract {
@@ -492,6 +540,7 @@ switch $part {
     }
     if {$::env(ECO_PORT_SKEW) > 0} {
       lappend changed {*}[redrive_late_port_registers clk $::env(ECO_PORT_SKEW)]
+      lappend changed {*}[delay_early_port_registers clk $::env(ECO_PORT_SKEW)]
     }
     if {$::env(ECO_REPAIR) in {1 setup late design}} {
       repair_design -slew_margin $::env(ECO_REPAIR_SLEW_MARGIN) -verbose
