@@ -341,7 +341,7 @@ proc upsize_clock_drivers {limit} {
       set location [list [expr {($pin_x + $driver_x) / 2.0 / $dbu}] [expr {($pin_y + $driver_y) / 2.0 / $dbu}]]
       insert_buffer -net $net -load_pins [get_pins $pin] -buffer_cell BUFx8_ASAP7_75t_L \
         -location $location -buffer_name eco_clock_repeat_$repeats -net_name eco_clock_repeat_net_$repeats
-      [[ord::get_db_block] findNet eco_clock_repeat_net_$repeats] setSigType CLOCK
+      [[sta::sta_to_db_pin [get_pins $pin]] getNet] setSigType CLOCK
       puts [format "eco:   clock pin %s, %.1f um from %s: repeater eco_clock_repeat_%d" \
         $pin $distance [$driver getName] $repeats]
       incr repeats
