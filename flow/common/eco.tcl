@@ -638,6 +638,12 @@ switch $part {
     }
     puts "eco: wires of $destroyed nets removed"
     remove_fillers
+
+    # The router knows a clock net only from the constraints, and without
+    # them routed the bank's upsized leaves as signals from M2, which put 20
+    # register clock pins over 59 ps and hold at -34.3 ps at FF (bank-eco-17).
+    read_sdc $::env(BLOCK_SDC)
+    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     global_route {*}[lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -use_cugr] -allow_congestion
 
     # The router can stop on a pin without an access point (DRT-1231), on a
