@@ -6,7 +6,7 @@
 # final stage. The stage runs at a thread count of its own for each level,
 # fixed, so that it repeats exactly.
 ECO_LEVELS     := bank frontend top
-eco_cores_bank := 4
+eco_cores_bank := 6
 eco_cores_frontend := 4
 eco_cores_top  := 8
 
