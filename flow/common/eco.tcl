@@ -293,8 +293,15 @@ proc buffer_slow_nets {names cell} {
   return $changed
 }
 
-# Pins of every net as {instance pin master x y}, so that a net whose pins
-# changed, or whose cells were resized or moved, can be found after edits
+# Pins of every net as {instance pin footprint x y}, so that a net whose
+# pins changed, or whose cells were resized or moved, can be found after
+# edits
+# The cell's layout: the flavours share it, so a threshold swap changes no
+# wire.
+proc footprint {master} {
+  return [regsub {_75t_(L|SL|R)$} $master {}]
+}
+
 proc net_pins {} {
   set result {}
   foreach net [[ord::get_db_block] getNets] {
@@ -305,7 +312,7 @@ proc net_pins {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                      [[$inst getMaster] getName] {*}[$inst getLocation]]
+                      [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]
     }
     dict set result [$net getName] [lsort $pins]
   }
@@ -561,7 +568,7 @@ switch $part {
       if {![dict exists $masters $name] || [$inst getPlacementStatus] ne "PLACED"} {
         continue
       }
-      if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      if {[footprint [dict get $masters $name]] ne [footprint [[$inst getMaster] getName]]} {
         incr resized
         continue
       }
