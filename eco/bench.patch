@@ -111,7 +111,7 @@
      if (slot < 4) begin
        if (!table_valid[bucket][slot]) begin
          fail($sformatf("expiry of an empty way: bucket %0d slot %0d", bucket, slot));
-@@ -861,6 +904,514 @@
+@@ -861,6 +904,522 @@
    endtask
  
    // ==========================================================================
@@ -429,6 +429,14 @@
 +    plan_settle();
 +    plan_bucket(200);
 +
++    // Each stash flow committed with its own key in the key field, so that
++    // the commit meets the match of every stash entry in turn
++    for (int k = 0; k < STASH; k++) plan_update(200, WAYS + k);
++    plan_settle();
++    for (int k = 0; k < STASH; k++) plan_keyed_commit(200, 8 + k, 'h100 + k, WAYS + k);
++    plan_settle();
++    plan_bucket(200);
++
 +    // Way 3 stale by 5 ticks, with bit 3 clear in the tick, the stamp and
 +    // the timeout, so that the aging sum needs every carry term
 +    plan_add(DO_RESET);
@@ -626,7 +634,7 @@
    // Run
    // ==========================================================================
  
-@@ -875,6 +1426,8 @@
+@@ -875,6 +1434,8 @@
        "stash":   test_stash();
        "sweep":   test_sweep();
        "init":    test_init();
