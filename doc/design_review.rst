@@ -350,8 +350,10 @@ are part of Batzen-FST Specification, section 12. The cases are listed below.
        is ``scripts/decision_margins.txt``. Bank testbench on the ECO
        sources (``evict``, ``evict_sweep`` and the five base runs) and the
        top-level runs of the revision, which pass. Mutants of the revision
-       at 28 of 30 and 19 of 20 (27 and 19 before the bank testbench
-       checked the queue of a commit and a way stale by 5 ticks). The
+       at 29 of 30 and 19 of 20 (28 before ``evict`` committed every stash
+       entry under its own key, and 27 before the bank testbench checked
+       the queue of a commit and a way stale by 5 ticks). The two
+       survivors change no bank port and are listed in the README. The
        routed figures come from sign-off of the ECO revision, which has not
        run on this pick.
 

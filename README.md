@@ -192,21 +192,41 @@ Open:
   synthesized alone reaches `install_mask` from a stamp in 220.7 ps at SS
   with 196 cells (`make bank-eco-pick`), and the changed decision alone
   adds 278.9 ps to the timestamp words, against which the routed base of
-  bank-evict-3 keeps only 107.1 ps. Its mutant draw passes at 28 of 30
-  and 19 of 20. A commit whose key field matches a stash flow, a queue
-  parity error on way 0 and a stash load on an operation other than an
-  insert still survive. The ECO top, the revision's hand-off and the
-  release are not started.
+  bank-evict-3 keeps only 107.1 ps. Its mutant draw passes at 29 of 30 and
+  19 of 20. The run `evict` commits every stash entry with its own flow's
+  key in the key field, which catches a commit response that takes in a
+  matching stash entry's queue. Two survivors change no port of the bank.
+  `queue_error[0]` stuck at 0 in the hit of way 0 needs a state row with a
+  bad queue parity, but every write sets the parity of the queue that it
+  writes, and no bench can corrupt a macro row. A stash load on an operation
+  other than an insert only fills a free entry, and the insert that makes
+  the entry valid loads all its fields again at the same edge. A free entry
+  is read only in the cycle after its expiry, before any load can change it.
+  Simulated beside the revision over the seven bank runs, the stash-load
+  mutant changed no bank output in any cycle while it loaded entries in up
+  to 284 cycles a run, and `queue_error[0]` was never raised. The ECO top,
+  the revision's hand-off and the release are not started.
 - `make signoff` has not run whole from one clean checkout: in this pass
   the bank's ECO stage stopped on DRT-1231, and the bank's and frontend's
   last stages were run again by hand after the fix (`runs/clean_build.rst`).
 - Two mutants survive the top's bench (28 of 30 caught, 20 of 20 in control
-  logic, CI run of commit 91c9656). An inverted `insert_op & insert_room`
-  in the bank's miss queue changes only response fields that the frontend
-  does not read (the bank's own bench catches it), and `init_active` stuck
-  at 0 leaves stale keys in rows whose ways the init sweep has made
-  invalid. Neither reaches a top port; a monitor inside the design caught
-  both in a trial, but sign-off's bench may not reach inside the design.
+  logic, CI run of commit 91c9656). Neither changes a top port, so no
+  top-level case can catch them, and both stay in the draw.
+  `insert_op & insert_room` inverted in bit 2 of the bank's miss queue
+  changes `rsp_queue` only in responses with `rsp_hit` at 0 (an insert
+  that installs or is FULL, a lookup or update miss). The frontend reads
+  `rsp_queue` only with `rsp_hit` set, as a lookup's answer or an update's
+  old queue. Batzen-FST Interface, section 11, defines the field at the
+  bank port, and all five runs of the bank testbench fail on this mutant,
+  but the top's draw runs the top bench alone. `init_active` stuck at 0 in
+  the key write data makes the init sweep write the write buffer's head
+  key into every key row instead of zero (Batzen-FST Specification,
+  section 3.6). The state rows are still cleared, a way becomes valid only
+  with a write of its own key, and hits, parity errors and expiry events
+  are all gated by the valid bit, so the stale keys are never read.
+  Simulated beside the real design over the thirteen runs, neither mutant
+  changed a top output in any cycle, while bank 0's `rsp_queue` differed
+  in 3 to 566 cycles a run and up to 256 of its key rows differed.
 
 ## Tools
 
