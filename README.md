@@ -102,7 +102,7 @@ c57b3b7), and the top's from the sign-off run of commit e56fc10.
 | Bank cells | about 20,000 (locked ceiling 40,000) | 23,154 after synthesis | bank-eco-16 |
 | Frontend cells | about 20,000 (locked ceiling 40,000) | 23,476 after synthesis | frontend-eco-1 |
 | Top cells of its own | about 10,000 (locked ceiling 20,000) | 9,023 after synthesis | top-place-3 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; bank's own draw passes | CI run of commit 91c9656; bank-eco-16 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; revision 29 of 30, 19 of 20; bank's own draw passes | `make ci-function` and the revision's draw at commit c22a697; bank-eco-16 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top not run at this commit | bank-eco-16, frontend-eco-1 |
 
@@ -210,8 +210,8 @@ Open:
   the bank's ECO stage stopped on DRT-1231, and the bank's and frontend's
   last stages were run again by hand after the fix (`runs/clean_build.rst`).
 - Two mutants survive the top's bench (28 of 30 caught, 20 of 20 in control
-  logic, CI run of commit 91c9656). Neither changes a top port, so no
-  top-level case can catch them, and both stay in the draw.
+  logic, `make ci-function` at commit c22a697). Neither changes a top
+  port, so no top-level case can catch them, and both stay in the draw.
   `insert_op & insert_room` inverted in bit 2 of the bank's miss queue
   changes `rsp_queue` only in responses with `rsp_hit` at 0 (an insert
   that installs or is FULL, a lookup or update miss). The frontend reads
