@@ -54,17 +54,14 @@ eco_settings_bank = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=0 \
 
 # The frontend's router kept one M3 spacing marker from its 30th pass to
 # its 64th on the thin outline (frontend-route-7): it stops after 20 passes
-# and the ECO stage routes the nets of any marker left again. Swaps alone
-# left it 35.8 ps short of setup at SS, a shift path 20.2 ps short of hold
-# at FF and 44 data pins over 320 ps (frontend-eco-1), so it is repaired on
-# its routed extraction first, and repaired for slew and hold once more
-# after the swaps.
+# and the ECO stage routes the nets of any marker left again. The repair
+# before the reroute (ECO_REPAIR) made it worse: repair_design's buffers
+# have no parasitics in the edit, and one of them, driving 40 loads across
+# the thin core, took 252 ps once routed (frontend-eco-3, setup -120.7 ps
+# after the reroute), so the frontend takes swaps only.
 eco_typical_frontend  = $$$$(TC_NLDM_LIB_FILES)
 eco_settings_frontend = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
-                        ECO_HOLD_SCENES='fast typical' ECO_HOLD_ROUNDS=4 \
-                        ECO_REPAIR=1 ECO_REPAIR_SETUP_MARGIN=20 ECO_REPAIR_HOLD_MARGIN=5 \
-                        ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
-                        ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L ECO_BUFFER_LOADS=4 \
+                        ECO_HOLD_SCENES=fast ECO_HOLD_ROUNDS=4 \
                         ECO_ROUTE_REPORT=$(BUILD)/frontend/reports/asap7/frontend/base/5_route_drc.rpt
 
 # The top's port inputs also miss hold at SS and TT, and its router can end
