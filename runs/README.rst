@@ -118,7 +118,19 @@ frontend-route-8  frontend  detailed route, 18 markers at pass 20    not kept   
 frontend-eco-1    frontend  GDS, sign-off (slack, slew fail)         -35.76       -431.1       -20.16       0         0        3,945.5   62.6%
 top-trial-8       top       detailed route on placed views           not kept     not kept     not kept     0         0        not kept  not kept
 top-route-10      top       global route, failed (GRT-0116)          not kept     not kept     not kept     2         not run  not kept  not kept
+top-trial-9       top       GDS, sign-off (slack, clocks, IR fail)   -12.49       -21.65       -31.92       198       0        not kept  not kept
+bank-eco-17       bank      ECO stage, stopped after its reroute     -12.03 est.  not kept     -34.29 est.  0         not kept not kept  not kept
+bank-eco-18       bank      ECO stage, swaps (GDS not kept)          +16.11 est.  not kept     -13.37 est.  0         not kept not kept  not kept
+frontend-eco-2    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         86       not kept  not kept
+frontend-eco-3    frontend  ECO stage, stopped after its reroute     -120.71 est. not kept     -3.77 est.   0         0        not kept  not kept
+top-eco-14        top       GDS, sign-off (routing fails)            +14.54 est.  not kept     +4.52 est.          232       8        not kept  not kept
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
+
+The runs from top-trial-9 on are described in ECO Repair and the Top at
+New Outlines. Their "est." figures are the ECO stage's own, on its
+extraction of the routed database, which equalled sign-off's in the runs
+that reached both. top-eco-14's DRC column is the routing check's shorts
+into the route blockages.
 
 top-eco-11 to 13 start from the routed top of top-route-9. The figures of
 top-eco-11 and 12 marked "est." are the ECO stage's own (top-eco-11's
@@ -167,6 +179,7 @@ Top ECO Edits and Timing Order      top-eco-11 to 13
 Re-outline and Hold at Its Causes   bank-cts-7 to bank-cts-12, frontend-cts-3 to frontend-route-7, top-trial-7
 Bank Eviction Revision              bank-evict-1 to 3
 Clean Build at the New Outlines     bank-route-8, bank-eco-15 and 16, frontend-route-8, frontend-eco-1, top-trial-8, top-route-10
+ECO Repair and the Top             top-trial-9, bank-eco-17 to 19, frontend-eco-2 and 3, top-eco-14
 ==================================  ===============================================
 
 3. Open
@@ -176,5 +189,6 @@ The runs up to top-eco-13 signed off every level at commit e56fc10. At the
 new outlines, bank-eco-16 passes every check of the bank's sign-off but the
 clock pin slew at TT (63.5 ps on 9 pins against 60), and misses the
 decision margin on the timestamp words. The frontend (frontend-eco-1)
-misses setup by 35.8 ps, hold by 20.2 ps and data slew on 44 pins, and the
-top on the final views (top-route-10) stopped in global routing.
+misses setup by 35.8 ps, hold by 20.2 ps and data slew on 44 pins. The top
+(top-eco-14) meets timing, clocks and IR drop on those views and fails the
+routing check on 8 shorts into the route blockages over a bank channel.

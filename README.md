@@ -9,7 +9,7 @@ four-way buckets, each bank with an 8-entry stash and six SRAM macros. The
 design is SystemVerilog for ASAP7 at 1.0 GHz and is built as three levels: a
 bank partition placed four times, a frontend partition, and the top.
 
-![Bank partition at its new outline, routed (run bank-eco-16, not signed off: clock pin slew open): M2 to M6 over its six SRAM macros, the pins along the middle of the north edge](runs/bank_routed.png)
+![Top at the new outlines, routed (run top-eco-14, not signed off): four banks along the south, the frontend above them, M2 to M7](runs/top_outline_routed.png)
 
 ## Status
 
@@ -33,35 +33,38 @@ this design:
   The bank's tree step inserts 1,167 hold buffers instead of 6,808.
 
 Every level was built again from an empty build folder at commits 22b10a8
-to c57b3b7 (record `runs/clean_build.rst`). The figures below come from
-those runs:
+to c57b3b7 (record `runs/clean_build.rst`), and the top was then routed and
+signed off on those partitions at commit 065eb28 (record
+`runs/eco_repair.rst`). The figures below come from those runs:
 
-- The bank (bank-eco-16) is routed without DRC markers at 58.7%
-  utilization and passes every check of `signoff run signoff/bank.toml`
-  but one: the clock pin slew at TT, 63.5 ps on 9 of 4,520 pins against
-  60 ps. Setup is +22.18 ps and hold +1.11 ps. It also misses the
-  revision's decision margin on the timestamp words (+125.7 ps against
-  319.6 ps, `make check-decision-margin`).
-- The frontend (frontend-eco-1) is routed without DRC markers at 62.6%
-  utilization and within its outline goal, but misses setup by 35.76 ps
-  (22 endpoints, from the pending buffer to bank 2's request registers),
-  output setup by 2.38 ps, hold by 20.16 ps on one shift path at FF, data
-  slew on 44 pins (worst 424 ps against 320) and the capacitance limit on
-  one pin. The rest of its sign-off passes.
-- The top on the partitions' final views (top-route-10) stopped in global
-  routing: FastRoute left two gcells over by one track at the frontend's
-  south-east corner, and the flow's incremental global route stopped on
-  them. CUGR ends with 19 of wire overflow on the same database, and the
-  top routes with CUGR again. On the placed views (top-trial-8) FastRoute
-  had routed without overflow, which did not carry over. The top has not
-  reached detailed routing on the final views, so its sign-off and flat
-  timing have not run.
+- The bank (bank-eco-16, commit c57b3b7) is routed without DRC markers at
+  58.7% utilization and passes every check of `signoff run
+  signoff/bank.toml` but one: the clock pin slew at TT, 63.5 ps on 9 of
+  4,520 pins against 60 ps. Setup is +22.18 ps and hold +1.11 ps. Upsizing
+  the slow clock leaves in the ECO stage made it worse (bank-eco-17 and 18:
+  19 to 23 pins over 59 ps and hold down to -34.3 ps at FF after the
+  reroute), and the stage is back to threshold swaps for the bank. It also
+  misses the revision's decision margin on the timestamp words (+125.7 ps
+  against 298.9 ps, `make check-decision-margin`).
+- The frontend (frontend-eco-1, commit c57b3b7) is routed without DRC
+  markers at 62.6% utilization and within its outline goal, but misses
+  setup by 35.76 ps (22 endpoints, from the pending buffer to bank 2's
+  request registers), output setup by 2.38 ps, hold by 20.16 ps on one
+  shift path at FF, data slew on 44 pins (worst 424 ps against 320) and the
+  capacitance limit on one pin. The ECO stage's repair before the reroute
+  made it worse (frontend-eco-3: -120.7 ps after the reroute), and the
+  frontend is back to swaps only.
+- The top (top-eco-14, commit 065eb28, on the views of bank-eco-16 and
+  frontend-eco-1) meets setup, hold at every corner, clock slew, port skew
+  and IR drop at sign-off, with its ECO stage's repair. It fails the
+  routing check on 8 shorts between clock nets and the route blockages over
+  the channel between banks 0 and 1, where the tree builder placed four
+  clock buffers. Its DRC run had not finished at this commit. The levels check fails while the partitions do.
 - The eviction revision is a stage of its own (`make bank-eco-revision`,
-  record `runs/bank_eco_revision.rst`). Its edit adds 213 cells and moves
-  none, and equivalence, RTL, gate-level simulation and the frozen check
-  pass on the edited placed and tree-step banks. It has not been routed to
-  the end, and on the placement estimate it misses setup on the decision's
-  row words by about 180 ps.
+  record `runs/bank_eco_revision.rst`). Its pick was reworked into compare
+  trees of library cells (`flow/bank_eco/`), and the changed decision
+  alone adds 278.9 ps to the timestamp words (299.6 ps before). It has not
+  been routed to the end on the present base.
 
 ## RTL freeze
 
@@ -81,20 +84,23 @@ from the runs named, which are not signed off. Timing is sign-off's, at SS
 for setup and at every corner for hold, with typical-only SRAM timing
 derated by 10%. The bank's and the frontend's rows of `runs/signoff.csv`
 come from the sign-off runs of bank-eco-16 and frontend-eco-1 (commit
-c57b3b7), and the top's from the sign-off run of commit e56fc10.
+c57b3b7), and the top's from the sign-off run of top-eco-14 (commit
+065eb28).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank +22.18 ps; frontend -35.76 ps (fail, 22 endpoints) | bank-eco-16, frontend-eco-1 (`signoff run`) |
-| Hold slack, every corner | slack >= 0 | bank +1.11 ps; frontend -20.16 ps at FF (fail, 2 endpoints) | bank-eco-16, frontend-eco-1 |
-| Data slew | sign-off's bar (320 ps) | bank: no pin over; frontend 424 ps, 44 pins (fail) | bank-eco-16, frontend-eco-1 |
-| Clock pin slew at TT | at most 60 ps | bank 63.5 ps on 9 of 4,520 pins (fail); frontend: no pin over | bank-eco-16, frontend-eco-1 |
+| Setup slack at SS | slack >= 0 | bank +22.18 ps; frontend -35.76 ps (fail, 22 endpoints); top met (+14.54 ps on the flow's extraction) | bank-eco-16, frontend-eco-1, top-eco-14 (`signoff run`) |
+| Hold slack, every corner | slack >= 0 | bank +1.11 ps; frontend -20.16 ps at FF (fail, 2 endpoints); top met (+4.52 ps at FF on the flow's extraction) | bank-eco-16, frontend-eco-1, top-eco-14 |
+| Data slew | sign-off's bar (320 ps) | bank: no pin over; frontend 424 ps, 44 pins (fail); top: no pin over | bank-eco-16, frontend-eco-1, top-eco-14 |
+| Clock pin slew at TT | at most 60 ps | bank 63.5 ps on 9 of 4,520 pins (fail); frontend and top: no pin over | bank-eco-16, frontend-eco-1, top-eco-14 |
+| Port skew of the top at SS | at most 50 ps | met (58.3 ps in top-trial-9 before the early port registers were delayed) | top-eco-14 |
+| IR drop of the top | at most 1% | met (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-14 |
 | Utilization (plan formula) | bank 56%, frontend 62% | bank 58.7%, frontend 62.6%, routed | bank-eco-16, frontend-eco-1 |
 | Outline (locked goals) | bank at most 15,400 um2, frontend at most 6,970 um2 | bank 14,499.9 um2, frontend 6,925.7 um2 | bank-eco-16, frontend-eco-1 |
-| Channels between partitions | at most 10 um | 5.92 um between banks, 9.858 um below the frontend | top-trial-8 |
-| Top global route | no overflow | CUGR 19 wire overflow (fail); FastRoute 2 gcells over by one track, flow stopped | top-route-10 (final views) |
+| Channels between partitions | at most 10 um | 5.92 um between banks, 9.858 um below the frontend | top-eco-14 |
+| Top global route | no overflow | CUGR 232 wire overflow in its own count (fail); the flow's incremental FastRoute after it reports none; the router ends with 41 markers at pass 24, 8 after the ECO stage (shorts into the blockages over a bank channel) | top-eco-14 |
 | Hold buffers in the bank's tree step | (cause of area and hold risk) | 1,167 (6,808 in bank-cts-6) | bank-route-8 |
-| Decision margin for the revision (specification, section 12) | the pick's rise plus 20 ps on each decision group | 8 of 9 groups met; timestamp words +125.7 ps against 319.6 ps (fail) | bank-eco-16 (`make check-decision-margin`) |
+| Decision margin for the revision (specification, section 12) | the pick's rise plus 20 ps on each decision group | 8 of 9 groups met; timestamp words +125.7 ps against 298.9 ps (fail) | bank-eco-16 (`make check-decision-margin` at commit f8ba22b) |
 | Revision cells added plus moved | at most 250 a bank | 213 added, 0 moved | bank-evict-2 (edit only) |
 | Lookups per 1,000 cycles | at least 950 | 1,000 | bench run `workload` |
 | Inserts per 1,000 cycles | at least 250 | 250 (1,000 in a burst of inserts beside a lookup every cycle) | bench runs `workload`, `insert_burst` |
@@ -104,12 +110,12 @@ c57b3b7), and the top's from the sign-off run of commit e56fc10.
 | Top cells of its own | about 10,000 (locked ceiling 20,000) | 9,023 after synthesis | top-place-3 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; revision 29 of 30, 19 of 20; bank's own draw passes | `make ci-function` and the revision's draw at commit c22a697; bank-eco-16 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top not run at this commit | bank-eco-16, frontend-eco-1 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: passes slack, clocks and IR drop, fails the routing check (8 shorts into a route blockage) and the levels check, DRC not finished at this commit | bank-eco-16, frontend-eco-1, top-eco-14 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
-commit 5de6baf, placed beside the locked limits, passed on this machine
-beside two detailed routes. The later commits change the ECO stage's
-reroute, the decision margin check, the run records and this file.
+commit 492e5ad, placed beside the locked limits, passed on this machine
+in 27 minutes beside two layout runs. The later commits change the run
+records, the pending list and this file.
 
 The insert figures come from `make bench` at commit e270256; the burst
 figure is the run `insert_burst`, which also runs in sign-off's bench
@@ -155,7 +161,16 @@ Closed:
   utilization (62.6% routed), with 0 DRC markers and every scan chain
   shifting (frontend-eco-1).
 - The ECO stage routes again when its router stops on a pin without an
-  access point (DRT-1231), which stopped bank-eco-15.
+  access point (DRT-1231), which stopped bank-eco-15. It can also repair
+  the routed extraction before its reroute (design, setup and hold, one
+  corner a session at the top), give far registers a clock repeater, delay
+  early port registers, and repair slew and hold once more after its swaps.
+  Its reroute reads the constraints, so that clock nets route as clocks.
+- The top at the new outlines (top-eco-14, on the views of bank-eco-16 and
+  frontend-eco-1) meets setup, hold at every corner, clock slew, port skew
+  and IR drop at sign-off, and passes LVS, equivalence, gate-level
+  simulation and the bench. Its rows now stop 1.35 um from the partitions,
+  which took the drop on VDD from 24.0% (top-trial-9) to within 1%.
 - The eviction revision as a stage of its own (`flow/bank_eco/`,
   `signoff/bank_eco.toml`): 213 cells added and none moved, proved equal
   to the patched RTL on the edited placed and tree-step banks.
@@ -167,25 +182,38 @@ Closed:
 
 Open:
 
-- Sign-off of every level at the new outlines. The bank (bank-eco-16)
-  passes every check but the clock pin slew at TT (63.5 ps on 9 pins; the
-  worst on a leaf where one BUFx8 drives 30 registers). The frontend
+- Sign-off of every level at the new outlines. The frontend
   (frontend-eco-1) misses setup, output setup, hold and data slew and
   capacitance (`signoff/pending`); its timing after routing came out 66 ps
-  short of the tree step's estimate before the ECO stage. The top stopped
-  in global routing on the final views (top-route-10), so neither its
-  sign-off nor flat timing has run.
-- The decision margin: the base bank keeps +125.7 ps of routed setup slack
-  on the timestamp words of `d_write` against the 319.6 ps that the
-  specification's table asks (`make check-decision-margin`, pending). The
-  revision's pick, as synthesized now, adds about 330 ps there at
-  placement, because its stamp compares were mapped as a serial chain.
-- The top's global route on the final views: CUGR's 19 of wire overflow
-  (bottleneck in the gap below the frontend's west end) and FastRoute's two
-  gcells at the frontend's south-east corner (top-route-10).
-- On top-trial-8, 53 nets of the top run more than twice their span, 52 of
-  them between top cells (repair buffers in the gap under the frontend to
-  the east strip) and one to bank 1. Not yet checked on the final views.
+  short of the tree step's estimate before the ECO stage, and the ECO
+  stage's repair before the reroute made it worse (frontend-eco-3). The
+  top (top-eco-14) fails the routing check on 8 shorts into the route
+  blockages over the channel between banks 0 and 1, because the tree
+  builder placed four clock buffers in that channel; a placement blockage
+  over the bank channels is the fix, not yet made or run.
+- The bank's clock pin slew at TT, missed by three attempts and listed
+  with its best figure: 63.5 ps on 9 of 4,520 pins (bank-eco-16) against
+  60 ps. Registers hung on branch nets were moved to leaves in the tree
+  step (bank-eco-14 had 125 ps), the leaf drivers go to SLVT in the ECO
+  stage (bank-eco-16), and upsizing the leaves with a reroute of their nets
+  made it worse (bank-eco-18, 19 pins). The cause is the tree builder's
+  leaf of 30 registers over 14.5 x 11.6 um; the next attempt belongs in the
+  tree step (smaller clusters), which needs the bank to be built again from
+  its tree step.
+- The decision margin, missed by three attempts and listed with its best
+  figure: the base bank keeps +125.7 ps of routed setup slack on the
+  timestamp words of `d_write` against the 298.9 ps that the specification's
+  table asks (`make check-decision-margin`, pending). The macros are
+  clocked about 100 ps early, the decision was restructured (record
+  `runs/bank_decision_restructure.rst`), and the revision's pick was
+  reworked into compare trees (278.9 ps added, 299.6 ps before). The rise
+  comes from the macros' paths through the pick (194.7 ps) and the
+  `now_tick` path through the wrap test.
+- The top's global route: CUGR counts 232 of wire overflow on top-eco-14,
+  while the flow's incremental FastRoute after it reports none; the router
+  ends with 41 markers at pass 24.
+- Flat timing across the levels (`make check-flat-timing`) has not run on
+  top-eco-14.
 - The eviction revision: the routed revision has not reached its final
   stage, so its layout and timing checks, its cell goal and its scan shift
   check have not run on it, and SIGNOFF PASS is not reached. The pick
