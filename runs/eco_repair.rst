@@ -185,12 +185,17 @@ the late repair, which added 12 hold buffers at FF. Sign-off of top-eco-14:
    PASS  equiv        6 of 6 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2025 s
    FAIL  routing      5 of 7 items passed
          fail rules/Short/M2: 7 ... clknet_3_1_0_clk_regs and obstruction ... at 162.159 78.525 um
          fail rules/Short/M3: 1 ... clknet_4_2__leaf_clk_regs and obstruction ... at 161.829 62.154 um
 
-The DRC check had not finished when this record was written. The layout
-is in ``runs/top_outline_routed.png`` (``make top-routed-image``).
+   FAIL  levels       0 of 2 items passed
+   SIGNOFF FAIL top (not signed off): 27 passed; failed: routing, levels
+
+Setup is +14.54 ps at SS and hold +4.52 ps (FF), sign-off's figures
+(``runs/signoff.csv``). The layout is in ``runs/top_outline_routed.png``
+(``make top-routed-image``).
 
 The routing check counts 8 shorts between clock nets and the route
 blockages over the channel between banks 0 and 1 (x = 157.6 to 163.5 um).
@@ -243,8 +248,7 @@ over twice, all 41 between top cells. The worst runs 84.2 um for a span of
 5. Not run or not met
 =====================
 
-- The top fails the routing check (section 4.1) and the levels check. Its
-  DRC result is given in section 4.1.
+- The top fails the routing check (section 4.1) and the levels check.
 - Flat timing fails in the frontend (its own misses) and by 2.84 ps of
   hold at FF on one path from the frontend to the top.
 - The frontend was not improved in this pass: frontend-eco-2 and 3 were

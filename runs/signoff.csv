@@ -51,22 +51,30 @@ frontend,setup_slack_ns,-0.03576
 frontend,synth_cells,23476
 frontend,timed_endpoints,18366
 frontend,wire_length_um,259552
-top,bench_cycles,12377
+top,bench_burst_inserts_per_kcycle,1000
+top,bench_burst_lookups_per_kcycle,1000
+top,bench_cycles,11519
 top,bench_inserts_per_kcycle,250
 top,bench_lookup_latency_cycles,10
 top,bench_lookups_per_kcycle,1000
-top,bench_workload_end_ns,6450
-top,bench_workload_start_ns,2450
-top,cell_area_um2,2044.23
-top,core_area_um2,104140
-top,die_area_um2,105941
+top,bench_mixed_inserts_per_kcycle,826
+top,bench_mixed_lookups_per_kcycle,1000
+top,bench_one_bank_inserts_per_kcycle,383
+top,bench_one_bank_lookups_per_kcycle,1000
+top,bench_sustained_inserts_per_kcycle,1000
+top,bench_sustained_lookups_per_kcycle,1000
+top,bench_workload_end_ns,5592
+top,bench_workload_start_ns,1592
+top,cell_area_um2,1970.28
+top,core_area_um2,89474.4
+top,die_area_um2,91167.2
 top,excepted_endpoints,8
 top,exceptions,10
-top,hold_slack_ns,7e-05
+top,hold_slack_ns,0.004516
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,184.625
-top,setup_slack_ns,0.062743
-top,synth_cells,7991
-top,timed_endpoints,10146
-top,wire_length_um,372640
+top,power_mw,185.378
+top,setup_slack_ns,0.014542
+top,synth_cells,7966
+top,timed_endpoints,10136
+top,wire_length_um,292113
