@@ -107,7 +107,7 @@ c57b3b7), and the top's from the sign-off run of top-eco-14 (commit
 | Lookup latency | at most 14 cycles | 10 cycles | bench run `workload` |
 | Bank cells | about 20,000 (locked ceiling 40,000) | 23,154 after synthesis | bank-eco-16 |
 | Frontend cells | about 20,000 (locked ceiling 40,000) | 23,476 after synthesis | frontend-eco-1 |
-| Top cells of its own | about 10,000 (locked ceiling 20,000) | 9,023 after synthesis | top-place-3 |
+| Top cells of its own | about 10,000 (locked ceiling 20,000) | 7,966 after synthesis | top-eco-14 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; revision 29 of 30, 19 of 20; bank's own draw passes | `make ci-function` and the revision's draw at commit c22a697; bank-eco-16 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: passes slack, clocks, IR drop, DRC and LVS, fails the routing check (8 shorts into a route blockage) and the levels check | bank-eco-16, frontend-eco-1, top-eco-14 |
