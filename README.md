@@ -212,8 +212,18 @@ Open:
 - The top's global route: CUGR counts 232 of wire overflow on top-eco-14,
   while the flow's incremental FastRoute after it reports none; the router
   ends with 41 markers at pass 24.
-- Flat timing across the levels (`make check-flat-timing`) has not run on
-  top-eco-14.
+- The partitions' ECO stage at this commit differs from the one that made
+  bank-eco-16 and frontend-eco-1 (c57b3b7): its reroute now reads the
+  constraints. With threshold swaps only, as the partitions now take, it
+  has not run to the end on either partition (bank-eco-19 was still in its
+  reroute at the end of this pass), so `make` at this commit is not shown
+  to reproduce their figures.
+- Flat timing across the levels (`make check-flat-timing` on top-eco-14
+  with bank-eco-16 and frontend-eco-1) fails: the frontend's own setup
+  (-34.2 ps) and hold (-20.2 ps) misses, and 2.84 ps of hold at FF on
+  `u_frontend/u_decision.dec_tag[14]` to `u_east_port.dec_tag[14]`, which
+  the top's own sign-off reads as met on the frontend's timing view. The
+  banks and the top's own paths read as they do alone.
 - The eviction revision: the routed revision has not reached its final
   stage, so its layout and timing checks, its cell goal and its scan shift
   check have not run on it, and SIGNOFF PASS is not reached. The pick
