@@ -59,7 +59,8 @@ signed off on those partitions at commit 065eb28 (record
   and IR drop at sign-off, with its ECO stage's repair. It fails the
   routing check on 8 shorts between clock nets and the route blockages over
   the channel between banks 0 and 1, where the tree builder placed four
-  clock buffers. Its DRC, LVS, equivalence and gate-level simulation pass. The levels check fails while the partitions do.
+  clock buffers. Its DRC, LVS, equivalence and gate-level simulation
+  pass. The levels check fails while the partitions do.
 - The eviction revision is a stage of its own (`make bank-eco-revision`,
   record `runs/bank_eco_revision.rst`). Its pick was reworked into compare
   trees of library cells (`flow/bank_eco/`), and the changed decision
