@@ -38,6 +38,8 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #   ECO_REPAIR        1: repair_design and repair_timing on the routed
 #                     extraction before the reroute, to the margins
 #                     ECO_REPAIR_SETUP_MARGIN, _HOLD_MARGIN, _SLEW_MARGIN (%)
+#   ECO_REROUTE_CLOCKS 1: the reroute reads the constraints, so that clock
+#                     nets that the edits make route as clocks
 #   ECO_LATE_REPAIR   1: repair_design and hold repair again after the
 #                     swaps, with one more reroute where they change a net
 eco_typical_bank  = $$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)
@@ -81,7 +83,7 @@ eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
 # -82.4 ps of setup at SS, which swaps took only to -31.9 and -12.5 ps
 # (top-trial-9), so it is repaired on its routed extraction as the
 # frontend is, one corner a session.
-eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=3 \
+eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_REROUTE_CLOCKS=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=3 \
                    ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
                    ECO_REPAIR=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=5 \
                    ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \

@@ -62,7 +62,7 @@ foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_REROUTE "" ECO_ACCESS_NETS "" ECO_LABEL after
                         ECO_CLOCK_UPSIZE 0 ECO_REPAIR 0 ECO_REPAIR_SETUP_MARGIN 0
                         ECO_REPAIR_HOLD_MARGIN 0 ECO_REPAIR_SLEW_MARGIN 0 ECO_LATE_REPAIR 0
-                        ECO_CLOCK_REPEAT 0} {
+                        ECO_CLOCK_REPEAT 0 ECO_REROUTE_CLOCKS 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -646,11 +646,15 @@ switch $part {
     puts "eco: wires of $destroyed nets removed"
     remove_fillers
 
-    # The router knows a clock net only from the constraints, and without
-    # them routed the bank's upsized leaves as signals from M2, which put 20
-    # register clock pins over 59 ps and hold at -34.3 ps at FF (bank-eco-17).
-    read_sdc $::env(BLOCK_SDC)
-    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    # The router knows a clock net only from the constraints. Where the
+    # edits make clock nets (ECO_REROUTE_CLOCKS), they are read, so that
+    # those nets route as clocks from M4. On a bank whose edits touched no
+    # clock net they cost 7 more clock pins over 59 ps (bank-eco-19 against
+    # bank-eco-16), so elsewhere they are left out.
+    if {$::env(ECO_REROUTE_CLOCKS)} {
+      read_sdc $::env(BLOCK_SDC)
+      set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    }
     global_route {*}[lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -use_cugr] -allow_congestion
 
     # The router can stop on a pin without an access point (DRT-1231), on a
