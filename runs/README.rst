@@ -121,6 +121,7 @@ top-route-10      top       global route, failed (GRT-0116)          not kept   
 top-trial-9       top       GDS, sign-off (slack, clocks, IR fail)   -12.49       -21.65       -31.92       198       0        not kept  not kept
 bank-eco-17       bank      ECO stage, stopped after its reroute     -12.03 est.  not kept     -34.29 est.  0         not kept not kept  not kept
 bank-eco-18       bank      ECO stage, swaps (GDS not kept)          +16.11 est.  not kept     -13.37 est.  0         not kept not kept  not kept
+bank-eco-19       bank      ECO stage, swaps (GDS not run)           +22.18 est.  not kept     +1.83 est.   0         not kept not kept  not kept
 frontend-eco-2    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         86       not kept  not kept
 frontend-eco-3    frontend  ECO stage, stopped after its reroute     -120.71 est. not kept     -3.77 est.   0         0        not kept  not kept
 top-eco-14        top       GDS, sign-off (routing fails)            +14.54       not kept     +4.52                232       8        not kept  not kept

@@ -25,7 +25,9 @@ frontend-eco-2     23f4f2f   frontend ECO stage with repair before the reroute  
 bank-eco-18        14e5b96   bank ECO stage, leaves upsized, reroute with constraints,       after the swaps: setup +16.11 ps, hold
                              6 threads                                                       -13.37 ps at FF, 19 clock pins over
                                                                                              59 ps; GDS not kept
-bank-eco-19        be04700   bank ECO stage, swaps only, reroute with constraints            in its reroute at the end of this pass
+bank-eco-19        be04700   bank ECO stage, swaps only, reroute with constraints            after the swaps: setup +22.18 ps, hold
+                                                                                             +1.83 ps at FF, 16 clock pins over 59 ps
+                                                                                             (section 4.3); GDS and sign-off not run
 frontend-eco-3     065eb28   frontend ECO stage, flavour swaps not routed again              stopped after the reroute: setup -120.71
                                                                                              ps at SS, hold -3.77 ps at FF (2.1)
 top-eco-14         065eb28   the top from synthesis on bank-eco-16 and frontend-eco-1,       see section 4
@@ -232,9 +234,21 @@ cover the difference between the view and flat timing.
 4.3 Bank (bank-eco-19)
 ----------------------
 
-bank-eco-19 takes the bank's ECO stage of be04700 (swaps only, the reroute
-reading the constraints) from bank-route-8. It was still in its reroute
-when this record was written; its figures are not known here.
+bank-eco-19 took the bank's ECO stage of be04700 (swaps only, the reroute
+reading the constraints) from bank-route-8. The stage's own figures, beside
+those of bank-eco-16, whose reroute read no constraints:
+
+.. code-block:: text
+
+   bank-eco-16  before, setup 4.09 ps at slow, hold 1.92 ps at fast, 15 clock pins over 59 ps at typical
+                after,  setup 22.18 ps at slow, hold 1.89 ps at fast,  9 clock pins over 59 ps at typical
+   bank-eco-19  before, setup 3.93 ps at slow, hold 1.86 ps at fast, 21 clock pins over 59 ps at typical
+                after,  setup 22.18 ps at slow, hold 1.83 ps at fast, 16 clock pins over 59 ps at typical
+
+With the constraints read, the reroute left more clock pins over the
+limit, so the reroute now reads them only where the edits make clock nets
+(ECO_REROUTE_CLOCKS, the top's setting, commit e401b00). Its GDS and
+sign-off were not run.
 
 4.4 Wire length of the top
 --------------------------

@@ -213,12 +213,13 @@ Open:
 - The top's global route: CUGR counts 232 of wire overflow on top-eco-14,
   while the flow's incremental FastRoute after it reports none; the router
   ends with 41 markers at pass 24.
-- The partitions' ECO stage at this commit differs from the one that made
-  bank-eco-16 and frontend-eco-1 (c57b3b7): its reroute now reads the
-  constraints. With threshold swaps only, as the partitions now take, it
-  has not run to the end on either partition (bank-eco-19 was still in its
-  reroute at the end of this pass), so `make` at this commit is not shown
-  to reproduce their figures.
+- The partitions' ECO stage at this commit takes threshold swaps only and
+  a reroute without constraints, as at c57b3b7 when it made bank-eco-16
+  and frontend-eco-1, but its script has changed since (edit sessions,
+  change detection) and has not run to the end on either partition in
+  that form. bank-eco-19, whose reroute read the constraints, matched
+  bank-eco-16's setup and hold and left 16 clock pins over 59 ps instead
+  of 9, which is why the partitions' reroute reads none again.
 - Flat timing across the levels (`make check-flat-timing` on top-eco-14
   with bank-eco-16 and frontend-eco-1) fails: the frontend's own setup
   (-34.2 ps) and hold (-20.2 ps) misses, and 2.84 ps of hold at FF on
