@@ -166,7 +166,8 @@ Closed:
   the routed extraction before its reroute (design, setup and hold, one
   corner a session at the top), give far registers a clock repeater, delay
   early port registers, and repair slew and hold once more after its swaps.
-  Its reroute reads the constraints, so that clock nets route as clocks.
+  Where its edits make clock nets (the top), its reroute reads the
+  constraints, so that those nets route as clocks.
 - The top at the new outlines (top-eco-14, on the views of bank-eco-16 and
   frontend-eco-1) meets setup, hold at every corner, clock slew, port skew
   and IR drop at sign-off, and passes LVS, equivalence, gate-level
