@@ -114,9 +114,8 @@ c57b3b7), and the top's from the sign-off run of top-eco-14 (commit
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: passes slack, clocks, IR drop, DRC and LVS, fails the routing check (8 shorts into a route blockage) and the levels check | bank-eco-16, frontend-eco-1, top-eco-14 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
-commit 492e5ad, placed beside the locked limits, passed on this machine
-in 27 minutes beside two layout runs. The later commits change the run
-records, the pending list and this file.
+commit 9a2711d, placed beside the locked limits, passed on this machine
+in 25 minutes. The later commits change this file only.
 
 The insert figures come from `make bench` at commit e270256; the burst
 figure is the run `insert_burst`, which also runs in sign-off's bench
