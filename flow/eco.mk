@@ -76,16 +76,17 @@ eco_settings_frontend = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 
 # registers lay 70 ps past the mean on a leaf fed 150 um away.
 eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
                    $(BUILD)/bank/batzen_bank_typical.lib $(BUILD)/frontend/batzen_frontend_typical.lib
-# Hold is repaired to 3 ps, because flat timing across the levels reads the
-# top's paths a few tenths of a picosecond apart from its own sign-off, and
-# top-eco-13 signed off at +0.07 ps. On the re-outlined partitions the
-# routed top came out at -42.7 ps of hold at FF in the lookup port and
-# -82.4 ps of setup at SS, which swaps took only to -31.9 and -12.5 ps
-# (top-trial-9), so it is repaired on its routed extraction as the
-# frontend is, one corner a session.
-eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_REROUTE_CLOCKS=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=3 \
+# Hold is repaired to 10 ps (12 in the repair), because flat timing across
+# the levels read the top's hold 2.84 ps short at FF on the frontend's
+# dec_tag outputs into the east port (top-eco-14 on bank-eco-16 and
+# frontend-eco-1), where the top's own sign-off, on the views, read +4.52 ps.
+# On the re-outlined partitions the routed top came out at -42.7 ps of hold
+# at FF in the lookup port and -82.4 ps of setup at SS, which swaps took only
+# to -31.9 and -12.5 ps (top-trial-9), so it is repaired on its routed
+# extraction, one corner a session.
+eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_REROUTE_CLOCKS=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
                    ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
-                   ECO_REPAIR=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=5 \
+                   ECO_REPAIR=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=12 \
                    ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
                    ECO_CORNER_SESSIONS=1 ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
                    ECO_BUFFER_LOADS=4 ECO_PORT_SKEW=40 \

@@ -72,6 +72,45 @@ foreach bank {1 2} {
 puts [format "floorplan: frontend at x = %.3f um, %.3f um east of the middle" $frontend_x \
   [expr {$frontend_x + $frontend_width / 2.0 - $middle}]]
 
+# ------------------------------------------------------------ bank gaps ---
+# Global routing blocks every signal layer in the gaps between the banks up
+# to 10 um below the bank row's top (global_route.tcl). In top-eco-14 the
+# tree builder still legalized four clock buffers into the gap between banks
+# 0 and 1, whose nets then shorted against those blockages. The gaps get a
+# hard placement blockage over the same area, which the tree builder merges
+# with the banks when it legalizes its buffers, and their rows below it are
+# cut away, so that no tap or cell stands under the blockage.
+cut_rows -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+set bank_boxes [lsort -real -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "batzen_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set gap_top [expr {[lindex $bank_boxes 0 3] - round(10.0 * $dbu)}]
+set gap_areas [list [list [$die xMin] [$die yMin] [lindex $bank_boxes 0 0] $gap_top]]
+lappend gap_areas [list [lindex $bank_boxes end 2] [$die yMin] [$die xMax] $gap_top]
+foreach left [lrange $bank_boxes 0 end-1] right [lrange $bank_boxes 1 end] {
+  lappend gap_areas [list [lindex $left 2] [$die yMin] [lindex $right 0] $gap_top]
+}
+set cut 0
+foreach area $gap_areas {
+  lassign $area xl yl xh yh
+  if {$xh <= $xl} {
+    continue
+  }
+  odb::dbBlockage_create $block $xl $yl $xh $yh
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $xl && [$box xMax] <= $xh && [$box yMin] < $yh} {
+      odb::dbRow_destroy $row
+      incr cut
+    }
+  }
+}
+puts "floorplan: [llength $gap_areas] bank gaps under placement blockages, $cut rows cut there"
+
 # ------------------------------------------------------------ west edge ---
 # Lookup and insert enter beside the west strip, where their port stages sit.
 set side_pitch 0.096
