@@ -42,6 +42,8 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #                     nets that the edits make route as clocks
 #   ECO_LATE_REPAIR   1: repair_design and hold repair again after the
 #                     swaps, with one more reroute where they change a net
+#   ECO_REPAIR_ESTIMATE 1: the repairs see placement estimates for the nets
+#                     that they change, under the extraction of the rest
 eco_typical_bank  = $$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)
 # bank-eco-14 left d_post to exp_data[23] 0.94 ps short at a setup margin of
 # 15 ps, and one data pin at 363 ps of slew at SS against sign-off's 320.
@@ -56,14 +58,26 @@ eco_settings_bank = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=0 \
 
 # The frontend's router kept one M3 spacing marker from its 30th pass to
 # its 64th on the thin outline (frontend-route-7): it stops after 20 passes
-# and the ECO stage routes the nets of any marker left again. The repair
-# before the reroute (ECO_REPAIR) made it worse: repair_design's buffers
-# have no parasitics in the edit, and one of them, driving 40 loads across
-# the thin core, took 252 ps once routed (frontend-eco-3, setup -120.7 ps
-# after the reroute), so the frontend takes swaps only.
+# and the ECO stage routes the nets of any marker left again. Swaps alone
+# left it 35.8 ps short of setup at SS, with 44 data pins over 320 ps of
+# slew, and a shift path 20.2 ps short of hold at FF after the reroute
+# (frontend-eco-1). On the routed extraction the worst path loses 105 ps on
+# one branch of a 52-load net (slew 318 ps at its far load), which the
+# placement estimate put at 17 ps. The repair before the reroute needs
+# parasitics for the nets that it changes: without them, repair_design's
+# buffer load_slew6487 drove 40 loads across the thin core and took 252 ps
+# once routed (frontend-eco-3, setup -120.7 ps). With ECO_REPAIR_ESTIMATE
+# those nets get placement estimates under the extraction, and the setup
+# repair keeps 30 ps for the estimate's optimism (the flow's own margin).
+# Each timing judgement is made one corner a session, as sign-off makes it,
+# and hold is repaired at FF, TT and SS to 10 ps, with 5 ps for the clock
+# swaps, for the few ps that flat timing reads worse inside a partition.
 eco_typical_frontend  = $$$$(TC_NLDM_LIB_FILES)
-eco_settings_frontend = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
-                        ECO_HOLD_SCENES=fast ECO_HOLD_ROUNDS=4 \
+eco_settings_frontend = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
+                        ECO_HOLD_SCENES='fast typical slow' ECO_HOLD_ROUNDS=4 \
+                        ECO_CORNER_SESSIONS=1 ECO_REPAIR=1 ECO_REPAIR_ESTIMATE=1 \
+                        ECO_REPAIR_SETUP_MARGIN=30 ECO_REPAIR_HOLD_MARGIN=10 \
+                        ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
                         ECO_ROUTE_REPORT=$(BUILD)/frontend/reports/asap7/frontend/base/5_route_drc.rpt
 
 # The top's port inputs also miss hold at SS and TT, and its router can end

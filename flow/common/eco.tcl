@@ -36,6 +36,8 @@
 #     frontend 35.8 ps short of setup and 20.2 ps of hold on one shift path
 #     at FF (frontend-eco-1), where a buffer is needed. ECO_LATE_REPAIR = 1
 #     repeats the design and hold repair after the swaps (see there).
+#     With ECO_REPAIR_ESTIMATE = 1 the nets that the repair changes are
+#     estimated from placement, under the extraction of the others.
 # Only the new and resized cells are legalized; the nets whose pins changed
 # or moved lose their wires and are routed with the router's marker nets.
 #
@@ -62,7 +64,7 @@ foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_REROUTE "" ECO_ACCESS_NETS "" ECO_LABEL after
                         ECO_CLOCK_UPSIZE 0 ECO_REPAIR 0 ECO_REPAIR_SETUP_MARGIN 0
                         ECO_REPAIR_HOLD_MARGIN 0 ECO_REPAIR_SLEW_MARGIN 0 ECO_LATE_REPAIR 0
-                        ECO_CLOCK_REPEAT 0 ECO_REROUTE_CLOCKS 0} {
+                        ECO_CLOCK_REPEAT 0 ECO_REROUTE_CLOCKS 0 ECO_REPAIR_ESTIMATE 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -529,6 +531,19 @@ switch $part {
   edit {
     load_timing $::env(ECO_DB) $::env(ECO_FILE)
     source $::env(LAYER_PARASITICS_FILE)
+    # With ECO_REPAIR_ESTIMATE, every net is first estimated from placement
+    # and the extraction is read over it. The nets that an edit makes or
+    # changes are then estimated again, where otherwise they would have no
+    # wire at all: repair_design's buffer load_slew6487 drove 40 loads across
+    # the frontend's thin core at 33 ps in the edit and 252 ps once routed
+    # (frontend-eco-3). Untouched nets keep their extraction.
+    if {$::env(ECO_REPAIR_ESTIMATE)} {
+      estimate_parasitics -placement
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_FILE)
+      }
+      puts "eco: placement estimates under the extraction, for the nets that the edits change"
+    }
     remove_fillers
     set block [ord::get_db_block]
     set masters {}
