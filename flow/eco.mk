@@ -7,7 +7,7 @@
 # fixed, so that it repeats exactly.
 ECO_LEVELS     := bank frontend top
 eco_cores_bank := 6
-eco_cores_frontend := 4
+eco_cores_frontend := 6
 eco_cores_top  := 8
 
 # The ECO reads the routed database that the route stage saved and writes
