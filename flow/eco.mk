@@ -70,13 +70,18 @@ eco_settings_bank = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=0 \
 # those nets get placement estimates under the extraction, and the setup
 # repair keeps 30 ps for the estimate's optimism (the flow's own margin).
 # Each timing judgement is made one corner a session, as sign-off makes it,
-# and hold is repaired at FF, TT and SS to 10 ps, with 5 ps for the clock
-# swaps, for the few ps that flat timing reads worse inside a partition.
+# and hold is repaired at FF, TT and SS to 5 ps, the few ps that flat timing
+# reads worse inside a partition. The routed frontend holds +3.42 ps at FF
+# before the stage, with 31 endpoints under 5 ps and 191 under 10 ps; a
+# repair to 10 ps added 190 hold buffers, and the reroute then stood at 76
+# markers from its 6th pass to its 8th, 20 minutes a pass (frontend-eco-4).
+# Hold moves with the reroute's clock wires, so the late repair after the
+# swaps is the one that counts.
 eco_typical_frontend  = $$$$(TC_NLDM_LIB_FILES)
 eco_settings_frontend = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
                         ECO_HOLD_SCENES='fast typical slow' ECO_HOLD_ROUNDS=4 \
                         ECO_CORNER_SESSIONS=1 ECO_REPAIR=1 ECO_REPAIR_ESTIMATE=1 \
-                        ECO_REPAIR_SETUP_MARGIN=30 ECO_REPAIR_HOLD_MARGIN=10 \
+                        ECO_REPAIR_SETUP_MARGIN=30 ECO_REPAIR_HOLD_MARGIN=5 \
                         ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
                         ECO_ROUTE_REPORT=$(BUILD)/frontend/reports/asap7/frontend/base/5_route_drc.rpt
 
