@@ -102,10 +102,13 @@ eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
 # On the re-outlined partitions the routed top came out at -42.7 ps of hold
 # at FF in the lookup port and -82.4 ps of setup at SS, which swaps took only
 # to -31.9 and -12.5 ps (top-trial-9), so it is repaired on its routed
-# extraction, one corner a session.
+# extraction, one corner a session. Its repair needs placement estimates for
+# the nets that it changes (ECO_REPAIR_ESTIMATE): without them the edits of
+# top-eco-15 read +15.8 ps of setup at slow before the reroute and -131.9 ps
+# after it, on the lookup port's enable nets (a repair buffer with 74 loads).
 eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_REROUTE_CLOCKS=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
                    ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
-                   ECO_REPAIR=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=12 \
+                   ECO_REPAIR=1 ECO_REPAIR_ESTIMATE=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=12 \
                    ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
                    ECO_CORNER_SESSIONS=1 ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
                    ECO_BUFFER_LOADS=4 ECO_PORT_SKEW=40 \
