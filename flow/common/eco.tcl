@@ -943,8 +943,13 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
 # hold that no clock swap could mend (frontend-eco-1). With ECO_LATE_REPAIR,
 # repair_design and hold repair run once more on the swapped database, and
 # the nets that they change are routed again.
+# Clock drivers whose pins went over the upsizing limit in the reroute are
+# upsized here too, without repeaters: in top-eco-15 and 16 the repeater that
+# a reset synchroniser got 138 um from its leaf loaded that leaf with half
+# the wire, and four east port registers on it came out at 62.0 to 63.6 ps
+# at TT after the reroute, where the edits had seen them under 56 ps.
 if {$::env(ECO_LATE_REPAIR)} {
-  foreach {name value} {ECO_DATA_SLEW 0 ECO_PORT_SKEW 0 ECO_CLOCK_UPSIZE 0 ECO_ROUTE_REPORT ""} {
+  foreach {name value} {ECO_DATA_SLEW 0 ECO_PORT_SKEW 0 ECO_CLOCK_REPEAT 0 ECO_ROUTE_REPORT ""} {
     set ::env($name) $value
   }
   set edited $::env(OBJECTS_DIR)/eco_late_edited.odb
