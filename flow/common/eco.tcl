@@ -531,12 +531,16 @@ switch $part {
   edit {
     load_timing $::env(ECO_DB) $::env(ECO_FILE)
     source $::env(LAYER_PARASITICS_FILE)
+    remove_fillers
     # With ECO_REPAIR_ESTIMATE, every net is first estimated from placement
     # and the extraction is read over it. The nets that an edit makes or
     # changes are then estimated again, where otherwise they would have no
     # wire at all: repair_design's buffer load_slew6487 drove 40 loads across
     # the frontend's thin core at 33 ps in the edit and 252 ps once routed
-    # (frontend-eco-3). Untouched nets keep their extraction.
+    # (frontend-eco-3). Untouched nets keep their extraction. The fillers go
+    # first: removed after the estimate, their supply pins left the supply
+    # nets' parasitics invalid, and the next repair stopped on EST-0104
+    # (top-eco-16, in its late repair).
     if {$::env(ECO_REPAIR_ESTIMATE)} {
       estimate_parasitics -placement
       foreach corner $::env(CORNERS) {
@@ -544,7 +548,6 @@ switch $part {
       }
       puts "eco: placement estimates under the extraction, for the nets that the edits change"
     }
-    remove_fillers
     set block [ord::get_db_block]
     set masters {}
     foreach inst [$block getInsts] {
