@@ -806,9 +806,13 @@ proc edit_in_sessions {input output spef repair} {
     if {$::env(ECO_CLOCK_UPSIZE) > 0} {
       lappend sessions [list typical 0 upsize]
     }
+    # Hold is repaired with the slow corner loaded beside its own, so that
+    # the repair keeps setup at SS: with the fast corner alone, the late
+    # repair of top-eco-17 put two delay cells on lkp_tag[12] whose 19.6 fF
+    # net took 237 ps at SS, and setup fell from -38.2 to -76.2 ps.
     if {$repair ne "0"} {
       foreach scene $::env(ECO_HOLD_SCENES) {
-        lappend sessions [list $scene hold none]
+        lappend sessions [list [lsort -unique [list $scene slow]] hold none]
       }
     }
   }
