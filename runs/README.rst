@@ -125,6 +125,11 @@ bank-eco-19       bank      ECO stage, swaps (GDS not run)           +22.18 est.
 frontend-eco-2    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         86       not kept  not kept
 frontend-eco-3    frontend  ECO stage, stopped after its reroute     -120.71 est. not kept     -3.77 est.   0         0        not kept  not kept
 top-eco-14        top       GDS, sign-off (routing fails)            +14.54       not kept     +4.52                232       8        not kept  not kept
+top-eco-15        top       ECO stage, routing check alone (passes)  -23.54 est.  not kept     +6.90 est.   211       0        not kept  not kept
+frontend-eco-4    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         76       not kept  not kept
+frontend-eco-5    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         49       not kept  not kept
+top-eco-16        top       ECO stage, failed in late repair         -38.18 est.  not kept     -4.67 est.   211       0        not kept  not kept
+top-eco-17        top       GDS, sign-off (slack, slew, skew fail)   -76.18       -117.3       met          211       0        not kept  not kept
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at
@@ -180,7 +185,8 @@ Top ECO Edits and Timing Order      top-eco-11 to 13
 Re-outline and Hold at Its Causes   bank-cts-7 to bank-cts-12, frontend-cts-3 to frontend-route-7, top-trial-7
 Bank Eviction Revision              bank-evict-1 to 3
 Clean Build at the New Outlines     bank-route-8, bank-eco-15 and 16, frontend-route-8, frontend-eco-1, top-trial-8, top-route-10
-ECO Repair and the Top             top-trial-9, bank-eco-17 to 19, frontend-eco-2 and 3, top-eco-14
+ECO Repair and the Top              top-trial-9, bank-eco-17 to 19, frontend-eco-2 and 3, top-eco-14
+Bank Gaps and Repair Estimates      top-eco-15 to 17, frontend-eco-4 and 5
 ==================================  ===============================================
 
 3. Open
@@ -191,5 +197,10 @@ new outlines, bank-eco-16 passes every check of the bank's sign-off but the
 clock pin slew at TT (63.5 ps on 9 pins against 60), and misses the
 decision margin on the timestamp words. The frontend (frontend-eco-1)
 misses setup by 35.8 ps, hold by 20.2 ps and data slew on 44 pins. The top
-(top-eco-14) meets timing, clocks and IR drop on those views and fails the
-routing check on 8 shorts into the route blockages over a bank channel.
+(top-eco-14) met timing, clocks and IR drop on those views and failed the
+routing check on 8 shorts into the route blockages over a bank channel. With
+the bank gaps under placement blockages the top's routing check passes
+(top-eco-15 and 17), but top-eco-17 fails setup (-76.18 ps), data slew and
+the port skew of one register after its ECO stage (Bank Gaps and Repair
+Estimates). The frontend's ECO stage with estimates has not got through its
+reroute (frontend-eco-4 and 5).

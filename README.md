@@ -9,7 +9,7 @@ four-way buckets, each bank with an 8-entry stash and six SRAM macros. The
 design is SystemVerilog for ASAP7 at 1.0 GHz and is built as three levels: a
 bank partition placed four times, a frontend partition, and the top.
 
-![Top at the new outlines, routed (run top-eco-14, not signed off): four banks along the south, the frontend above them, M2 to M7](runs/top_outline_routed.png)
+![Top at the new outlines, routed (run top-eco-17, not signed off): four banks along the south with no cell in the gaps between them, the frontend above them, M2 to M7](runs/top_gaps_routed.png)
 
 ## Status
 
@@ -35,7 +35,8 @@ this design:
 Every level was built again from an empty build folder at commits 22b10a8
 to c57b3b7 (record `runs/clean_build.rst`), and the top was then routed and
 signed off on those partitions at commit 065eb28 (record
-`runs/eco_repair.rst`). The figures below come from those runs:
+`runs/eco_repair.rst`) and again at commits 1acbbe0 to 84f485c (record
+`runs/gaps_estimates.rst`). The figures below come from those runs:
 
 - The bank (bank-eco-16, commit c57b3b7) is routed without DRC markers at
   58.7% utilization and passes every check of `signoff run
@@ -51,16 +52,29 @@ signed off on those partitions at commit 065eb28 (record
   setup by 35.76 ps (22 endpoints, from the pending buffer to bank 2's
   request registers), output setup by 2.38 ps, hold by 20.16 ps on one
   shift path at FF, data slew on 44 pins (worst 424 ps against 320) and the
-  capacitance limit on one pin. The ECO stage's repair before the reroute
-  made it worse (frontend-eco-3: -120.7 ps after the reroute), and the
-  frontend is back to swaps only.
-- The top (top-eco-14, commit 065eb28, on the views of bank-eco-16 and
-  frontend-eco-1) meets setup, hold at every corner, clock slew, port skew
-  and IR drop at sign-off, with its ECO stage's repair. It fails the
-  routing check on 8 shorts between clock nets and the route blockages over
-  the channel between banks 0 and 1, where the tree builder placed four
-  clock buffers. Its DRC, LVS, equivalence and gate-level simulation
-  pass. The levels check fails while the partitions do.
+  capacitance limit on one pin. On its extraction the worst path loses
+  105 ps on one branch of a 52-load net that the placement estimate put at
+  17 ps. The ECO stage now repairs the routed frontend before its reroute
+  with placement estimates for the nets that it changes
+  (`ECO_REPAIR_ESTIMATE`; without them frontend-eco-3 came out at -120.7
+  ps), but both runs of it (frontend-eco-4 and 5) were stopped in their
+  reroute, which stalled at 76 and 49 markers in one region among the
+  pending buffer's entries (x = 75 to 111 um), where frontend-route-8 also
+  kept its 18 markers. Its timing after such a reroute is not known.
+- The top (top-eco-17, commit 84f485c for its ECO stage, 1acbbe0 for its
+  floorplan to route, on the views of bank-eco-16 and frontend-eco-1) now
+  passes the routing check: the gaps between the banks carry a placement
+  blockage and no rows below the routing blockages, so the tree builder
+  keeps its buffers out (top-eco-14 had 8 clock shorts there). It passes
+  hold at every corner, clock slew, IR drop, LVS, equivalence, gate-level
+  simulation and the bench. It fails setup at SS (-76.18 ps on
+  `lkp_tag[12]`, where the ECO stage's late hold repair, run with the fast
+  corner alone, put two delay cells on a long net), data slew on 55 pins
+  behind those cells, and the port skew of one east port register (87.6 ps
+  against 50). top-eco-14 (commit 065eb28) met setup (+14.54 ps), hold,
+  clocks and IR drop on the same views and failed only routing and levels.
+  The hold sessions now load the slow corner too (commit b104005); that run
+  (top-eco-18) had not ended when this file was written.
 - The eviction revision is a stage of its own (`make bank-eco-revision`,
   record `runs/bank_eco_revision.rst`). Its pick was reworked into compare
   trees of library cells (`flow/bank_eco/`), and the changed decision
@@ -85,21 +99,21 @@ from the runs named, which are not signed off. Timing is sign-off's, at SS
 for setup and at every corner for hold, with typical-only SRAM timing
 derated by 10%. The bank's and the frontend's rows of `runs/signoff.csv`
 come from the sign-off runs of bank-eco-16 and frontend-eco-1 (commit
-c57b3b7), and the top's from the sign-off run of top-eco-14 (commit
-065eb28).
+c57b3b7), and the top's from the sign-off run of top-eco-17 (commits
+1acbbe0 and 84f485c, see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank +22.18 ps; frontend -35.76 ps (fail, 22 endpoints); top +14.54 ps | bank-eco-16, frontend-eco-1, top-eco-14 (`signoff run`) |
-| Hold slack, every corner | slack >= 0 | bank +1.11 ps; frontend -20.16 ps at FF (fail, 2 endpoints); top +4.52 ps | bank-eco-16, frontend-eco-1, top-eco-14 |
-| Data slew | sign-off's bar (320 ps) | bank: no pin over; frontend 424 ps, 44 pins (fail); top: no pin over | bank-eco-16, frontend-eco-1, top-eco-14 |
-| Clock pin slew at TT | at most 60 ps | bank 63.5 ps on 9 of 4,520 pins (fail); frontend and top: no pin over | bank-eco-16, frontend-eco-1, top-eco-14 |
-| Port skew of the top at SS | at most 50 ps | met (58.3 ps in top-trial-9 before the early port registers were delayed) | top-eco-14 |
-| IR drop of the top | at most 1% | met (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-14 |
+| Setup slack at SS | slack >= 0 | bank +22.18 ps; frontend -35.76 ps (fail, 22 endpoints); top -76.18 ps (fail, 3 endpoints; +14.54 ps in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-17 (`signoff run`) |
+| Hold slack, every corner | slack >= 0 | bank +1.11 ps; frontend -20.16 ps at FF (fail, 2 endpoints); top met at every corner (+0.93 ps at FF in the stage's own timing) | bank-eco-16, frontend-eco-1, top-eco-17 |
+| Data slew | sign-off's bar (320 ps) | bank: no pin over; frontend 424 ps, 44 pins (fail); top 384 ps, 55 pins behind two delay cells of the late hold repair (fail; none over in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-17 |
+| Clock pin slew at TT | at most 60 ps | bank 63.5 ps on 9 of 4,520 pins (fail); frontend and top: no pin over | bank-eco-16, frontend-eco-1, top-eco-17 |
+| Port skew of the top at SS | at most 50 ps | 87.6 ps on 1 of 609 port registers (fail; met in top-eco-14) | top-eco-17 |
+| IR drop of the top | at most 1% | met (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-17 |
 | Utilization (plan formula) | bank 56%, frontend 62% | bank 58.7%, frontend 62.6%, routed | bank-eco-16, frontend-eco-1 |
 | Outline (locked goals) | bank at most 15,400 um2, frontend at most 6,970 um2 | bank 14,499.9 um2, frontend 6,925.7 um2 | bank-eco-16, frontend-eco-1 |
-| Channels between partitions | at most 10 um | 5.92 um between banks, 9.858 um below the frontend | top-eco-14 |
-| Top global route | no overflow | CUGR 232 wire overflow in its own count (fail); the flow's incremental FastRoute after it reports none; the router ends with 41 markers at pass 24, 8 after the ECO stage (shorts into the blockages over a bank channel) | top-eco-14 |
+| Channels between partitions | at most 10 um | 5.92 um between banks, 9.858 um below the frontend | top-eco-17 |
+| Top global route | no overflow | CUGR 211 wire overflow in its own count (fail; 232 in top-eco-14); the router ends with 19 markers at pass 24 and the ECO stage's reroute with none; routing check passes | top-eco-15 and 17 |
 | Hold buffers in the bank's tree step | (cause of area and hold risk) | 1,167 (6,808 in bank-cts-6) | bank-route-8 |
 | Decision margin for the revision (specification, section 12) | the pick's rise plus 20 ps on each decision group | 8 of 9 groups met; timestamp words +125.7 ps against 298.9 ps (fail) | bank-eco-16 (`make check-decision-margin` at commit f8ba22b) |
 | Revision cells added plus moved | at most 250 a bank | 213 added, 0 moved | bank-evict-2 (edit only) |
@@ -114,8 +128,10 @@ c57b3b7), and the top's from the sign-off run of top-eco-14 (commit
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: passes slack, clocks, IR drop, DRC and LVS, fails the routing check (8 shorts into a route blockage) and the levels check | bank-eco-16, frontend-eco-1, top-eco-14 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
-commit 9a2711d, placed beside the locked limits, passed on this machine
-in 25 minutes. The later commits change this file only.
+commit 84f485c passed on this machine in 31 minutes. The later commits
+change the ECO stage's hold sessions (which CI does not run), the pending
+list, the records and this file; sign-off's lock group passes on the
+pending list of the last commit.
 
 The insert figures come from `make bench` at commit e270256; the burst
 figure is the run `insert_burst`, which also runs in sign-off's bench
@@ -168,10 +184,26 @@ Closed:
   Where its edits make clock nets (the top), its reroute reads the
   constraints, so that those nets route as clocks.
 - The top at the new outlines (top-eco-14, on the views of bank-eco-16 and
-  frontend-eco-1) meets setup, hold at every corner, clock slew, port skew
-  and IR drop at sign-off, and passes LVS, equivalence, gate-level
+  frontend-eco-1) met setup, hold at every corner, clock slew, port skew
+  and IR drop at sign-off, and passed LVS, equivalence, gate-level
   simulation and the bench. Its rows now stop 1.35 um from the partitions,
   which took the drop on VDD from 24.0% (top-trial-9) to within 1%.
+- The top's routing check passes (top-eco-15 alone, and top-eco-17 in a
+  whole sign-off run): the gaps between the banks carry a hard placement
+  blockage up to the routing blockages' height and no rows under it, so the
+  tree builder and the placer keep every cell out (`flow/top/floorplan.tcl`).
+- The ECO stage's repairs see placement estimates for the nets that they
+  change, under the extraction of the rest (`ECO_REPAIR_ESTIMATE`, top and
+  frontend): at the top the setup after the reroute went from -131.9 ps
+  (top-eco-15) to -38.2 ps (top-eco-16) on the same routed database. Its
+  late repair also upsizes clock drivers whose pins went over the limit in
+  the reroute (the four east port registers of top-eco-15, mended in
+  top-eco-17), and the fillers are removed before the estimate (EST-0104
+  in top-eco-16).
+- Flat timing across the levels holds every path across a partition
+  boundary at FF by at least 6.3 ps (top-eco-17); the frontend's dec_tag
+  outputs into the east port, 2.84 ps short in top-eco-14, hold by 30.0 ps
+  since the top repairs hold to 12 ps.
 - The eviction revision as a stage of its own (`flow/bank_eco/`,
   `signoff/bank_eco.toml`): 213 cells added and none moved, proved equal
   to the patched RTL on the edited placed and tree-step banks.
@@ -187,11 +219,22 @@ Open:
   (frontend-eco-1) misses setup, output setup, hold and data slew and
   capacitance (`signoff/pending`); its timing after routing came out 66 ps
   short of the tree step's estimate before the ECO stage, and the ECO
-  stage's repair before the reroute made it worse (frontend-eco-3). The
-  top (top-eco-14) fails the routing check on 8 shorts into the route
-  blockages over the channel between banks 0 and 1, because the tree
-  builder placed four clock buffers in that channel; a placement blockage
-  over the bank channels is the fix, not yet made or run.
+  stage's repair before the reroute made it worse without parasitics for
+  its new nets (frontend-eco-3); with placement estimates for them
+  (frontend-eco-4 and 5) its reroute stalled at 76 and 49 markers in one
+  region among the pending buffer's entries, 20 minutes an iteration on one
+  thread, and both were stopped by hand. That region (x = 75 to 111 um,
+  y = 11 to 18 um) also holds the 18 markers of frontend-route-8; the next
+  attempt is less cell density there, which needs the frontend to be placed
+  again. The top (top-eco-17) fails setup at SS by 76.18 ps, data slew on
+  55 pins and the port skew of one register (87.6 ps against 50). The first
+  two come from two delay cells that the ECO stage's late hold repair put
+  on `lkp_tag[12]` with the fast corner alone loaded; hold repair sessions
+  now load the slow corner too (commit b104005), and the run at that commit
+  (top-eco-18) had not ended when this file was written. The port register
+  `u_east_port.frontend_drn_queue[10]` lies 87.6 ps past the mean after the
+  reroute moved its leaf's wire, and no edit after the reroute looks at
+  port skew.
 - The bank's clock pin slew at TT, missed by three attempts and listed
   with its best figure: 63.5 ps on 9 of 4,520 pins (bank-eco-16) against
   60 ps. Registers hung on branch nets were moved to leaves in the tree
@@ -210,24 +253,27 @@ Open:
   reworked into compare trees (278.9 ps added, 299.6 ps before). The rise
   comes from the macros' paths through the pick (194.7 ps) and the
   `now_tick` path through the wrap test.
-- The top's global route: CUGR counts 232 of wire overflow on top-eco-14,
-  while the flow's incremental FastRoute after it reports none; the router
-  ends with 41 markers at pass 24.
-- The partitions' ECO stage at this commit takes threshold swaps only and
-  a reroute without constraints, as at c57b3b7 when it made bank-eco-16
-  and frontend-eco-1, but its script has changed since (edit sessions,
-  change detection) and has not run to the end on either partition in
-  that form. bank-eco-19, whose reroute read the constraints, matched
+- The top's global route: CUGR counts 211 of wire overflow on top-eco-15
+  (232 on top-eco-14); the router ends with 19 markers at pass 24, all
+  routed clean by the ECO stage's reroute.
+- The bank's ECO stage at this commit takes threshold swaps only and a
+  reroute without constraints, as at c57b3b7 when it made bank-eco-16, but
+  its script has changed since (edit sessions, change detection) and has
+  not run to the end on the bank in that form. The frontend's stage now
+  repairs before its reroute with placement estimates and again after its
+  swaps, and has not run to the end either (frontend-eco-4 and 5), so make
+  at this commit does not reproduce frontend-eco-1. bank-eco-19, whose reroute read the constraints, matched
   bank-eco-16's setup and hold and left 16 clock pins over 59 ps instead
   of 9, which is why the partitions' reroute reads none again.
-- Flat timing across the levels (`make check-flat-timing` on top-eco-14
-  with bank-eco-16 and frontend-eco-1) fails: the frontend's own setup
-  (-34.2 ps) and hold (-20.2 ps) misses, and 2.84 ps of hold at FF on
-  `u_frontend/u_decision.dec_tag[14]` to `u_east_port.dec_tag[14]`, which
-  the top's own sign-off reads as met on the frontend's timing view. The
-  banks and the top's own paths read as they do alone.
+- Flat timing across the levels (`make check-flat-timing-slow` and
+  `-fast` on top-eco-17 with bank-eco-16 and frontend-eco-1) fails on the
+  frontend's own setup (-36.38 ps) and hold (-20.15 ps) misses and on the
+  top's own setup miss (-76.2 ps). The banks read +22.18 ps and +1.11 ps as
+  they do alone, and the top's clock +0.93 ps of hold at FF.
 - The eviction revision: the routed revision has not reached its final
-  stage, so its layout and timing checks, its cell goal and its scan shift
+  stage (bank-evict-4, `make signoff-bank-eco` on the final database of
+  bank-eco-16, was still in its detailed route, at 47 markers, when this
+  file was written), so its layout and timing checks, its cell goal and its scan shift
   check have not run on it, and SIGNOFF PASS is not reached. The pick
   synthesized alone reaches `install_mask` from a stamp in 220.7 ps at SS
   with 196 cells (`make bank-eco-pick`), and the changed decision alone
