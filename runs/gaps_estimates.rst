@@ -25,7 +25,8 @@ top-eco-16         b36ac73   the ECO stage of top-eco-15 again, with placement e
                                                                                              after the reroute: setup -38.18 ps at SS
 top-eco-17         84f485c   the ECO stage again: fillers removed before the estimate,       after the ECO stage: setup -76.18 ps at SS,
                              late clock upsizing                                             hold +0.93 ps at FF, no clock pin over
-                                                                                             59 ps; sign-off in section 3
+                                                                                             59 ps; sign-off fails slack, clocks and
+                                                                                             electrical (section 3)
 top-eco-18         b104005   the ECO stage again: hold repaired with the slow corner          see section 3
                              loaded
 =================  ========  ==============================================================  ==========================================
@@ -145,6 +146,28 @@ edge, the second of which drives 19.6 fF:
        58.1 1583.4 ^ input295/Y (BUFx2_ASAP7_75t_L)
       ...
       -76.2   slack (VIOLATED)   u_lookup_port.out_data[12]$_DFFE_PP_/D
+
+``signoff run signoff/top.toml -j 4 --record`` on top-eco-17:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 55 pins over; worst input295/A 0.3843 ns (at most 0.32), input227/A 0.3795 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed
+           fail setup/func/SS: -0.076179 ns (at least 0), lkp_tag[12] to u_lookup_port.out_data[12]$_DFFE_PP_/D; 3 of 4928 endpoints miss, by 0.1173 ns in all
+   PASS  routing      6 of 6 items passed
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk: 0.087642 ns (at most 0.05), u_east_port.frontend_drn_queue[10]$_DFF_P_/CLK at 0.777, mean 0.6893; 1 of 609 port registers over
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 3206 s
+   OPEN  levels       0 of 2 items passed
+   SIGNOFF FAIL top (not signed off): 25 passed; failed: slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold is met at every corner (+0.94 ps at FF, +10.8 ps at SS, +11.7 ps at
+TT). The port register ``u_east_port.frontend_drn_queue[10]`` passed in
+top-eco-14; no edit after the reroute looks at port skew. Its top rows of
+``runs/signoff.csv`` come from this run.
 
 Hold sessions now load the slow corner beside their own (commit b104005);
 top-eco-18 is the stage at that commit on the same routed database.

@@ -105,7 +105,7 @@ c57b3b7), and the top's from the sign-off run of top-eco-17 (commits
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup slack at SS | slack >= 0 | bank +22.18 ps; frontend -35.76 ps (fail, 22 endpoints); top -76.18 ps (fail, 3 endpoints; +14.54 ps in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-17 (`signoff run`) |
-| Hold slack, every corner | slack >= 0 | bank +1.11 ps; frontend -20.16 ps at FF (fail, 2 endpoints); top met at every corner (+0.93 ps at FF in the stage's own timing) | bank-eco-16, frontend-eco-1, top-eco-17 |
+| Hold slack, every corner | slack >= 0 | bank +1.11 ps; frontend -20.16 ps at FF (fail, 2 endpoints); top +0.94 ps at FF (+4.52 ps in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-17 |
 | Data slew | sign-off's bar (320 ps) | bank: no pin over; frontend 424 ps, 44 pins (fail); top 384 ps, 55 pins behind two delay cells of the late hold repair (fail; none over in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-17 |
 | Clock pin slew at TT | at most 60 ps | bank 63.5 ps on 9 of 4,520 pins (fail); frontend and top: no pin over | bank-eco-16, frontend-eco-1, top-eco-17 |
 | Port skew of the top at SS | at most 50 ps | 87.6 ps on 1 of 609 port registers (fail; met in top-eco-14) | top-eco-17 |
@@ -125,7 +125,7 @@ c57b3b7), and the top's from the sign-off run of top-eco-17 (commits
 | Top cells of its own | about 10,000 (locked ceiling 20,000) | 7,966 after synthesis | top-eco-14 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; revision 29 of 30, 19 of 20; bank's own draw passes | `make ci-function` and the revision's draw at commit c22a697; bank-eco-16 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: passes slack, clocks, IR drop, DRC and LVS, fails the routing check (8 shorts into a route blockage) and the levels check | bank-eco-16, frontend-eco-1, top-eco-14 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: 25 groups pass (routing, DRC, LVS, IR drop, equivalence, gate-level simulation, bench, mutants among them), fails slack, clocks (port skew) and electrical (data slew), levels open | bank-eco-16, frontend-eco-1, top-eco-17 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
 commit 84f485c passed on this machine in 31 minutes. The later commits
