@@ -27,8 +27,9 @@ top-eco-17         84f485c   the ECO stage again: fillers removed before the est
                              late clock upsizing                                             hold +0.93 ps at FF, no clock pin over
                                                                                              59 ps; sign-off fails slack, clocks and
                                                                                              electrical (section 3)
-top-eco-18         b104005   the ECO stage again: hold repaired with the slow corner          see section 3
-                             loaded
+top-eco-18         b104005   the ECO stage again: hold repaired with the slow corner          not ended; after its reroute: setup
+                             loaded                                                          -6.91 ps at SS, hold -15.64 ps at FF
+                                                                                             (section 5)
 =================  ========  ==============================================================  ==========================================
 
 2. Bank gaps
@@ -274,15 +275,27 @@ route and every later reroute converge.
 =======================
 
 - top-eco-18 (commit b104005, hold sessions with the slow corner loaded)
-  was in its reroute when this record was written; its figures are not
-  known. It makes the same clock repeaters and port-skew edits as
-  top-eco-17, so the port skew of ``u_east_port.frontend_drn_queue[10]``
-  is not expected to change: no edit after the reroute looks at port skew.
+  was in its swaps and late repair when this record was written. After its
+  reroute the stage read setup -6.91 ps at SS (-38.18 ps in top-eco-16 and
+  17, whose hold sessions had the fast corner alone), hold -15.64 ps at FF
+  and 4 clock pins over 59 ps at TT, before its swaps and late repair:
+
+  .. code-block:: text
+
+     eco: before, alone, setup -6.91 ps at slow, hold -4.11 ps at slow
+     eco: before, alone, hold -15.64 ps at fast
+     eco: before, alone, hold -6.91 ps at typical, 4 clock pins over 59 ps at typical
+
+  Its outcome and sign-off are not known. It makes the same clock
+  repeaters and port-skew edits as top-eco-17, so the port skew of
+  ``u_east_port.frontend_drn_queue[10]`` is not expected to change: no edit
+  after the reroute looks at port skew.
 - bank-evict-4, ``make signoff-bank-eco`` on the final database of
   bank-eco-16 (commit 84f485c), had added the revision's 231 cells (196 of
   the pick, 32 stamp buffers, 3 restored), moved none and routed 300 nets
-  again, and its reroute stood at 47 markers after its sixth iteration
-  when this record was written. Its sign-off has not run.
+  again; its reroute ended with no marker and no antenna violation, and its
+  swap stage was running when this record was written. Its sign-off has
+  not run.
 - Neither partition was built again, so the partitions' views are those of
   bank-eco-16 and frontend-eco-1 in every top run of this record, and no
   top run of this record is on partitions that pass their own sign-off.

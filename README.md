@@ -66,8 +66,8 @@ signed off on those partitions at commit 065eb28 (record
   passes the routing check: the gaps between the banks carry a placement
   blockage and no rows below the routing blockages, so the tree builder
   keeps its buffers out (top-eco-14 had 8 clock shorts there). It passes
-  hold at every corner, clock slew, IR drop, LVS, equivalence, gate-level
-  simulation and the bench. It fails setup at SS (-76.18 ps on
+  hold at every corner, clock slew, IR drop, DRC, LVS, equivalence,
+  gate-level simulation, the bench and the mutants. It fails setup at SS (-76.18 ps on
   `lkp_tag[12]`, where the ECO stage's late hold repair, run with the fast
   corner alone, put two delay cells on a long net), data slew on 55 pins
   behind those cells, and the port skew of one east port register (87.6 ps
@@ -230,8 +230,10 @@ Open:
   55 pins and the port skew of one register (87.6 ps against 50). The first
   two come from two delay cells that the ECO stage's late hold repair put
   on `lkp_tag[12]` with the fast corner alone loaded; hold repair sessions
-  now load the slow corner too (commit b104005), and the run at that commit
-  (top-eco-18) had not ended when this file was written. The port register
+  now load the slow corner too (commit b104005); the run at that commit
+  (top-eco-18) read -6.91 ps of setup at SS after its reroute, before its
+  swaps (-38.18 ps in top-eco-17), and had not ended when this file was
+  written. The port register
   `u_east_port.frontend_drn_queue[10]` lies 87.6 ps past the mean after the
   reroute moved its leaf's wire, and no edit after the reroute looks at
   port skew.
@@ -272,8 +274,8 @@ Open:
   they do alone, and the top's clock +0.93 ps of hold at FF.
 - The eviction revision: the routed revision has not reached its final
   stage (bank-evict-4, `make signoff-bank-eco` on the final database of
-  bank-eco-16, was still in its detailed route, at 47 markers, when this
-  file was written), so its layout and timing checks, its cell goal and its scan shift
+  bank-eco-16, added 231 cells and moved none, and its reroute ended with
+  no marker; its swap stage was running when this file was written), so its layout and timing checks, its cell goal and its scan shift
   check have not run on it, and SIGNOFF PASS is not reached. The pick
   synthesized alone reaches `install_mask` from a stamp in 220.7 ps at SS
   with 196 cells (`make bank-eco-pick`), and the changed decision alone
