@@ -27,9 +27,9 @@ top-eco-17         84f485c   the ECO stage again: fillers removed before the est
                              late clock upsizing                                             hold +0.93 ps at FF, no clock pin over
                                                                                              59 ps; sign-off fails slack, clocks and
                                                                                              electrical (section 3)
-top-eco-18         b104005   the ECO stage again: hold repaired with the slow corner          not ended; after its reroute: setup
-                             loaded                                                          -6.91 ps at SS, hold -15.64 ps at FF
-                                                                                             (section 5)
+top-eco-18         b104005   the ECO stage again: hold repaired with the slow corner          after the ECO stage: setup +18.99 ps at
+                             loaded                                                          SS, hold +8.93 ps at FF, no clock pin
+                                                                                             over 59 ps (section 3.3)
 =================  ========  ==============================================================  ==========================================
 
 2. Bank gaps
@@ -186,6 +186,36 @@ Flat timing on top-eco-17 with bank-eco-16 and frontend-eco-1
 The frontend's dec_tag outputs into the east port, 2.84 ps short in
 top-eco-14, now hold with 30 ps to spare: the top repairs hold to 12 ps.
 
+3.3 top-eco-18
+--------------
+
+top-eco-18 ran the stage at commit b104005 on the same routed database, with
+every hold session loading the slow corner beside its own. After its reroute
+the stage read setup -6.91 ps at SS (-38.18 ps in top-eco-16 and 17), and
+after its swaps and late repair (the leaf ``clkbuf_leaf_89_clk_regs`` again
+upsized to BUFx16f, 36 hold buffers):
+
+.. code-block:: text
+
+   eco: before, alone, setup -6.91 ps at slow, hold -4.11 ps at slow
+   eco: before, alone, hold -15.64 ps at fast
+   eco: before, alone, hold -6.91 ps at typical, 4 clock pins over 59 ps at typical
+   eco: after, alone, setup 18.99 ps at slow, hold 20.97 ps at slow
+   eco: after, alone, hold 8.93 ps at fast
+   eco: after, alone, hold 19.38 ps at typical, 0 clock pins over 59 ps at typical
+
+Flat timing on top-eco-18 with bank-eco-16 and frontend-eco-1
+(``make check-flat-timing-fast`` and ``-slow``):
+
+.. code-block:: text
+
+   setup at slow: u_bank0 to 3 +22.18 ps, u_frontend -36.38 ps, clk +18.99 ps, aclk +278.74 ps
+   hold at fast:  u_bank0 to 3 +1.11 ps,  u_frontend -20.15 ps, clk +7.02 ps, aclk +14.88 ps
+   worst across a boundary: hold u_bank1 to top +7.0 ps, setup top to u_bank0 +71.5 ps
+
+Only the frontend's own misses fail it. The top's own hold reads 1.9 ps
+worse flat than in the stage's own timing on the views.
+
 4. Frontend ECO stage with estimates
 ====================================
 
@@ -274,22 +304,8 @@ route and every later reroute converge.
 5. Not run or not ended
 =======================
 
-- top-eco-18 (commit b104005, hold sessions with the slow corner loaded)
-  was in its swaps and late repair when this record was written. After its
-  reroute the stage read setup -6.91 ps at SS (-38.18 ps in top-eco-16 and
-  17, whose hold sessions had the fast corner alone), hold -15.64 ps at FF
-  and 4 clock pins over 59 ps at TT, before its swaps and late repair:
-
-  .. code-block:: text
-
-     eco: before, alone, setup -6.91 ps at slow, hold -4.11 ps at slow
-     eco: before, alone, hold -15.64 ps at fast
-     eco: before, alone, hold -6.91 ps at typical, 4 clock pins over 59 ps at typical
-
-  Its outcome and sign-off are not known. It makes the same clock
-  repeaters and port-skew edits as top-eco-17, so the port skew of
-  ``u_east_port.frontend_drn_queue[10]`` is not expected to change: no edit
-  after the reroute looks at port skew.
+- The sign-off of top-eco-18 (section 3.3) had not ended when this record
+  was written.
 - bank-evict-4, ``make signoff-bank-eco`` on the final database of
   bank-eco-16 (commit 84f485c), had added the revision's 231 cells (196 of
   the pick, 32 stamp buffers, 3 restored), moved none and routed 300 nets

@@ -230,10 +230,11 @@ Open:
   55 pins and the port skew of one register (87.6 ps against 50). The first
   two come from two delay cells that the ECO stage's late hold repair put
   on `lkp_tag[12]` with the fast corner alone loaded; hold repair sessions
-  now load the slow corner too (commit b104005); the run at that commit
-  (top-eco-18) read -6.91 ps of setup at SS after its reroute, before its
-  swaps (-38.18 ps in top-eco-17), and had not ended when this file was
-  written. The port register
+  now load the slow corner too (commit b104005): the run at that commit
+  (top-eco-18, same routed database) ends its ECO stage at +18.99 ps of
+  setup at SS, +8.93 ps of hold at FF and no clock pin over 59 ps, and flat
+  timing on it fails only on the frontend's own misses. Its sign-off had
+  not ended when this file was written. The port register
   `u_east_port.frontend_drn_queue[10]` lies 87.6 ps past the mean after the
   reroute moved its leaf's wire, and no edit after the reroute looks at
   port skew.
