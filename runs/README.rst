@@ -130,6 +130,7 @@ frontend-eco-4    frontend  ECO stage, stopped in its reroute        not kept   
 frontend-eco-5    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         49       not kept  not kept
 top-eco-16        top       ECO stage, failed in late repair         -38.18 est.  not kept     -4.67 est.   211       0        not kept  not kept
 top-eco-17        top       GDS, sign-off (slack, slew, skew fail)   -76.18       -117.3       met          211       0        not kept  not kept
+bank-evict-4      bank_eco  GDS, sign-off (slack, clocks, slew)      -443.22      -49,640      -0.51        0         0        not kept  not kept
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at
@@ -183,7 +184,7 @@ Second Pass                         bank-route-4, frontend-route-4, top-trial-6,
 Threshold-Swap ECO Stage            bank-eco-11 and 12, top-cts-8 and 9, top-route-8 and 9, top-eco-10
 Top ECO Edits and Timing Order      top-eco-11 to 13
 Re-outline and Hold at Its Causes   bank-cts-7 to bank-cts-12, frontend-cts-3 to frontend-route-7, top-trial-7
-Bank Eviction Revision              bank-evict-1 to 3
+Bank Eviction Revision              bank-evict-1 to 4
 Clean Build at the New Outlines     bank-route-8, bank-eco-15 and 16, frontend-route-8, frontend-eco-1, top-trial-8, top-route-10
 ECO Repair and the Top              top-trial-9, bank-eco-17 to 19, frontend-eco-2 and 3, top-eco-14
 Bank Gaps and Repair Estimates      top-eco-15 to 17, frontend-eco-4 and 5

@@ -47,6 +47,8 @@ Run           Start database                                  Result
 bank-evict-1  placed bank of commit 61dad45, edit only        213 cells added, 0 moved, largest move 19.0 um
 bank-evict-2  tree-step bank of the release build, edit only  213 cells added, 0 moved, largest move 18.6 um
 bank-evict-3  routed bank of the release build, whole stage   in detailed routing, see section 4
+bank-evict-4  final database of bank-eco-16, whole stage,     sign-off fails slack, clocks and electrical,
+              sign-off                                        see section 5
 ============  ==============================================  ================================================
 
 The edit gives the same figures on every start database:
@@ -172,15 +174,75 @@ arrival of the stamps (or its compares mapped by hand) and sized after
 placement, and the base must keep the specification's margins on the row
 words.
 
-5. Open
+5. Routed revision on bank-eco-16 (bank-evict-4)
+================================================
+
+bank-evict-4 ran ``make signoff-bank-eco`` at commit 84f485c with
+``REVISION_BASE`` set to the build that holds bank-eco-16 and
+``REVISION_INPUT`` to bank-eco-16's final database (its ECO stage's
+database had since been overwritten by bank-eco-17 in that build). The
+edit gave:
+
+.. code-block:: text
+
+   eco: 231 cells added (196 of the pick, 32 stamp buffers, 3 restored), 0 cells moved,
+     300 nets to route
+
+The reroute ended with no marker after the router stopped once on the
+known pin without an access point, and the swap stage then read:
+
+.. code-block:: text
+
+   eco: before, setup -588.61 ps at slow, hold -0.44 ps at fast
+   eco: after, setup -443.22 ps at slow, hold -0.44 ps at fast
+   eco: swapped  d_write          setup   -443.2 ps at slow, hold      3.8 ps at fast
+   eco: swapped  d_hit_mask       setup   -373.2 ps at slow, hold     75.7 ps at fast
+   eco: swapped  d_response       setup   -249.6 ps at slow, hold      7.2 ps at fast
+   eco: swapped  d_post           setup    -63.9 ps at slow, hold     76.7 ps at fast
+   eco: swapped  d_credit         setup    -55.5 ps at slow, hold     79.3 ps at fast
+
+``signoff run signoff/bank_eco.toml`` (by ``make signoff-bank-eco``, without
+``--record``) on its final database:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 44 pins over; worst _25635_/B 0.5378 ns (at most 0.32), place4363/A 0.5374 ns (at most 0.32)
+   FAIL  slack        32 of 36 items passed
+           fail setup/func/SS: -0.44322 ns (at least 0), u_request.s_view[224]$_SDFF_PP1_/QN to u_decision.d_write[70]$_DFF_P_/D; 215 of 9824 endpoints miss, by 49.64 ns in all
+           fail setup/func/TT: -0.080235 ns (at least 0), u_request.s_view[224]$_SDFF_PP1_/QN to u_decision.d_write[32]$_DFF_P_/D; 63 of 9824 endpoints miss, by 3.277 ns in all
+           fail hold/func/FF: -0.000505 ns (at least 0), u_decision.d_write[176]$_DFF_P_/QN to u_decision.d_write[239]$_DFF_P_/SI; 2 of 9824 endpoints miss, by 0.000949 ns in all
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 63.623 ps (at most 60), u_request.s_request[111]$_DFF_P_/CLK; 10 of 4520 pins over
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+           error run: runs/signoff.csv has no row for bank_eco: run once with --record, and commit it
+   SIGNOFF FAIL bank_eco (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+Its figures: 231 cells added, 0 removed, 0 moved, 321 resized (threshold
+swaps of the swap stage, which keep each cell's place); setup -443.2 ps at
+SS and -80.2 ps at TT, hold -0.5 ps at FF on a shift path between two
+``d_write`` registers. The revision is proved equal to the patched RTL
+(equiv, rtl), keeps the base's pins, outline, macros, placement and clock
+tree (frozen), routes without DRC markers and passes the bench and
+gate-level simulation on the patched sources. The setup miss is the
+decision margin that the base lacks (its routed timestamp words keep
++125.7 ps against the 298.9 ps that the changed decision adds when
+synthesized alone); the routed pick takes about 570 ps more on
+``d_write``, against the estimate of about 330 ps in section 4. The clock
+slew miss is the base's own (bank-eco-16, 9 pins at 63.5 ps). The data
+slew misses are new nets of the pick.
+
+6. Open
 =======
 
-SIGNOFF PASS is not reached. No final database of the revision exists yet,
-so the checks of the layout and of timing (routing, antenna, drc, lvs,
-grid, macros, ir, power, parasitics, corners, slack, clocks, electrical,
-sdc, constrained, exceptions), the goal on the cells added and moved, and
-the scan shift check of the revision (``make check-scan-shift-bank-eco``)
-were not run on it. Slack is expected to fail on the row words, by about
-200 ps from the estimate of section 4. The revision has not yet been run
-from the base's database after its swap stage, which is the stage's default
-start.
+SIGNOFF PASS is not reached: slack, clocks and electrical fail on
+bank-evict-4 (section 5). The scan shift check of the revision (``make
+check-scan-shift-bank-eco``) was not run on it.

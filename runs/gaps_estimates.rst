@@ -307,11 +307,8 @@ route and every later reroute converge.
 - The sign-off of top-eco-18 (section 3.3) had not ended when this record
   was written.
 - bank-evict-4, ``make signoff-bank-eco`` on the final database of
-  bank-eco-16 (commit 84f485c), had added the revision's 231 cells (196 of
-  the pick, 32 stamp buffers, 3 restored), moved none and routed 300 nets
-  again; its reroute ended with no marker and no antenna violation, and its
-  swap stage was running when this record was written. Its sign-off has
-  not run.
+  bank-eco-16 (commit 84f485c), is described in Bank Eviction Revision,
+  section 5.
 - Neither partition was built again, so the partitions' views are those of
   bank-eco-16 and frontend-eco-1 in every top run of this record, and no
   top run of this record is on partitions that pass their own sign-off.

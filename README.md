@@ -78,8 +78,9 @@ signed off on those partitions at commit 065eb28 (record
 - The eviction revision is a stage of its own (`make bank-eco-revision`,
   record `runs/bank_eco_revision.rst`). Its pick was reworked into compare
   trees of library cells (`flow/bank_eco/`), and the changed decision
-  alone adds 278.9 ps to the timestamp words (299.6 ps before). It has not
-  been routed to the end on the present base.
+  alone adds 278.9 ps to the timestamp words (299.6 ps before). Routed on
+  bank-eco-16 (bank-evict-4) it adds 231 cells, moves none and passes every
+  layout check, but misses setup by 443.2 ps at SS on `d_write`.
 
 ## RTL freeze
 
@@ -116,7 +117,7 @@ c57b3b7), and the top's from the sign-off run of top-eco-17 (commits
 | Top global route | no overflow | CUGR 211 wire overflow in its own count (fail; 232 in top-eco-14); the router ends with 19 markers at pass 24 and the ECO stage's reroute with none; routing check passes | top-eco-15 and 17 |
 | Hold buffers in the bank's tree step | (cause of area and hold risk) | 1,167 (6,808 in bank-cts-6) | bank-route-8 |
 | Decision margin for the revision (specification, section 12) | the pick's rise plus 20 ps on each decision group | 8 of 9 groups met; timestamp words +125.7 ps against 298.9 ps (fail) | bank-eco-16 (`make check-decision-margin` at commit f8ba22b) |
-| Revision cells added plus moved | at most 250 a bank | 213 added, 0 moved | bank-evict-2 (edit only) |
+| Revision cells added plus moved | at most 250 a bank | 231 added, 0 moved (sign-off goal passes) | bank-evict-4 |
 | Lookups per 1,000 cycles | at least 950 | 1,000 | bench run `workload` |
 | Inserts per 1,000 cycles | at least 250 | 250 (1,000 in a burst of inserts beside a lookup every cycle) | bench runs `workload`, `insert_burst` |
 | Lookup latency | at most 14 cycles | 10 cycles | bench run `workload` |
@@ -273,11 +274,14 @@ Open:
   frontend's own setup (-36.38 ps) and hold (-20.15 ps) misses and on the
   top's own setup miss (-76.2 ps). The banks read +22.18 ps and +1.11 ps as
   they do alone, and the top's clock +0.93 ps of hold at FF.
-- The eviction revision: the routed revision has not reached its final
-  stage (bank-evict-4, `make signoff-bank-eco` on the final database of
-  bank-eco-16, added 231 cells and moved none, and its reroute ended with
-  no marker; its swap stage was running when this file was written), so its layout and timing checks, its cell goal and its scan shift
-  check have not run on it, and SIGNOFF PASS is not reached. The pick
+- The eviction revision is not signed off. bank-evict-4 (`make
+  signoff-bank-eco` on the final database of bank-eco-16, commit 84f485c)
+  added 231 cells and moved none, routed without markers and passes frozen,
+  equiv, rtl, routing, DRC, LVS, bench, gate-level simulation, mutants and
+  the cell goal, but fails setup (-443.2 ps at SS on `d_write`, the base's
+  missing decision margin), the base's clock pin slew (63.6 ps) and data
+  slew on 44 pins (record `runs/bank_eco_revision.rst`, section 5). Its
+  scan shift check has not run on it. The pick
   synthesized alone reaches `install_mask` from a stamp in 220.7 ps at SS
   with 196 cells (`make bank-eco-pick`), and the changed decision alone
   adds 278.9 ps to the timestamp words, against which the routed base of
