@@ -237,8 +237,9 @@ decision margin that the base lacks (its routed timestamp words keep
 +125.7 ps against the 298.9 ps that the changed decision adds when
 synthesized alone); the routed pick takes about 570 ps more on
 ``d_write``, against the estimate of about 330 ps in section 4. The clock
-slew miss is the base's own (bank-eco-16, 9 pins at 63.5 ps). The data
-slew misses are new nets of the pick.
+slew miss is the base's own (bank-eco-16, 9 pins at 63.5 ps). The base
+had no data pin over 320 ps, so the data slew misses come with the edit;
+which nets carry them was not traced.
 
 6. Open
 =======
