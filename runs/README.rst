@@ -130,6 +130,7 @@ frontend-eco-4    frontend  ECO stage, stopped in its reroute        not kept   
 frontend-eco-5    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         49       not kept  not kept
 top-eco-16        top       ECO stage, failed in late repair         -38.18 est.  not kept     -4.67 est.   211       0        not kept  not kept
 top-eco-17        top       GDS, sign-off (slack, slew, skew fail)   -76.18       -117.3       met          211       0        not kept  not kept
+top-eco-18        top       GDS, sign-off (slew, port skew fail)     +18.99       0.00         +8.93        211       0        not kept  not kept
 bank-evict-4      bank_eco  GDS, sign-off (slack, clocks, slew)      -443.22      -49,640      -0.51        0         0        not kept  not kept
 ================  ========  =======================================  ===========  ===========  ===========  ========  =======  ========  ========
 
@@ -187,7 +188,7 @@ Re-outline and Hold at Its Causes   bank-cts-7 to bank-cts-12, frontend-cts-3 to
 Bank Eviction Revision              bank-evict-1 to 4
 Clean Build at the New Outlines     bank-route-8, bank-eco-15 and 16, frontend-route-8, frontend-eco-1, top-trial-8, top-route-10
 ECO Repair and the Top              top-trial-9, bank-eco-17 to 19, frontend-eco-2 and 3, top-eco-14
-Bank Gaps and Repair Estimates      top-eco-15 to 17, frontend-eco-4 and 5
+Bank Gaps and Repair Estimates      top-eco-15 to 18, frontend-eco-4 and 5
 ==================================  ===============================================
 
 3. Open
@@ -201,7 +202,7 @@ misses setup by 35.8 ps, hold by 20.2 ps and data slew on 44 pins. The top
 (top-eco-14) met timing, clocks and IR drop on those views and failed the
 routing check on 8 shorts into the route blockages over a bank channel. With
 the bank gaps under placement blockages the top's routing check passes
-(top-eco-15 and 17), but top-eco-17 fails setup (-76.18 ps), data slew and
-the port skew of one register after its ECO stage (Bank Gaps and Repair
-Estimates). The frontend's ECO stage with estimates has not got through its
+(top-eco-15, 17 and 18), and top-eco-18 meets setup and hold again, but
+fails data slew and the port skew of one register after its ECO stage
+(Bank Gaps and Repair Estimates). The frontend's ECO stage with estimates has not got through its
 reroute (frontend-eco-4 and 5).

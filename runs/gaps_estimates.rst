@@ -216,6 +216,31 @@ Flat timing on top-eco-18 with bank-eco-16 and frontend-eco-1
 Only the frontend's own misses fail it. The top's own hold reads 1.9 ps
 worse flat than in the stage's own timing on the views.
 
+``signoff run signoff/top.toml -j 8 --record`` on top-eco-18:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 33 pins over; worst clkbuf_port_0/A 0.4102 ns (at most 0.32), input227/A 0.3753 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk: 0.11125 ns (at most 0.05), u_east_port.frontend_drn_queue[10]$_DFF_P_/CLK at 0.8005, mean 0.6893; 1 of 609 port registers over
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 1715 s
+   SIGNOFF FAIL top (not signed off): 26 passed; failed: clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +18.99 ps at SS, hold +8.93 ps at FF, +20.97 ps at SS and +19.38 ps
+at TT. ``clkbuf_port_0`` is the clock buffer of one port register that lay
+100.3 ps late, which the stage feeds from a copy of the tree buffer beside
+``clkbuf_leaf_107_clk_regs`` (``eco_clock_0``); its input reads 410.2 ps of
+slew after the reroute. The east port register ``frontend_drn_queue[10]``
+lies 111.3 ps past the mean (87.6 ps in top-eco-17, met in top-eco-14). No
+edit after the reroute looks at port skew or at the slew of that feed; the
+next step is to judge both again in the late repair. The top rows of
+``runs/signoff.csv`` come from this run.
+
 4. Frontend ECO stage with estimates
 ====================================
 
@@ -304,8 +329,6 @@ route and every later reroute converge.
 5. Not run or not ended
 =======================
 
-- The sign-off of top-eco-18 (section 3.3) had not ended when this record
-  was written.
 - bank-evict-4, ``make signoff-bank-eco`` on the final database of
   bank-eco-16 (commit 84f485c), is described in Bank Eviction Revision,
   section 5.

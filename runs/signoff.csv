@@ -65,16 +65,16 @@ top,bench_sustained_inserts_per_kcycle,1000
 top,bench_sustained_lookups_per_kcycle,1000
 top,bench_workload_end_ns,5592
 top,bench_workload_start_ns,1592
-top,cell_area_um2,1879.62
+top,cell_area_um2,1880.69
 top,core_area_um2,89474.4
 top,die_area_um2,91167.2
 top,excepted_endpoints,8
 top,exceptions,10
-top,hold_slack_ns,0.000935
+top,hold_slack_ns,0.008926
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,185.347
-top,setup_slack_ns,-0.076179
+top,power_mw,185.355
+top,setup_slack_ns,0.018991
 top,synth_cells,7966
 top,timed_endpoints,10136
-top,wire_length_um,292027
+top,wire_length_um,292135

@@ -9,7 +9,7 @@ four-way buckets, each bank with an 8-entry stash and six SRAM macros. The
 design is SystemVerilog for ASAP7 at 1.0 GHz and is built as three levels: a
 bank partition placed four times, a frontend partition, and the top.
 
-![Top at the new outlines, routed (run top-eco-17, not signed off): four banks along the south with no cell in the gaps between them, the frontend above them, M2 to M7](runs/top_gaps_routed.png)
+![Top at the new outlines, routed (run top-eco-18, not signed off): four banks along the south with no cell in the gaps between them, the frontend above them, M2 to M7](runs/top_gaps_routed.png)
 
 ## Status
 
@@ -61,20 +61,18 @@ signed off on those partitions at commit 065eb28 (record
   reroute, which stalled at 76 and 49 markers in one region among the
   pending buffer's entries (x = 75 to 111 um), where frontend-route-8 also
   kept its 18 markers. Its timing after such a reroute is not known.
-- The top (top-eco-17, commit 84f485c for its ECO stage, 1acbbe0 for its
-  floorplan to route, on the views of bank-eco-16 and frontend-eco-1) now
-  passes the routing check: the gaps between the banks carry a placement
-  blockage and no rows below the routing blockages, so the tree builder
-  keeps its buffers out (top-eco-14 had 8 clock shorts there). It passes
-  hold at every corner, clock slew, IR drop, DRC, LVS, equivalence,
-  gate-level simulation, the bench and the mutants. It fails setup at SS (-76.18 ps on
-  `lkp_tag[12]`, where the ECO stage's late hold repair, run with the fast
-  corner alone, put two delay cells on a long net), data slew on 55 pins
-  behind those cells, and the port skew of one east port register (87.6 ps
-  against 50). top-eco-14 (commit 065eb28) met setup (+14.54 ps), hold,
-  clocks and IR drop on the same views and failed only routing and levels.
-  The hold sessions now load the slow corner too (commit b104005); that run
-  (top-eco-18) had not ended when this file was written.
+- The top (top-eco-18, commit b104005 for its ECO stage, 1acbbe0 for its
+  floorplan to route, on the views of bank-eco-16 and frontend-eco-1)
+  passes 26 groups of sign-off, slack among them: setup +18.99 ps at SS,
+  hold +8.93 ps at FF, and routing, DRC, LVS, IR drop, equivalence,
+  gate-level simulation, the bench and the mutants. The gaps between the
+  banks now carry a placement blockage and no rows below the routing
+  blockages, so the tree builder keeps its buffers out (top-eco-14 had 8
+  clock shorts there). It fails the port skew of one east port register
+  (111.3 ps against 50) and data slew on 33 pins (worst 410.2 ps at the
+  input of a port register's clock buffer that the ECO stage feeds anew),
+  and its levels check is open while the partitions fail. Flat timing on
+  it fails only on the frontend's own misses.
 - The eviction revision is a stage of its own (`make bank-eco-revision`,
   record `runs/bank_eco_revision.rst`). Its pick was reworked into compare
   trees of library cells (`flow/bank_eco/`), and the changed decision
@@ -100,20 +98,20 @@ from the runs named, which are not signed off. Timing is sign-off's, at SS
 for setup and at every corner for hold, with typical-only SRAM timing
 derated by 10%. The bank's and the frontend's rows of `runs/signoff.csv`
 come from the sign-off runs of bank-eco-16 and frontend-eco-1 (commit
-c57b3b7), and the top's from the sign-off run of top-eco-17 (commits
-1acbbe0 and 84f485c, see Status).
+c57b3b7), and the top's from the sign-off run of top-eco-18 (commits
+1acbbe0 and b104005, see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank +22.18 ps; frontend -35.76 ps (fail, 22 endpoints); top -76.18 ps (fail, 3 endpoints; +14.54 ps in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-17 (`signoff run`) |
-| Hold slack, every corner | slack >= 0 | bank +1.11 ps; frontend -20.16 ps at FF (fail, 2 endpoints); top +0.94 ps at FF (+4.52 ps in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-17 |
-| Data slew | sign-off's bar (320 ps) | bank: no pin over; frontend 424 ps, 44 pins (fail); top 384 ps, 55 pins behind two delay cells of the late hold repair (fail; none over in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-17 |
-| Clock pin slew at TT | at most 60 ps | bank 63.5 ps on 9 of 4,520 pins (fail); frontend and top: no pin over | bank-eco-16, frontend-eco-1, top-eco-17 |
-| Port skew of the top at SS | at most 50 ps | 87.6 ps on 1 of 609 port registers (fail; met in top-eco-14) | top-eco-17 |
-| IR drop of the top | at most 1% | met (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-17 |
+| Setup slack at SS | slack >= 0 | bank +22.18 ps; frontend -35.76 ps (fail, 22 endpoints); top +18.99 ps | bank-eco-16, frontend-eco-1, top-eco-18 (`signoff run`) |
+| Hold slack, every corner | slack >= 0 | bank +1.11 ps; frontend -20.16 ps at FF (fail, 2 endpoints); top +8.93 ps at FF | bank-eco-16, frontend-eco-1, top-eco-18 |
+| Data slew | sign-off's bar (320 ps) | bank: no pin over; frontend 424 ps, 44 pins (fail); top 410.2 ps, 33 pins (fail; none over in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-18 |
+| Clock pin slew at TT | at most 60 ps | bank 63.5 ps on 9 of 4,520 pins (fail); frontend and top: no pin over | bank-eco-16, frontend-eco-1, top-eco-18 |
+| Port skew of the top at SS | at most 50 ps | 111.3 ps on 1 of 609 port registers (fail; met in top-eco-14) | top-eco-18 |
+| IR drop of the top | at most 1% | met (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-18 |
 | Utilization (plan formula) | bank 56%, frontend 62% | bank 58.7%, frontend 62.6%, routed | bank-eco-16, frontend-eco-1 |
 | Outline (locked goals) | bank at most 15,400 um2, frontend at most 6,970 um2 | bank 14,499.9 um2, frontend 6,925.7 um2 | bank-eco-16, frontend-eco-1 |
-| Channels between partitions | at most 10 um | 5.92 um between banks, 9.858 um below the frontend | top-eco-17 |
+| Channels between partitions | at most 10 um | 5.92 um between banks, 9.858 um below the frontend | top-eco-18 |
 | Top global route | no overflow | CUGR 211 wire overflow in its own count (fail; 232 in top-eco-14); the router ends with 19 markers at pass 24 and the ECO stage's reroute with none; routing check passes | top-eco-15 and 17 |
 | Hold buffers in the bank's tree step | (cause of area and hold risk) | 1,167 (6,808 in bank-cts-6) | bank-route-8 |
 | Decision margin for the revision (specification, section 12) | the pick's rise plus 20 ps on each decision group | 8 of 9 groups met; timestamp words +125.7 ps against 298.9 ps (fail) | bank-eco-16 (`make check-decision-margin` at commit f8ba22b) |
@@ -126,7 +124,7 @@ c57b3b7), and the top's from the sign-off run of top-eco-17 (commits
 | Top cells of its own | about 10,000 (locked ceiling 20,000) | 7,966 after synthesis | top-eco-14 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; revision 29 of 30, 19 of 20; bank's own draw passes | `make ci-function` and the revision's draw at commit c22a697; bank-eco-16 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: 25 groups pass (routing, DRC, LVS, IR drop, equivalence, gate-level simulation, bench, mutants among them), fails slack, clocks (port skew) and electrical (data slew), levels open | bank-eco-16, frontend-eco-1, top-eco-17 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: 26 groups pass (slack, routing, DRC, LVS, IR drop, equivalence, gate-level simulation, bench, mutants among them), fails clocks (port skew of one register) and electrical (data slew), levels open | bank-eco-16, frontend-eco-1, top-eco-18 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
 commit 84f485c passed on this machine in 31 minutes. The later commits
@@ -189,7 +187,7 @@ Closed:
   and IR drop at sign-off, and passed LVS, equivalence, gate-level
   simulation and the bench. Its rows now stop 1.35 um from the partitions,
   which took the drop on VDD from 24.0% (top-trial-9) to within 1%.
-- The top's routing check passes (top-eco-15 alone, and top-eco-17 in a
+- The top's routing check passes (top-eco-15 alone, top-eco-17 and 18 in
   whole sign-off run): the gaps between the banks carry a hard placement
   blockage up to the routing blockages' height and no rows under it, so the
   tree builder and the placer keep every cell out (`flow/top/floorplan.tcl`).
@@ -202,9 +200,12 @@ Closed:
   top-eco-17), and the fillers are removed before the estimate (EST-0104
   in top-eco-16).
 - Flat timing across the levels holds every path across a partition
-  boundary at FF by at least 6.3 ps (top-eco-17); the frontend's dec_tag
-  outputs into the east port, 2.84 ps short in top-eco-14, hold by 30.0 ps
-  since the top repairs hold to 12 ps.
+  boundary at FF by at least 6.3 ps (top-eco-17) and 7.0 ps (top-eco-18);
+  the frontend's dec_tag outputs into the east port, 2.84 ps short in
+  top-eco-14, hold by 30.0 ps since the top repairs hold to 12 ps.
+- The top meets setup (+18.99 ps) and hold (+8.93 ps at FF) at sign-off
+  again after its ECO stage (top-eco-18), whose hold sessions now load the
+  slow corner beside their own.
 - The eviction revision as a stage of its own (`flow/bank_eco/`,
   `signoff/bank_eco.toml`): 213 cells added and none moved, proved equal
   to the patched RTL on the edited placed and tree-step banks.
@@ -227,18 +228,14 @@ Open:
   thread, and both were stopped by hand. That region (x = 75 to 111 um,
   y = 11 to 18 um) also holds the 18 markers of frontend-route-8; the next
   attempt is less cell density there, which needs the frontend to be placed
-  again. The top (top-eco-17) fails setup at SS by 76.18 ps, data slew on
-  55 pins and the port skew of one register (87.6 ps against 50). The first
-  two come from two delay cells that the ECO stage's late hold repair put
-  on `lkp_tag[12]` with the fast corner alone loaded; hold repair sessions
-  now load the slow corner too (commit b104005): the run at that commit
-  (top-eco-18, same routed database) ends its ECO stage at +18.99 ps of
-  setup at SS, +8.93 ps of hold at FF and no clock pin over 59 ps, and flat
-  timing on it fails only on the frontend's own misses. Its sign-off had
-  not ended when this file was written. The port register
-  `u_east_port.frontend_drn_queue[10]` lies 87.6 ps past the mean after the
-  reroute moved its leaf's wire, and no edit after the reroute looks at
-  port skew.
+  again. The top (top-eco-18) fails the port skew of
+  `u_east_port.frontend_drn_queue[10]` (111.3 ps past the mean, 87.6 ps in
+  top-eco-17), which the reroute moves after the stage's port skew edits,
+  and data slew on 33 pins, the worst at the input of the clock buffer of
+  one late port register that the stage feeds anew (`eco_clock_0`); no edit
+  after the reroute looks at port skew or at that feed. top-eco-17, whose
+  late hold repair ran with the fast corner alone, also failed setup by
+  76.18 ps behind two delay cells on `lkp_tag[12]`.
 - The bank's clock pin slew at TT, missed by three attempts and listed
   with its best figure: 63.5 ps on 9 of 4,520 pins (bank-eco-16) against
   60 ps. Registers hung on branch nets were moved to leaves in the tree
@@ -270,10 +267,11 @@ Open:
   bank-eco-16's setup and hold and left 16 clock pins over 59 ps instead
   of 9, which is why the partitions' reroute reads none again.
 - Flat timing across the levels (`make check-flat-timing-slow` and
-  `-fast` on top-eco-17 with bank-eco-16 and frontend-eco-1) fails on the
-  frontend's own setup (-36.38 ps) and hold (-20.15 ps) misses and on the
-  top's own setup miss (-76.2 ps). The banks read +22.18 ps and +1.11 ps as
-  they do alone, and the top's clock +0.93 ps of hold at FF.
+  `-fast` on top-eco-18 with bank-eco-16 and frontend-eco-1) fails on the
+  frontend's own setup (-36.38 ps) and hold (-20.15 ps) misses only. The
+  banks read +22.18 ps and +1.11 ps as they do alone, the top +18.99 ps and
+  +7.02 ps, and every path across a partition boundary at least +7.0 ps of
+  hold.
 - The eviction revision is not signed off. bank-evict-4 (`make
   signoff-bank-eco` on the final database of bank-eco-16, commit 84f485c)
   added 231 cells and moved none, routed without markers and passes frozen,
