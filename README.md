@@ -35,7 +35,7 @@ this design:
 Every level was built again from an empty build folder at commits 22b10a8
 to c57b3b7 (record `runs/clean_build.rst`), and the top was then routed and
 signed off on those partitions at commit 065eb28 (record
-`runs/eco_repair.rst`) and again at commits 1acbbe0 to 84f485c (record
+`runs/eco_repair.rst`) and again at commits 1acbbe0 to b104005 (record
 `runs/gaps_estimates.rst`). The figures below come from those runs:
 
 - The bank (bank-eco-16, commit c57b3b7) is routed without DRC markers at
@@ -188,7 +188,7 @@ Closed:
   simulation and the bench. Its rows now stop 1.35 um from the partitions,
   which took the drop on VDD from 24.0% (top-trial-9) to within 1%.
 - The top's routing check passes (top-eco-15 alone, top-eco-17 and 18 in
-  whole sign-off run): the gaps between the banks carry a hard placement
+  whole sign-off runs): the gaps between the banks carry a hard placement
   blockage up to the routing blockages' height and no rows under it, so the
   tree builder and the placer keep every cell out (`flow/top/floorplan.tcl`).
 - The ECO stage's repairs see placement estimates for the nets that they
