@@ -241,6 +241,14 @@ slew miss is the base's own (bank-eco-16, 9 pins at 63.5 ps). The base
 had no data pin over 320 ps, so the data slew misses come with the edit;
 which nets carry them was not traced.
 
+The run was repeated with ``--record`` (``signoff run
+signoff/bank_eco.toml -j 4 --record``) on the same database, which wrote
+the revision's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bank_eco (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
 6. Open
 =======
 

@@ -25,6 +25,33 @@ bank,setup_slack_ns,0.022181
 bank,synth_cells,23154
 bank,timed_endpoints,19832
 bank,wire_length_um,289418
+bank_eco,bench_burst_inserts_per_kcycle,1000
+bank_eco,bench_burst_lookups_per_kcycle,1000
+bank_eco,bench_cycles,11519
+bank_eco,bench_inserts_per_kcycle,250
+bank_eco,bench_lookup_latency_cycles,10
+bank_eco,bench_lookups_per_kcycle,1000
+bank_eco,bench_mixed_inserts_per_kcycle,826
+bank_eco,bench_mixed_lookups_per_kcycle,1000
+bank_eco,bench_one_bank_inserts_per_kcycle,383
+bank_eco,bench_one_bank_lookups_per_kcycle,1000
+bank_eco,bench_sustained_inserts_per_kcycle,1000
+bank_eco,bench_sustained_lookups_per_kcycle,1000
+bank_eco,bench_workload_end_ns,5592
+bank_eco,bench_workload_start_ns,1592
+bank_eco,cell_area_um2,4036.87
+bank_eco,core_area_um2,13966.7
+bank_eco,die_area_um2,14499.9
+bank_eco,eco_cells,231
+bank_eco,excepted_endpoints,0
+bank_eco,exceptions,2
+bank_eco,hold_slack_ns,-0.000505
+bank_eco,period_ns,1
+bank_eco,power_mw,42.9877
+bank_eco,setup_slack_ns,-0.443217
+bank_eco,synth_cells,23701
+bank_eco,timed_endpoints,19832
+bank_eco,wire_length_um,299205
 frontend,bench_burst_inserts_per_kcycle,1000
 frontend,bench_burst_lookups_per_kcycle,1000
 frontend,bench_cycles,11519
