@@ -177,8 +177,9 @@ Closed:
   shifting (frontend-eco-1).
 - The ECO stage routes again when its router stops on a pin without an
   access point (DRT-1231), which stopped bank-eco-15. It can also repair
-  the routed extraction before its reroute (design, setup and hold, one
-  corner a session at the top), give far registers a clock repeater, delay
+  the routed extraction before its reroute (design and setup at SS, hold at
+  each hold corner with SS loaded beside it), give far registers a clock
+  repeater, delay
   early port registers, and repair slew and hold once more after its swaps.
   Where its edits make clock nets (the top), its reroute reads the
   constraints, so that those nets route as clocks.
