@@ -127,10 +127,8 @@ c57b3b7), and the top's from the sign-off run of top-eco-18 (commits
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: 26 groups pass (slack, routing, DRC, LVS, IR drop, equivalence, gate-level simulation, bench, mutants among them), fails clocks (port skew of one register) and electrical (data slew), levels open | bank-eco-16, frontend-eco-1, top-eco-18 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
-commit 84f485c passed on this machine in 31 minutes. The later commits
-change the ECO stage's hold sessions (which CI does not run), the pending
-list, the records and this file; sign-off's lock group passes on the
-pending list of the last commit.
+commit cc9cdcf passed on this machine in 25 minutes (and at 84f485c in
+31). The later commits change this file only.
 
 The insert figures come from `make bench` at commit e270256; the burst
 figure is the run `insert_burst`, which also runs in sign-off's bench
