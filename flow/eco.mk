@@ -43,7 +43,12 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #   ECO_LATE_REPAIR   1: repair_design and hold repair again after the
 #                     swaps, with one more reroute where they change a net
 #   ECO_REPAIR_ESTIMATE 1: the repairs see placement estimates for the nets
-#                     that they change, under the extraction of the rest
+#                     that they change, under the extraction of the rest,
+#                     with the signal wire resistance and capacitance
+#                     scaled by ECO_ESTIMATE_SCALE_R and _C
+#   ECO_PORT_NEIGHBOUR a late port register group with an ungated port
+#                     register near the mean within this (um) goes onto
+#                     that register's clock net
 eco_typical_bank  = $$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)
 # bank-eco-14 left d_post to exp_data[23] 0.94 ps short at a setup margin of
 # 15 ps, and one data pin at 363 ps of slew at SS against sign-off's 320.
@@ -83,6 +88,7 @@ eco_settings_frontend = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 
                         ECO_CORNER_SESSIONS=1 ECO_REPAIR=1 ECO_REPAIR_ESTIMATE=1 \
                         ECO_REPAIR_SETUP_MARGIN=30 ECO_REPAIR_HOLD_MARGIN=5 \
                         ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
+                        ECO_ESTIMATE_SCALE_R=2.0 ECO_ESTIMATE_SCALE_C=1.5 \
                         ECO_ROUTE_REPORT=$(BUILD)/frontend/reports/asap7/frontend/base/5_route_drc.rpt
 
 # The top's port inputs also miss hold at SS and TT, and its router can end
@@ -106,12 +112,20 @@ eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
 # the nets that it changes (ECO_REPAIR_ESTIMATE): without them the edits of
 # top-eco-15 read +15.8 ps of setup at slow before the reroute and -131.9 ps
 # after it, on the lookup port's enable nets (a repair buffer with 74 loads).
+# The estimate reads the routed slew of new nets about 1.5 times low: the
+# late repair of top-eco-18 left a 126-load net at 337 ps and a hold cell's
+# net at 374 ps that it had seen at 233 and 242 ps, so the estimate's wire
+# resistance is doubled and its capacitance taken 1.5 times (flow/common/
+# eco.tcl, edit part). Its late port register frontend_drn_queue[10] came
+# out 111.3 ps late on a copy of a tree buffer 214 um away, beside drain
+# index registers near the mean: it joins their leaf (ECO_PORT_NEIGHBOUR).
 eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_REROUTE_CLOCKS=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
                    ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
                    ECO_REPAIR=1 ECO_REPAIR_ESTIMATE=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=12 \
                    ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
                    ECO_CORNER_SESSIONS=1 ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
-                   ECO_BUFFER_LOADS=4 ECO_PORT_SKEW=40 \
+                   ECO_BUFFER_LOADS=4 ECO_PORT_SKEW=40 ECO_PORT_NEIGHBOUR=20 \
+                   ECO_ESTIMATE_SCALE_R=2.0 ECO_ESTIMATE_SCALE_C=1.5 \
                    ECO_ROUTE_REPORT=$(BUILD)/top/reports/asap7/top/base/5_route_drc.rpt
 
 steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \

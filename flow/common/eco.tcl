@@ -64,7 +64,9 @@ foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_REROUTE "" ECO_ACCESS_NETS "" ECO_LABEL after
                         ECO_CLOCK_UPSIZE 0 ECO_REPAIR 0 ECO_REPAIR_SETUP_MARGIN 0
                         ECO_REPAIR_HOLD_MARGIN 0 ECO_REPAIR_SLEW_MARGIN 0 ECO_LATE_REPAIR 0
-                        ECO_CLOCK_REPEAT 0 ECO_REROUTE_CLOCKS 0 ECO_REPAIR_ESTIMATE 0} {
+                        ECO_CLOCK_REPEAT 0 ECO_REROUTE_CLOCKS 0 ECO_REPAIR_ESTIMATE 0
+                        ECO_ESTIMATE_SCALE_R 1 ECO_ESTIMATE_SCALE_C 1 ECO_ESTIMATE_NETS ""
+                        ECO_PORT_NEIGHBOUR 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -409,6 +411,106 @@ proc clock_feed_chain {inst} {
   }
 }
 
+# 1 if no cell but a buffer or an inverter stands between net and the clock
+# source
+proc clock_ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [buffer_input_net $inst]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# With ECO_PORT_NEIGHBOUR, a late group whose registers have an ungated port
+# register within ECO_PORT_NEIGHBOUR um that lies within half the limit of
+# the mean goes onto that register's clock net, and its own buffer goes if
+# it drives nothing else. top-eco-18's east port register
+# frontend_drn_queue[10] at x = 450 um hung on a port buffer that the tree
+# step had fed from a leaf at x = 237 um; given a copy of the tree buffer
+# there it came out 111.3 ps late with 410 ps of slew at its buffer's input,
+# while the drain index registers beside it lay near the mean. Returns the
+# nets whose wires must go, or nothing where no neighbour qualifies.
+proc join_port_neighbour {leaf members routed late limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set first [sta::sta_to_db_pin [get_pins [lindex $members 0]]]
+  lassign [pin_xy $first] x y
+  if {![clock_ungated [$first getNet]]} {
+    return {}
+  }
+  set best ""
+  set best_distance 0
+  dict for {name offset} $routed {
+    if {[dict exists $late $name] || abs($offset) > $limit / 2.0} {
+      continue
+    }
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] eq $leaf ||
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [pin_xy $pin] px py
+    set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+    if {$distance > $::env(ECO_PORT_NEIGHBOUR) || ($best ne "" && $distance >= $best_distance)} {
+      continue
+    }
+    if {![clock_ungated $net]} {
+      continue
+    }
+    set best $name
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  set target [[sta::sta_to_db_pin [get_pins $best]] getNet]
+  set old [$first getNet]
+  foreach name $members {
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    $pin disconnect
+    $pin connect $target
+  }
+  set changed [list [$target getName] [$old getName]]
+  set removed ""
+  if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    set feed [buffer_input_net $leaf]
+    set removed " and [$leaf getName] removed"
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $old
+    # A repair buffer above it that now drives nothing goes too.
+    while {[llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(wire|max_length)[0-9]+$} [[$driver getInst] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set above [buffer_input_net $inst]
+      append removed ", [$inst getName] removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $feed
+      set feed $above
+    }
+    set changed [list [$target getName] [$feed getName]]
+  }
+  puts [format "eco:   %s (%d port registers, up to %.1f ps late): onto %s of %s, %.1f um away (%.1f ps)%s" \
+    [lindex $members 0] [llength $members] \
+    [tcl::mathfunc::max {*}[lmap name $members {dict get $routed $name}]] \
+    [$target getName] $best $best_distance [dict get $routed $best] $removed]
+  return $changed
+}
+
 # Port registers of clock beyond limit ps late, in groups by the clock
 # buffer that drives them. Where a repair buffer of the flow stands between
 # that buffer and the tree buffer above it, the group's buffer is fed
@@ -439,10 +541,23 @@ proc redrive_late_port_registers {clock limit} {
   }
   puts [format "eco: %d port register groups over %.0f ps late at slow" [dict size $groups] $limit]
 
+  set late {}
+  dict for {leaf_name members} $groups {
+    foreach name $members {
+      dict set late $name 1
+    }
+  }
   set changed {}
   set count 0
   dict for {leaf_name members} $groups {
     set leaf [$block findInst $leaf_name]
+    if {$::env(ECO_PORT_NEIGHBOUR) > 0} {
+      set joined [join_port_neighbour $leaf $members $routed $late $limit]
+      if {[llength $joined]} {
+        lappend changed {*}$joined
+        continue
+      }
+    }
     set chain [clock_feed_chain $leaf]
     if {[llength $chain] < 2} {
       puts "eco:   $leaf_name: no repair buffer between it and the tree; left as it is"
@@ -541,12 +656,46 @@ switch $part {
     # first: removed after the estimate, their supply pins left the supply
     # nets' parasitics invalid, and the next repair stopped on EST-0104
     # (top-eco-16, in its late repair).
+    #
+    # The estimate's signal wire resistance and capacitance are scaled by
+    # ECO_ESTIMATE_SCALE_R and _C. Routed, the nets that the late repair of
+    # top-eco-18 made read 1.45 to 1.55 times the slew that the placement
+    # estimate gave them at SS (net9248: 233 against 337 ps; a hold cell's
+    # 70 um net: 242 against 374 ps), and the wire capacitance of the 602
+    # nets that its first edits changed came out 1.22 times the estimate at
+    # the median and 1.47 at the 90th percentile. With resistance 2.0 and
+    # capacitance 1.5 times the platform's values, the estimate reads 325
+    # and 361 ps on those two nets.
+    #
+    # A session's SPEF holds no wire for a net that an earlier session made
+    # or changed, and read over the estimate it leaves such nets with no wire
+    # at all (top-eco-18: net9248 and its 126 loads at 0 fF in the hold
+    # sessions after the one that made it). The nets of the earlier sessions
+    # (ECO_ESTIMATE_NETS) are therefore estimated again after the SPEF.
     if {$::env(ECO_REPAIR_ESTIMATE)} {
+      foreach scene [sta::scenes] {
+        set resistance [expr {[est::wire_signal_resistance $scene] * $::env(ECO_ESTIMATE_SCALE_R)}]
+        set capacitance [expr {[est::wire_signal_capacitance $scene] * $::env(ECO_ESTIMATE_SCALE_C)}]
+        est::set_h_wire_signal_rc_cmd $scene $resistance $capacitance
+        est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
+      }
       estimate_parasitics -placement
       foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(ECO_FILE)
       }
-      puts "eco: placement estimates under the extraction, for the nets that the edits change"
+      set estimated 0
+      if {$::env(ECO_ESTIMATE_NETS) ne ""} {
+        source $::env(ECO_ESTIMATE_NETS)
+        foreach name $estimate {
+          set net [get_nets -quiet $name]
+          if {$net ne ""} {
+            est::estimate_parasitic_net $net
+            incr estimated
+          }
+        }
+      }
+      puts [format "eco: placement estimates (wire R x%s, C x%s) under the extraction, for the nets that the edits change and %d nets of earlier sessions" \
+        $::env(ECO_ESTIMATE_SCALE_R) $::env(ECO_ESTIMATE_SCALE_C) $estimated]
     }
     set block [ord::get_db_block]
     set masters {}
@@ -830,6 +979,10 @@ proc edit_in_sessions {input output spef repair} {
       set ::env(ECO_CLOCK_UPSIZE) 0
     }
     set ::env(ECO_OUTPUT_EDIT) [file rootname $output]_$index.odb
+    set ::env(ECO_ESTIMATE_NETS) [file rootname $output]_$index.nets.tcl
+    set out [open $::env(ECO_ESTIMATE_NETS) w]
+    puts $out [list set estimate [lsort -unique $nets]]
+    close $out
     puts "eco: edit session [incr index] at [expr {$corners eq "" ? "every corner" : $corners}]"
     run_part edit $database $spef $corners
     source $::env(ECO_TARGETS)
