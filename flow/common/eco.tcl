@@ -66,7 +66,8 @@ foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_REPAIR_HOLD_MARGIN 0 ECO_REPAIR_SLEW_MARGIN 0 ECO_LATE_REPAIR 0
                         ECO_CLOCK_REPEAT 0 ECO_REROUTE_CLOCKS 0 ECO_REPAIR_ESTIMATE 0
                         ECO_ESTIMATE_SCALE_R 1 ECO_ESTIMATE_SCALE_C 1 ECO_ESTIMATE_NETS ""
-                        ECO_PORT_NEIGHBOUR 0} {
+                        ECO_PORT_NEIGHBOUR 0 ECO_REROUTE_PASSES 1 ECO_REROUTE_ITER 0
+                        ECO_DRT_END_ITER 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -831,7 +832,8 @@ switch $part {
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+        -droute_end_iter [expr {$::env(ECO_DRT_END_ITER) > 0 ? $::env(ECO_DRT_END_ITER) : $::env(DETAILED_ROUTE_END_ITERATION)}] \
+        -verbose 1
     } message]
     set route_log [utl::teeStringEnd]
     if {$failed} {
@@ -1011,7 +1013,7 @@ if {$has_edits} {
 
 # The reroute is run again, up to three times, each time with one more net
 # that the router found without an access point.
-proc reroute {input output} {
+proc reroute_once {input output} {
   set ::env(ECO_ACCESS_NETS) $::env(OBJECTS_DIR)/eco_access_nets.txt
   file delete $::env(ECO_ACCESS_NETS)
   set attempt 0
@@ -1027,6 +1029,47 @@ proc reroute {input output} {
       error "eco: the reroute failed: $message"
     }
   }
+}
+
+proc marker_count {report} {
+  if {![file exists $report]} {
+    error "eco: the router wrote no marker report ($report)"
+  }
+  set in [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $in]]
+  close $in
+  return $count
+}
+
+# With ECO_REROUTE_PASSES above 1, a reroute that still has markers after
+# ECO_REROUTE_ITER passes of the detailed router stops there, and the nets
+# of its markers lose their wires and are routed again from a global route
+# of their own, up to ECO_REROUTE_PASSES times; the last time runs the
+# router's full count. The frontend's reroutes of frontend-eco-4 and 5 fell
+# to 76 and 49 markers in one region after six passes and then took 20 to
+# 23 minutes a pass on one thread without fixing any, while the same nets'
+# markers of frontend-route-8, routed again on their own from a fresh global
+# route in frontend-eco-1, were all cleared.
+proc reroute {input output} {
+  set saved [list $::env(ECO_ROUTE_REPORT) $::env(ECO_REROUTE) $::env(ECO_DRT_END_ITER)]
+  for {set pass 1} {1} {incr pass} {
+    set last [expr {$pass >= $::env(ECO_REROUTE_PASSES)}]
+    set ::env(ECO_DRT_END_ITER) [expr {$last ? 0 : $::env(ECO_REROUTE_ITER)}]
+    set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+    file delete $report
+    reroute_once $input $output
+    set markers [marker_count $report]
+    puts "eco: reroute pass $pass ended with $markers markers"
+    if {$markers == 0 || $last} {
+      break
+    }
+    set kept $::env(OBJECTS_DIR)/eco_route_drc_pass$pass.rpt
+    file copy -force $report $kept
+    set ::env(ECO_ROUTE_REPORT) $kept
+    set ::env(ECO_REROUTE) ""
+    set input $output
+  }
+  lassign $saved ::env(ECO_ROUTE_REPORT) ::env(ECO_REROUTE) ::env(ECO_DRT_END_ITER)
 }
 
 if {$has_report || $has_edits} {
