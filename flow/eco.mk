@@ -122,7 +122,11 @@ eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
 # eco.tcl, edit part). Its late port register frontend_drn_queue[10] came
 # out 111.3 ps late on a copy of a tree buffer 214 um away, beside drain
 # index registers near the mean: it joins their leaf (ECO_PORT_NEIGHBOUR).
-eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_REROUTE_CLOCKS=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
+# Those five registers then lay 25 to 28 um from that leaf and stayed at 65
+# to 73 ps of clock slew at TT through two upsizings (top-eco-19), so clock
+# pins over the upsizing limit more than 15 um from their driver get a
+# buffer of their own at their centre (ECO_CLOCK_GROUP).
+eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_CLOCK_GROUP=15 ECO_REROUTE_CLOCKS=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
                    ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
                    ECO_REPAIR=1 ECO_REPAIR_ESTIMATE=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=12 \
                    ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \

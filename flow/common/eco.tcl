@@ -29,7 +29,8 @@
 #     threshold swap alone left 9 pins over sign-off's 60 ps (bank-eco-16),
 #     or, with the pin over ECO_CLOCK_REPEAT um from it, the pin gets a
 #     clock buffer halfway (a reset synchroniser of the top lay 135 um from
-#     its leaf at 138.6 ps, top-trial-9);
+#     its leaf at 138.6 ps, top-trial-9), and pins over ECO_CLOCK_GROUP um
+#     from it share a buffer at their centre;
 #   - ECO_REPAIR = 1: repair_design, then repair_timing for setup
 #     (ECO_REPAIR_SETUP_MARGIN) and hold (ECO_REPAIR_HOLD_MARGIN) on the
 #     routed extraction with every corner loaded. The swaps alone left the
@@ -67,7 +68,7 @@ foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_CLOCK_REPEAT 0 ECO_REROUTE_CLOCKS 0 ECO_REPAIR_ESTIMATE 0
                         ECO_ESTIMATE_SCALE_R 1 ECO_ESTIMATE_SCALE_C 1 ECO_ESTIMATE_NETS ""
                         ECO_PORT_NEIGHBOUR 0 ECO_REROUTE_PASSES 1 ECO_REROUTE_ITER 0
-                        ECO_DRT_END_ITER 0} {
+                        ECO_DRT_END_ITER 0 ECO_CLOCK_GROUP 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -335,6 +336,8 @@ proc upsize_clock_drivers {limit} {
   set dbu [$block getDbUnitsPerMicron]
   set drivers {}
   set cells {}
+  set far {}
+  set far_nets {}
   set repeats 0
   foreach pin [slow_clock_pins $limit] {
     set net [get_nets -of_objects [get_pins $pin]]
@@ -360,8 +363,52 @@ proc upsize_clock_drivers {limit} {
       continue
     }
     set name [$driver getName]
+    if {$::env(ECO_CLOCK_GROUP) > 0 && $distance > $::env(ECO_CLOCK_GROUP)} {
+      dict lappend far $name [list $pin $pin_x $pin_y]
+      dict set far_nets $name $net
+      continue
+    }
     dict lappend drivers $name $pin
     dict set cells $name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  }
+
+  # Pins further than ECO_CLOCK_GROUP um from their driver go, in groups of
+  # pins within that distance of the group's first, onto a buffer of their
+  # own at the group's centre. On top-eco-19 five east port registers 25 to
+  # 28 um from clkbuf_leaf_89_clk_regs, whose net also ran 84 um west to a
+  # repeater, stayed at 65 to 73 ps at TT through two upsizings of that
+  # leaf (BUFx24 at the end): the leaf's wire, not its drive, set their slew.
+  set groups 0
+  dict for {name entries} $far {
+    set net [dict get $far_nets $name]
+    while {[llength $entries]} {
+      lassign [lindex $entries 0] first first_x first_y
+      set members {}
+      set rest {}
+      foreach entry $entries {
+        lassign $entry pin pin_x pin_y
+        if {(abs($pin_x - $first_x) + abs($pin_y - $first_y)) / double($dbu) <= $::env(ECO_CLOCK_GROUP)} {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set entries $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $members {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+      set pins [lmap entry $members {lindex $entry 0}]
+      insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell BUFx8_ASAP7_75t_L \
+        -location $location -buffer_name eco_clock_group_$groups -net_name eco_clock_group_net_$groups
+      [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet] setSigType CLOCK
+      puts [format "eco:   %d clock pins over %.0f um from %s: buffer eco_clock_group_%d at (%.1f, %.1f)" \
+        [llength $pins] $::env(ECO_CLOCK_GROUP) $name $groups {*}$location]
+      incr groups
+    }
   }
   dict for {name pins} $drivers {
     set inst [$block findInst $name]
