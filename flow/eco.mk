@@ -34,7 +34,8 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #                     behind a repair buffer, get a feed of their own
 #   ECO_CLOCK_UPSIZE  drivers of register clock pins over it at typical go
 #                     two sizes up, before the reroute, or the pin gets a
-#   ECO_CLOCK_REPEAT  repeater halfway where it lies further than this (um)
+#   ECO_CLOCK_REPEAT  repeater halfway where it lies further than this (um),
+#   ECO_CLOCK_GROUP   and pins further than this share a buffer (um)
 #   ECO_REPAIR        1: repair_design and repair_timing on the routed
 #                     extraction before the reroute, to the margins
 #                     ECO_REPAIR_SETUP_MARGIN, _HOLD_MARGIN, _SLEW_MARGIN (%)
