@@ -228,3 +228,4 @@ $(LEVELS:%=clean-%): clean-%:
 -include eco/eco.mk
 -include tests/frontend/frontend.mk
 -include flow/bank_eco/eco.mk
+-include flow/top_eco/eco.mk
