@@ -42,7 +42,8 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #   ECO_REROUTE_CLOCKS 1: the reroute reads the constraints, so that clock
 #                     nets that the edits make route as clocks
 #   ECO_LATE_REPAIR   1: repair_design and hold repair again after the
-#                     swaps, with one more reroute where they change a net
+#                     swaps, with one more reroute where they change a net,
+#                     up to ECO_LATE_ROUNDS times
 #   ECO_REPAIR_ESTIMATE 1: the repairs see placement estimates for the nets
 #                     that they change, under the extraction of the rest,
 #                     with the signal wire resistance and capacitance
@@ -126,11 +127,13 @@ eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
 # Those five registers then lay 25 to 28 um from that leaf and stayed at 65
 # to 73 ps of clock slew at TT through two upsizings (top-eco-19), so clock
 # pins over the upsizing limit more than 15 um from their driver get a
-# buffer of their own at their centre (ECO_CLOCK_GROUP).
+# buffer of their own at their centre (ECO_CLOCK_GROUP). The late repair
+# runs again after its reroute while something is left (ECO_LATE_ROUNDS):
+# top-eco-20's last reroute moved an 89 um repair net to 348.7 ps at SS.
 eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_CLOCK_GROUP=15 ECO_REROUTE_CLOCKS=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
                    ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
                    ECO_REPAIR=1 ECO_REPAIR_ESTIMATE=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=12 \
-                   ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
+                   ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 ECO_LATE_ROUNDS=3 \
                    ECO_CORNER_SESSIONS=1 ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
                    ECO_BUFFER_LOADS=4 ECO_PORT_SKEW=40 ECO_PORT_NEIGHBOUR=20 \
                    ECO_ESTIMATE_SCALE_R=2.0 ECO_ESTIMATE_SCALE_C=1.5 \

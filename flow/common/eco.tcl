@@ -68,7 +68,7 @@ foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_CLOCK_REPEAT 0 ECO_REROUTE_CLOCKS 0 ECO_REPAIR_ESTIMATE 0
                         ECO_ESTIMATE_SCALE_R 1 ECO_ESTIMATE_SCALE_C 1 ECO_ESTIMATE_NETS ""
                         ECO_PORT_NEIGHBOUR 0 ECO_REROUTE_PASSES 1 ECO_REROUTE_ITER 0
-                        ECO_DRT_END_ITER 0 ECO_CLOCK_GROUP 0} {
+                        ECO_DRT_END_ITER 0 ECO_CLOCK_GROUP 0 ECO_LATE_ROUNDS 1} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -1202,15 +1202,22 @@ if {$::env(ECO_LATE_REPAIR)} {
   foreach {name value} {ECO_DATA_SLEW 0 ECO_PORT_SKEW 0 ECO_CLOCK_REPEAT 0 ECO_ROUTE_REPORT ""} {
     set ::env($name) $value
   }
-  set edited $::env(OBJECTS_DIR)/eco_late_edited.odb
-  set nets [edit_in_sessions $::env(ECO_OUTPUT) $edited $spef late]
-  if {[llength $nets]} {
+  # With ECO_LATE_ROUNDS above 1 the late repair runs again on each
+  # reroute's extraction while it still finds something to mend: the
+  # router's passes over the die also move nets that no edit touched, and
+  # top-eco-20 came out with one such 89 um net at 348.7 ps of slew at SS.
+  for {set round 1} {$round <= $::env(ECO_LATE_ROUNDS)} {incr round} {
+    set edited $::env(OBJECTS_DIR)/eco_late_edited.odb
+    set nets [edit_in_sessions $::env(ECO_OUTPUT) $edited $spef late]
+    if {![llength $nets]} {
+      puts "eco: nothing left to repair after the swaps (late round $round)"
+      break
+    }
     write_reroute_list $nets $::env(OBJECTS_DIR)/eco_late_reroute.tcl
     reroute $edited $::env(ECO_OUTPUT)
-    set spef $::env(OBJECTS_DIR)/eco_output.spef
+    set spef $::env(OBJECTS_DIR)/eco_output_$round.spef
     run_part extract $::env(ECO_OUTPUT) $spef
-  } else {
-    puts "eco: nothing left to repair after the swaps"
+    puts "eco: late round $round routed [llength $nets] nets again"
   }
 }
 
