@@ -1,0 +1,192 @@
+=============================================
+Estimates Across Sessions and Clock Neighbours
+=============================================
+
+1. Runs
+=======
+
+This pass started from the databases of Bank Gaps and Repair Estimates: the
+routed top of top-eco-15 (floorplan to route at commit 1acbbe0),
+frontend-route-8 and the views of bank-eco-16 and frontend-eco-1. Each run
+was made in a folder of its own from a clone at the commit named, with the
+earlier stages copied in unchanged (their stamps match).
+
+=================  ========  ==============================================================  ==========================================
+Run                Commit    Stage and change                                                Result
+=================  ========  ==============================================================  ==========================================
+top-eco-19         6a4c530   the top's ECO stage on the same routed top: nets of earlier     after the stage: setup +17.56 ps at SS,
+                             edit sessions estimated again, estimates scaled, late port      hold +5.84 ps at FF; sign-off stopped
+                             register onto its neighbour's leaf                              after 24 groups (section 3)
+top-eco-20         8968fe8   as top-eco-19, with far clock pins grouped on a buffer of       setup +18.97 ps, hold +13.37 ps at FF;
+                             their own                                                       sign-off fails one data pin's slew
+                                                                                             (section 4)
+frontend-eco-6     5d44797   the frontend's ECO stage with the fixes of top-eco-19 and       section 5
+                             reroute passes
+=================  ========  ==============================================================  ==========================================
+
+2. Estimates across edit sessions
+=================================
+
+The ECO stage makes its edits in sessions, one corner loaded in each, and
+each session reads the routed extraction and estimates the nets that it
+changes from placement (``ECO_REPAIR_ESTIMATE``). The late repair of
+top-eco-18 left two nets over sign-off's slew limit of 320 ps at SS, both
+made by the stage itself: ``net9248``, a repair buffer's net of 126 loads,
+and the 70 um net from a hold cell (``hold9260``, HB4xp67) to the input
+buffer of ``lkp_key[41]``. Timing the stage's own databases again showed
+two causes:
+
+- A net that an earlier session made is not in the SPEF, and reading the
+  SPEF over the estimate leaves it with no wire at all. ``net9248`` was
+  made in the first session and read 0 fF of wire in each hold session
+  after it, which also read every net of the first session's edits as
+  faster than it is.
+- Where the estimate was present, it read the routed slew low by a third:
+
+.. code-block:: text
+
+   pin (SS)            estimate   estimate, R x2.0 C x1.5   routed (top-eco-18)
+   _09365_/B           233.0      325.2                     337.3
+   hold9260/Y          242.4      360.8                     373.9
+   input227/A          245.3      378.3                     375.3
+
+Over the 602 nets of more than 3 fF that the first edits of top-eco-18
+changed, the routed wire capacitance was 1.22 times the estimate at the
+median and 1.47 times at the 90th percentile.
+
+Each edit session now estimates again, after reading the SPEF, every net
+that an earlier session changed, and the estimate's signal wire resistance
+and capacitance are taken 2.0 and 1.5 times the platform's values
+(``ECO_ESTIMATE_SCALE_R`` and ``_C``, flow/common/eco.tcl, edit part). The
+extracted nets keep their extraction.
+
+3. top-eco-19
+=============
+
+``u_east_port.frontend_drn_queue[10]`` lies at x = 450 um, beside the drain
+index registers, but the tree step had hung it on a port buffer fed from a
+leaf at x = 237 um. The ECO stage of top-eco-18 fed that buffer from a new
+copy of the tree buffer there and the register came out 111.3 ps past the
+mean at SS, with 410 ps of slew at its buffer's input. A late port register
+group now joins the clock net of the nearest ungated port register within
+20 um whose offset is within half the limit (``ECO_PORT_NEIGHBOUR``), and
+its own buffer goes if it drives nothing else:
+
+.. code-block:: text
+
+   eco:   u_east_port.frontend_drn_queue[10]$_DFF_P_/CLK (1 port registers, up to 100.3 ps late):
+          onto clknet_leaf_89_clk_regs of u_east_port.frontend_drn_index[9]$_DFF_P_/CLK, 3.0 um away (-11.8 ps)
+          and clkbuf_port_0 removed
+
+With the estimates of section 2 the hold sessions agreed with the routed
+result, where top-eco-18's had not:
+
+=====================================  ==============  ==============
+After the first reroute                top-eco-18      top-eco-19
+=====================================  ==============  ==============
+setup at SS (sessions together)        -6.75 ps        -6.78 ps
+hold at FF (sessions together)         -20.19 ps       -0.62 ps
+hold at FF (alone)                     -15.64 ps       +0.96 ps
+late repair: hold cells added          30              12
+after the stage: setup at SS (alone)   +18.99 ps       +17.56 ps
+after the stage: hold at FF (alone)    +8.93 ps        +5.84 ps
+=====================================  ==============  ==============
+
+The first session made more edits than before (309 cells added, 29 resized
+and 306 threshold swaps, against 269 added and 2 resized), since the setup
+repair now sees the nets that it changes at the scaled estimate.
+
+Sign-off of top-eco-19 was stopped by hand after 24 groups, to give its
+cores to top-eco-20. Electrical passed (no data pin over 320 ps, so the
+pending row ``top:electrical:slew`` is removed) and so did slack, routing,
+LVS, IR drop, equivalence, gate-level simulation and the bench. Clocks
+failed:
+
+.. code-block:: text
+
+   fail slew/func/TT: 72.918 ps (at most 60), u_east_port.frontend_drn_index[14]$_DFF_P_/CLK; 5 of 1801 pins over
+   fail port_skew/func/FF/clk: 0.050259 ns (at most 0.05), u_reset.u_core_sync.stage1$_DFF_P_/CLK at 0.4672,
+        mean 0.4169; 1 of 609 port registers over
+
+The five pins are the four drain index registers and
+``frontend_drn_queue[10]`` on ``clkbuf_leaf_89_clk_regs``, 25 to 28 um
+east of it; the same leaf's net also runs 84 um west to the repeater of
+``u_reset.u_core_sync.stage1``. The stage upsized that leaf twice (BUFx8 to
+BUFx16f before the reroute, to BUFx24 after it), and the pins stayed at 65
+to 73 ps: the leaf's wire sets their slew, not its drive. DRC and the
+mutants did not run.
+
+4. top-eco-20
+=============
+
+Clock pins over the upsizing limit that lie more than 15 um from their
+driver now share a buffer at their centre (``ECO_CLOCK_GROUP``). In the
+first pass the five registers of section 3 went onto one:
+
+.. code-block:: text
+
+   eco:   5 clock pins over 15 um from clkbuf_leaf_89_clk_regs: buffer eco_clock_group_0 at (450.2, 111.6)
+
+That buffer delays them by one stage, and after the first reroute hold
+read -14.60 ps at FF alone (+0.96 ps in top-eco-19); the late repair's 13
+hold cells took it back. After the stage setup is +18.97 ps at SS alone,
+hold +13.37 ps at FF and +17.43 ps at TT, with no register clock pin over
+59 ps at TT.
+
+Its sign-off passed clocks whole, port skew at every corner among them, so
+the pending row ``top:clocks:port_skew`` is removed, and slack, routing,
+LVS, IR drop, equivalence, gate-level simulation and the bench passed
+again. Electrical failed on one pin:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst place2982/A 0.3487 ns (at most 0.32)
+
+``place2982`` is fed by ``net9195``, an 89 um net from the repair buffer
+``wire9197`` that the first session made, under 320 ps in top-eco-19. The
+late repair saw it under its limit after the first reroute, and the
+router's passes over the die in the late reroute moved it. The late repair
+now runs again on each reroute's extraction while it finds something to
+mend, up to three rounds (``ECO_LATE_ROUNDS``, top-eco-21).
+
+5. frontend-eco-6
+=================
+
+frontend-eco-6 ran the frontend's ECO stage on frontend-route-8 with the
+estimates of section 2. Its setup repair at SS saw the nets that it
+changed at the scaled estimate and did not converge in its own view (184
+endpoints under the 30 ps margin, -67.7 ps at the end on
+``idle_limit[14]``, 417 cells resized of which 217 by threshold), so the
+edits grew to 41 cells added and 92 resized, and the hold session at FF
+added 32 hold cells for its 5 ps margin: 307 nets to route again with the
+router's 17.
+
+Each reroute now stops after six router passes where markers are left and
+routes their nets again on their own (``ECO_REROUTE_PASSES`` = 3,
+``ECO_REROUTE_ITER`` = 6). The first pass fell from 6,396 markers to 196,
+the second, on those 90 nets, from 5,613 to 49, the same count at which
+frontend-eco-5 had stalled:
+
+.. code-block:: text
+
+   eco: reroute pass 1 ended with 196 markers
+   eco: 90 nets in the router's report
+   eco: reroute pass 2 ended with 49 markers
+
+The 49 lie at x = 90 to 110 um, y = 13 to 14 um (36 of them) and at
+x = 120 um, y = 24 um, on few nets: ``_01503_`` (a pending entry's key
+register with 4 loads) alone has 14 and ``net3870`` (27 loads) 9. The run
+was stopped by hand at the start of its third pass. Timed on the second
+pass's database (flow extraction, one corner a session, before the swaps)
+the frontend reads -24.24 ps of setup at SS and -1.55 ps of hold at FF,
+against -35.76 ps and -20.16 ps in the sign-off of frontend-eco-1.
+
+The cell area in the region of the markers (x = 75 to 111 um, y = 11 to
+18 um) is 54% of the window on frontend-eco-1, no more than elsewhere
+(53% to 68%, and 75% at the west end), so the markers come from the
+wiring demand of the pending buffer's key compares there, not from cell
+density; a lower placement density alone is not shown to remove them.
+This is the third ECO attempt at the frontend's timing (frontend-eco-3
+without estimates, frontend-eco-4 and 5 with them, frontend-eco-6 with the
+corrected estimates and reroute passes), and none reached a routed
+database without markers.
