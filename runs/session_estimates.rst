@@ -1,6 +1,6 @@
-=============================================
-Estimates Across Sessions and Clock Neighbours
-=============================================
+=========================
+Estimates Across Sessions
+=========================
 
 1. Runs
 =======
@@ -20,8 +20,16 @@ top-eco-19         6a4c530   the top's ECO stage on the same routed top: nets of
 top-eco-20         8968fe8   as top-eco-19, with far clock pins grouped on a buffer of       setup +18.97 ps, hold +13.37 ps at FF;
                              their own                                                       sign-off fails one data pin's slew
                                                                                              (section 4)
-frontend-eco-6     5d44797   the frontend's ECO stage with the fixes of top-eco-19 and       section 5
-                             reroute passes
+top-eco-21         483d410   as top-eco-20, with the late repair in up to three rounds       section 4
+frontend-eco-6     5d44797   the frontend's ECO stage with the fixes of top-eco-19 and       stopped by hand in its third reroute
+                             reroute passes                                                  pass, 49 markers (section 5)
+bank-route-9       5d44797   the bank from synthesis, tree leaves of at most 20 registers    0 markers after the router's 9th pass
+                             (uncommitted then, committed with this record)
+bank-eco-20        5d44797   the bank's ECO stage on bank-route-9                            setup +28.15 ps, hold +0.48 ps, no
+                                                                                             clock pin over 60 ps; 9 data pins over
+                                                                                             320 ps (section 6)
+top-rev-20         db99d53   the revision top: top-eco-20 on bank-evict-4's views and GDS,   28 groups pass; fails top-eco-20's
+                             frozen against top-eco-20                                       slew pin and levels (section 7)
 =================  ========  ==============================================================  ==========================================
 
 2. Estimates across edit sessions
@@ -190,3 +198,58 @@ This is the third ECO attempt at the frontend's timing (frontend-eco-3
 without estimates, frontend-eco-4 and 5 with them, frontend-eco-6 with the
 corrected estimates and reroute passes), and none reached a routed
 database without markers.
+
+6. Bank tree leaves
+===================
+
+bank-eco-16 missed sign-off's clock pin slew at TT on 9 registers of one
+leaf, ``clknet_leaf_32_clk_regs``, a BUFx8 for 30 registers over 14.5 x
+11.6 um. The tree builder's own cluster limit gave 126 leaves, 33 of them
+with 30 or 31 sinks. With ``CTS_CLUSTER_SIZE`` = 20 beside the 20 um
+diameter (flow/bank/config.mk) the bank was built again from synthesis:
+
+=====================================  ==============  ==============
+Bank                                   bank-eco-16     bank-eco-20
+=====================================  ==============  ==============
+leaf buffers                           126             158
+most sinks on one leaf                 31              21
+hold buffers of the tree step          1,167           1,069
+router markers after its last pass     0               0
+setup at SS (sign-off)                 +22.18 ps       +28.15 ps
+hold at FF (sign-off)                  +1.11 ps        +0.48 ps
+clock pins over 60 ps at TT            9               0
+data pins over 320 ps at SS            0               9
+=====================================  ==============  ==============
+
+Its sign-off passes every group but electrical (and clocks, only because
+the pending row for the clock slew has nothing left to hold):
+
+.. code-block:: text
+
+   fail slew/func/SS: 9 pins over; worst _28111_/A 0.3719 ns (at most 0.32), _38970_/B 0.3713 ns (at most 0.32)
+
+The ECO stage buffers slow nets of up to four loads (``ECO_BUFFER_LOADS``)
+and left three nets of 11 to 15 loads (``net4986``, ``net4967``,
+``net4941``) as they were. The slew pins are not yet traced to those nets.
+The top, the flat timing and the revision still use bank-eco-16's views
+and database; the decision margin and the revision have not run on
+bank-eco-20.
+
+7. The revision's top
+=====================
+
+The revision's top is the base top's final layout read again on the bank
+revision's abstract (the LEF is byte-identical to the base bank's), with
+its GDS merged from the revision bank's and the frontend's by the flow's
+own merge step, and its design file pointed at the patched sources
+(``flow/top_eco/eco.mk``, ``signoff/top_eco.toml``). Its frozen table
+starts from the base top's final database and keeps the netlist,
+placement, pins, pin order, outline and the wires of M1 to M7. On
+top-eco-20 (top-rev-20) frozen passes with 0 cells added or moved, and 28
+groups pass, slack among them (setup +18.97 ps, hold +13.37 ps); it fails
+the base top's slew pin (``place2982/A``, 348.7 ps) and levels, since the
+revision bank and the frontend are not signed off. Flat timing on the
+revision (run on top-eco-18's top) fails on the revision bank's own
+``d_write`` setup (-443.2 ps) and shift hold (-0.51 ps) and the
+frontend's own misses; every path across a partition boundary meets (hold
++7.1 ps at least).

@@ -13,18 +13,18 @@ bank,bench_sustained_inserts_per_kcycle,1000
 bank,bench_sustained_lookups_per_kcycle,1000
 bank,bench_workload_end_ns,5592
 bank,bench_workload_start_ns,1592
-bank,cell_area_um2,4014.25
+bank,cell_area_um2,3974.86
 bank,core_area_um2,13966.7
 bank,die_area_um2,14499.9
 bank,excepted_endpoints,0
 bank,exceptions,2
-bank,hold_slack_ns,0.00111
+bank,hold_slack_ns,0.00048
 bank,period_ns,1
-bank,power_mw,42.8827
-bank,setup_slack_ns,0.022181
+bank,power_mw,42.9159
+bank,setup_slack_ns,0.028146
 bank,synth_cells,23154
 bank,timed_endpoints,19832
-bank,wire_length_um,289418
+bank,wire_length_um,289710
 bank_eco,bench_burst_inserts_per_kcycle,1000
 bank_eco,bench_burst_lookups_per_kcycle,1000
 bank_eco,bench_cycles,11519
@@ -92,16 +92,43 @@ top,bench_sustained_inserts_per_kcycle,1000
 top,bench_sustained_lookups_per_kcycle,1000
 top,bench_workload_end_ns,5592
 top,bench_workload_start_ns,1592
-top,cell_area_um2,1880.69
+top,cell_area_um2,1885.21
 top,core_area_um2,89474.4
 top,die_area_um2,91167.2
 top,excepted_endpoints,8
 top,exceptions,10
-top,hold_slack_ns,0.008926
+top,hold_slack_ns,0.013367
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,185.355
-top,setup_slack_ns,0.018991
+top,power_mw,185.265
+top,setup_slack_ns,0.018967
 top,synth_cells,7966
 top,timed_endpoints,10136
-top,wire_length_um,292135
+top,wire_length_um,292674
+top_eco,bench_burst_inserts_per_kcycle,1000
+top_eco,bench_burst_lookups_per_kcycle,1000
+top_eco,bench_cycles,11519
+top_eco,bench_inserts_per_kcycle,250
+top_eco,bench_lookup_latency_cycles,10
+top_eco,bench_lookups_per_kcycle,1000
+top_eco,bench_mixed_inserts_per_kcycle,826
+top_eco,bench_mixed_lookups_per_kcycle,1000
+top_eco,bench_one_bank_inserts_per_kcycle,383
+top_eco,bench_one_bank_lookups_per_kcycle,1000
+top_eco,bench_sustained_inserts_per_kcycle,1000
+top_eco,bench_sustained_lookups_per_kcycle,1000
+top_eco,bench_workload_end_ns,5592
+top_eco,bench_workload_start_ns,1592
+top_eco,cell_area_um2,1885.21
+top_eco,core_area_um2,89474.4
+top_eco,die_area_um2,91167.2
+top_eco,excepted_endpoints,8
+top_eco,exceptions,10
+top_eco,hold_slack_ns,0.013367
+top_eco,max_delays_ns,1
+top_eco,period_ns,1
+top_eco,power_mw,185.685
+top_eco,setup_slack_ns,0.018967
+top_eco,synth_cells,7966
+top_eco,timed_endpoints,10136
+top_eco,wire_length_um,292674

@@ -80,6 +80,10 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # spread over the middle area, and a leaf of 7 of them over 52 um gave
 # 73 ps of clock slew at TT against sign-off's 60 (bank-route-2).
 export CTS_CLUSTER_DIAMETER   = 20
+# and at most 20 registers. One BUFx8 leaf of 30 registers over 14.5 x
+# 11.6 um left 9 clock pins at 63.5 ps at TT (bank-eco-16); the tree
+# builder's own limit gave 126 leaves, 33 of them with 30 or 31 sinks.
+export CTS_CLUSTER_SIZE       = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl

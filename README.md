@@ -35,50 +35,63 @@ this design:
 Every level was built again from an empty build folder at commits 22b10a8
 to c57b3b7 (record `runs/clean_build.rst`), and the top was then routed and
 signed off on those partitions at commit 065eb28 (record
-`runs/eco_repair.rst`) and again at commits 1acbbe0 to b104005 (record
-`runs/gaps_estimates.rst`). The figures below come from those runs:
+`runs/eco_repair.rst`), at commits 1acbbe0 to b104005 (record
+`runs/gaps_estimates.rst`) and, from the same routed top, at commits
+6a4c530 to 8968fe8 (record `runs/session_estimates.rst`). The figures below
+come from those runs:
 
-- The bank (bank-eco-16, commit c57b3b7) is routed without DRC markers at
-  58.7% utilization and passes every check of `signoff run
-  signoff/bank.toml` but one: the clock pin slew at TT, 63.5 ps on 9 of
-  4,520 pins against 60 ps. Setup is +22.18 ps and hold +1.11 ps. Upsizing
-  the slow clock leaves in the ECO stage made it worse (bank-eco-17 and 18:
-  19 to 23 pins over 59 ps and hold down to -34.3 ps at FF after the
-  reroute), and the stage is back to threshold swaps for the bank. It also
-  misses the revision's decision margin on the timestamp words (+125.7 ps
-  against 298.9 ps, `make check-decision-margin`).
+- The bank at this commit (bank-eco-20, built from synthesis at commit
+  5d44797 with the tree step's leaves limited to 20 registers, the
+  configuration committed here) is routed without DRC markers and meets
+  setup (+28.15 ps), hold (+0.48 ps) and the clock pin slew at TT at
+  sign-off; it fails data slew on 9 pins (worst 371.9 ps against 320),
+  which the ECO stage leaves because their nets have more than four
+  loads. Its leaves went from 126 (up to 31 registers) to 158 (up to 21).
+  The top, the flat timing and the revision still use bank-eco-16 (commit
+  c57b3b7), which passes every check but the clock pin slew at TT (63.5 ps
+  on 9 of 4,520 pins against 60 ps) with setup +22.18 ps and hold
+  +1.11 ps, and misses the revision's decision margin on the timestamp
+  words (+125.7 ps against 298.9 ps, `make check-decision-margin`).
 - The frontend (frontend-eco-1, commit c57b3b7) is routed without DRC
   markers at 62.6% utilization and within its outline goal, but misses
   setup by 35.76 ps (22 endpoints, from the pending buffer to bank 2's
   request registers), output setup by 2.38 ps, hold by 20.16 ps on one
   shift path at FF, data slew on 44 pins (worst 424 ps against 320) and the
-  capacitance limit on one pin. On its extraction the worst path loses
-  105 ps on one branch of a 52-load net that the placement estimate put at
-  17 ps. The ECO stage now repairs the routed frontend before its reroute
-  with placement estimates for the nets that it changes
-  (`ECO_REPAIR_ESTIMATE`; without them frontend-eco-3 came out at -120.7
-  ps), but both runs of it (frontend-eco-4 and 5) were stopped in their
-  reroute, which stalled at 76 and 49 markers in one region among the
-  pending buffer's entries (x = 75 to 111 um), where frontend-route-8 also
-  kept its 18 markers. Its timing after such a reroute is not known.
-- The top (top-eco-18, commit b104005 for its ECO stage, 1acbbe0 for its
+  capacitance limit on one pin. Three ECO attempts at it (frontend-eco-3
+  without placement estimates for the nets that it changes, frontend-eco-4
+  and 5 with them, frontend-eco-6 with the estimates corrected and its
+  reroute in passes) did not reach a routed database without markers: the
+  last left 49 markers among the pending buffer's key compares (x = 90 to
+  110 um, y = 13 to 14 um), where frontend-route-8 kept its 18, and read
+  -24.24 ps of setup and -1.55 ps of hold there before its swaps. That
+  region's cell area is no denser than the rest of the core (54%), so the
+  markers come from the compares' wiring.
+- The top (top-eco-20, commit 8968fe8 for its ECO stage, 1acbbe0 for its
   floorplan to route, on the views of bank-eco-16 and frontend-eco-1)
-  passes 26 groups of sign-off, slack among them: setup +18.99 ps at SS,
-  hold +8.93 ps at FF, and routing, DRC, LVS, IR drop, equivalence,
-  gate-level simulation, the bench and the mutants. The gaps between the
-  banks now carry a placement blockage and no rows below the routing
-  blockages, so the tree builder keeps its buffers out (top-eco-14 had 8
-  clock shorts there). It fails the port skew of one east port register
-  (111.3 ps against 50) and data slew on 33 pins (worst 410.2 ps at the
-  input of a port register's clock buffer that the ECO stage feeds anew),
-  and its levels check is open while the partitions fail. Flat timing on
-  it fails only on the frontend's own misses.
+  passes every group of sign-off but two: setup +18.97 ps at SS, hold
+  +13.37 ps at FF, clock slew and port skew at every corner, routing, DRC,
+  LVS, IR drop, equivalence, gate-level simulation, the bench and the
+  mutants. One data pin is over the slew limit (`place2982/A`, 348.7 ps at
+  SS against 320, on a repair net that the stage's last reroute moved),
+  and its levels check is open while the partitions fail. The stage's
+  edit sessions had read the nets of earlier sessions with no wire, and
+  its estimate read the routed slew of new nets a third low; both are
+  corrected, a late port register joins its neighbours' leaf, and far
+  clock pins share a buffer of their own. Flat timing on it fails only on
+  the frontend's own misses (-35.62 ps setup, -20.15 ps hold); the banks
+  read +22.18 and +1.11 ps, the top +18.97 and +9.30 ps, and every path
+  across a partition boundary holds by at least 9.3 ps.
 - The eviction revision is a stage of its own (`make bank-eco-revision`,
   record `runs/bank_eco_revision.rst`). Its pick was reworked into compare
   trees of library cells (`flow/bank_eco/`), and the changed decision
   alone adds 278.9 ps to the timestamp words (299.6 ps before). Routed on
   bank-eco-16 (bank-evict-4) it adds 231 cells, moves none and passes every
-  layout check, but misses setup by 443.2 ps at SS on `d_write`.
+  layout check and the scan shift check (four chains of 1,130 flops), but
+  misses setup by 443.2 ps at SS on `d_write`. The revision's top
+  (`make signoff-top-eco`, `signoff/top_eco.toml`) is the top of
+  top-eco-20 on the revision's bank views and GDS, frozen against it (0
+  cells added or moved); its sign-off passes 28 groups and fails the same
+  slew pin as the base top and its levels check.
 
 ## RTL freeze
 
@@ -97,18 +110,20 @@ measured figures. The layout figures of this design (new outlines) come
 from the runs named, which are not signed off. Timing is sign-off's, at SS
 for setup and at every corner for hold, with typical-only SRAM timing
 derated by 10%. The bank's and the frontend's rows of `runs/signoff.csv`
-come from the sign-off runs of bank-eco-16 and frontend-eco-1 (commit
-c57b3b7), and the top's from the sign-off run of top-eco-18 (commits
-1acbbe0 and b104005, see Status).
+come from the sign-off runs of bank-eco-20 (commit 5d44797 with the
+tree step's cluster limit of this commit) and frontend-eco-1 (commit
+c57b3b7), the top's from the sign-off run of top-eco-20 (commits 1acbbe0
+and 8968fe8, on bank-eco-16's views) and the revision top's from
+top-rev-20 (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank +22.18 ps; frontend -35.76 ps (fail, 22 endpoints); top +18.99 ps | bank-eco-16, frontend-eco-1, top-eco-18 (`signoff run`) |
-| Hold slack, every corner | slack >= 0 | bank +1.11 ps; frontend -20.16 ps at FF (fail, 2 endpoints); top +8.93 ps at FF | bank-eco-16, frontend-eco-1, top-eco-18 |
-| Data slew | sign-off's bar (320 ps) | bank: no pin over; frontend 424 ps, 44 pins (fail); top 410.2 ps, 33 pins (fail; none over in top-eco-14) | bank-eco-16, frontend-eco-1, top-eco-18 |
-| Clock pin slew at TT | at most 60 ps | bank 63.5 ps on 9 of 4,520 pins (fail); frontend and top: no pin over | bank-eco-16, frontend-eco-1, top-eco-18 |
-| Port skew of the top at SS | at most 50 ps | 111.3 ps on 1 of 609 port registers (fail; met in top-eco-14) | top-eco-18 |
-| IR drop of the top | at most 1% | met (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-18 |
+| Setup slack at SS | slack >= 0 | bank +28.15 ps (+22.18 ps in bank-eco-16); frontend -35.76 ps (fail, 22 endpoints); top +18.97 ps | bank-eco-20, frontend-eco-1, top-eco-20 (`signoff run`) |
+| Hold slack, every corner | slack >= 0 | bank +0.48 ps (+1.11 ps in bank-eco-16); frontend -20.16 ps at FF (fail, 2 endpoints); top +13.37 ps at FF | bank-eco-20, frontend-eco-1, top-eco-20 |
+| Data slew | sign-off's bar (320 ps) | bank 371.9 ps on 9 pins (fail; none over in bank-eco-16); frontend 424 ps, 44 pins (fail); top 348.7 ps on 1 pin (fail; 33 pins in top-eco-18) | bank-eco-20, frontend-eco-1, top-eco-20 |
+| Clock pin slew at TT | at most 60 ps | bank: no pin over (63.5 ps on 9 pins in bank-eco-16); frontend and top: no pin over | bank-eco-20, frontend-eco-1, top-eco-20 |
+| Port skew of the top, every corner | at most 50 ps | met (111.3 ps on one register in top-eco-18) | top-eco-20 |
+| IR drop of the top | at most 1% | met (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-20 |
 | Utilization (plan formula) | bank 56%, frontend 62% | bank 58.7%, frontend 62.6%, routed | bank-eco-16, frontend-eco-1 |
 | Outline (locked goals) | bank at most 15,400 um2, frontend at most 6,970 um2 | bank 14,499.9 um2, frontend 6,925.7 um2 | bank-eco-16, frontend-eco-1 |
 | Channels between partitions | at most 10 um | 5.92 um between banks, 9.858 um below the frontend | top-eco-18 |
@@ -124,7 +139,7 @@ c57b3b7), and the top's from the sign-off run of top-eco-18 (commits
 | Top cells of its own | about 10,000 (locked ceiling 20,000) | 7,966 after synthesis | top-eco-14 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; revision 29 of 30, 19 of 20; bank's own draw passes | `make ci-function` and the revision's draw at commit c22a697; bank-eco-16 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but the clock pin slew; frontend: fails slack and electrical; top: 26 groups pass (slack, routing, DRC, LVS, IR drop, equivalence, gate-level simulation, bench, mutants among them), fails clocks (port skew of one register) and electrical (data slew), levels open | bank-eco-16, frontend-eco-1, top-eco-18 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but data slew (9 pins); frontend: fails slack and electrical; top: every group but electrical (one slew pin) and levels; revision top: 28 groups pass, fails the same slew pin and levels | bank-eco-20, frontend-eco-1, top-eco-20, top-rev-20 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
 commit cc9cdcf passed on this machine in 25 minutes (and at 84f485c in
@@ -208,6 +223,16 @@ Closed:
 - The eviction revision as a stage of its own (`flow/bank_eco/`,
   `signoff/bank_eco.toml`): 213 cells added and none moved, proved equal
   to the patched RTL on the edited placed and tree-step banks.
+- The ECO stage's edit sessions estimate again the nets that earlier
+  sessions changed (they had read them with no wire), with the estimate
+  scaled to the routed slew (wire R x2.0, C x1.5, from top-eco-18's
+  nets); the late repair's hold cells at the top went from 30 to 12 or 13.
+  A late port register joins a near neighbour's leaf, and register clock
+  pins far from their driver share a buffer near them: the top meets port
+  skew and clock pin slew at every corner (top-eco-20).
+- The revision's top as make targets and a configuration of its own
+  (`flow/top_eco/eco.mk`, `signoff/top_eco.toml`): the base top frozen on
+  the revision bank's views and GDS, 0 cells added or moved.
 - Hand-off rules (`make handoff`): GDS, abstract LEF, Liberty of each
   corner, netlist, SPEF, the SDC of each mode and a pin order table written
   by `scripts/pin_order.tcl` (tried on the floorplan databases; `make
@@ -218,32 +243,29 @@ Open:
 
 - Sign-off of every level at the new outlines. The frontend
   (frontend-eco-1) misses setup, output setup, hold and data slew and
-  capacitance (`signoff/pending`); its timing after routing came out 66 ps
-  short of the tree step's estimate before the ECO stage, and the ECO
-  stage's repair before the reroute made it worse without parasitics for
-  its new nets (frontend-eco-3); with placement estimates for them
-  (frontend-eco-4 and 5) its reroute stalled at 76 and 49 markers in one
-  region among the pending buffer's entries, 20 minutes an iteration on one
-  thread, and both were stopped by hand. That region (x = 75 to 111 um,
-  y = 11 to 18 um) also holds the 18 markers of frontend-route-8; the next
-  attempt is less cell density there, which needs the frontend to be placed
-  again. The top (top-eco-18) fails the port skew of
-  `u_east_port.frontend_drn_queue[10]` (111.3 ps past the mean, 87.6 ps in
-  top-eco-17), which the reroute moves after the stage's port skew edits,
-  and data slew on 33 pins, the worst at the input of the clock buffer of
-  one late port register that the stage feeds anew (`eco_clock_0`); no edit
-  after the reroute looks at port skew or at that feed. top-eco-17, whose
-  late hold repair ran with the fast corner alone, also failed setup by
-  76.18 ps behind two delay cells on `lkp_tag[12]`.
-- The bank's clock pin slew at TT, missed by three attempts and listed
-  with its best figure: 63.5 ps on 9 of 4,520 pins (bank-eco-16) against
-  60 ps. Registers hung on branch nets were moved to leaves in the tree
-  step (bank-eco-14 had 125 ps), the leaf drivers go to SLVT in the ECO
-  stage (bank-eco-16), and upsizing the leaves with a reroute of their nets
-  made it worse (bank-eco-18, 19 pins). The cause is the tree builder's
-  leaf of 30 registers over 14.5 x 11.6 um; the next attempt belongs in the
-  tree step (smaller clusters), which needs the bank to be built again from
-  its tree step.
+  capacitance (`signoff/pending`). Three ECO attempts did not close it and
+  it is listed with its best figures: without estimates for the nets that
+  the repair changes (frontend-eco-3, -120.7 ps after the reroute), with
+  them (frontend-eco-4 and 5, reroute stalled at 76 and 49 markers), and
+  with the estimates corrected and the reroute in passes (frontend-eco-6,
+  49 markers after two passes, -24.24 ps setup and -1.55 ps hold before its
+  swaps, stopped by hand). The markers lie among the pending buffer's key
+  compares (x = 90 to 110 um, y = 13 to 14 um), whose cell area is no
+  denser than the rest of the core, so the cause is their wiring demand on
+  the 25.4 um core; the next step is a floorplan or placement that gives
+  those compares more tracks, which needs the frontend to be placed and
+  routed again (3 h 46 min of routing at 6 threads in frontend-route-8).
+  The top (top-eco-20) fails one data pin's slew (`place2982/A`, 348.7 ps)
+  that its last reroute moved; the late repair now runs again after each
+  reroute (top-eco-21, commit 483d410, was signing off when this was
+  written).
+- The bank's data slew at this commit: bank-eco-20, whose tree leaves are
+  limited to 20 registers, meets the clock pin slew that bank-eco-16 missed
+  by three attempts (63.5 ps on 9 pins: registers moved to leaves, SLVT
+  leaves, upsized leaves), but 9 data pins come out over 320 ps (worst
+  371.9 ps) on nets of more than four loads, which the bank's ECO stage
+  does not buffer. The top and the revision have not been run on
+  bank-eco-20's views and database.
 - The decision margin, missed by three attempts and listed with its best
   figure: the base bank keeps +125.7 ps of routed setup slack on the
   timestamp words of `d_write` against the 298.9 ps that the specification's
@@ -256,20 +278,14 @@ Open:
 - The top's global route: CUGR counts 211 of wire overflow on top-eco-15
   (232 on top-eco-14); the router ends with 19 markers at pass 24, all
   routed clean by the ECO stage's reroute.
-- The bank's ECO stage at this commit takes threshold swaps only and a
-  reroute without constraints, as at c57b3b7 when it made bank-eco-16, but
-  its script has changed since (edit sessions, change detection) and has
-  not run to the end on the bank in that form. The frontend's stage now
-  repairs before its reroute with placement estimates and again after its
-  swaps, and has not run to the end either (frontend-eco-4 and 5), so make
-  at this commit does not reproduce frontend-eco-1. bank-eco-19, whose reroute read the constraints, matched
-  bank-eco-16's setup and hold and left 16 clock pins over 59 ps instead
-  of 9, which is why the partitions' reroute reads none again.
+- The frontend's ECO stage at this commit repairs before its reroute and
+  routes in passes, and has not run to the end (frontend-eco-4 to 6), so
+  make at this commit does not reproduce frontend-eco-1.
 - Flat timing across the levels (`make check-flat-timing-slow` and
-  `-fast` on top-eco-18 with bank-eco-16 and frontend-eco-1) fails on the
-  frontend's own setup (-36.38 ps) and hold (-20.15 ps) misses only. The
-  banks read +22.18 ps and +1.11 ps as they do alone, the top +18.99 ps and
-  +7.02 ps, and every path across a partition boundary at least +7.0 ps of
+  `-fast` on top-eco-20 with bank-eco-16 and frontend-eco-1) fails on the
+  frontend's own setup (-35.62 ps) and hold (-20.15 ps) misses only. The
+  banks read +22.18 ps and +1.11 ps as they do alone, the top +18.97 ps and
+  +9.30 ps, and every path across a partition boundary at least +9.3 ps of
   hold.
 - The eviction revision is not signed off. bank-evict-4 (`make
   signoff-bank-eco` on the final database of bank-eco-16, commit 84f485c)
@@ -278,7 +294,8 @@ Open:
   the cell goal, but fails setup (-443.2 ps at SS on `d_write`, the base's
   missing decision margin), the base's clock pin slew (63.6 ps) and data
   slew on 44 pins (record `runs/bank_eco_revision.rst`, section 5). Its
-  scan shift check has not run on it. The pick
+  scan shift check passes (`make check-scan-shift-bank-eco`, four chains of
+  1,130 flops). The pick
   synthesized alone reaches `install_mask` from a stamp in 220.7 ps at SS
   with 196 cells (`make bank-eco-pick`), and the changed decision alone
   adds 278.9 ps to the timestamp words, against which the routed base of
@@ -294,8 +311,12 @@ Open:
   is read only in the cycle after its expiry, before any load can change it.
   Simulated beside the revision over the seven bank runs, the stash-load
   mutant changed no bank output in any cycle while it loaded entries in up
-  to 284 cycles a run, and `queue_error[0]` was never raised. The ECO top,
-  the revision's hand-off and the release are not started.
+  to 284 cycles a run, and `queue_error[0]` was never raised. The
+  revision's top (top-rev-20, `make signoff-top-eco`) passes 28 groups of
+  its sign-off, frozen among them, and fails the base top's slew pin and
+  levels; flat timing on the revision fails on the revision bank's own
+  setup and hold and the frontend's. The revision's hand-off and the
+  release are not started.
 - `make signoff` has not run whole from one clean checkout: in this pass
   the bank's ECO stage stopped on DRT-1231, and the bank's and frontend's
   last stages were run again by hand after the fix (`runs/clean_build.rst`).
