@@ -9,7 +9,7 @@ four-way buckets, each bank with an 8-entry stash and six SRAM macros. The
 design is SystemVerilog for ASAP7 at 1.0 GHz and is built as three levels: a
 bank partition placed four times, a frontend partition, and the top.
 
-![Top at the new outlines, routed (run top-eco-18, not signed off): four banks along the south with no cell in the gaps between them, the frontend above them, M2 to M7](runs/top_gaps_routed.png)
+![Top at the new outlines, routed (run top-eco-20, not signed off): four banks along the south, the frontend above them, M2 to M7](runs/top_eco20_routed.png)
 
 ## Status
 
