@@ -230,10 +230,15 @@ the pending row for the clock slew has nothing left to hold):
 
 The ECO stage buffers slow nets of up to four loads (``ECO_BUFFER_LOADS``)
 and left three nets of 11 to 15 loads (``net4986``, ``net4967``,
-``net4941``) as they were. The slew pins are not yet traced to those nets.
-The top, the flat timing and the revision still use bank-eco-16's views
-and database; the decision margin and the revision have not run on
-bank-eco-20.
+``net4941``) as they were. The 9 pins are the loads of two of them:
+six on ``net4986`` (15 loads, driven by ``place4987``, BUFx5) and three on
+``net4967`` (11 loads, ``place4968``, BUFx3). The next step is to let the
+bank's ECO stage buffer or upsize the drivers of such nets; it has not run.
+
+``make check-decision-margin`` on bank-eco-20 reads the timestamp words of
+``d_write`` at +127.2 ps against 298.9 ps (+125.7 ps on bank-eco-16); the
+other eight groups meet their margins. The top, the flat timing and the
+revision still use bank-eco-16's views and database.
 
 7. The revision's top
 =====================

@@ -45,7 +45,8 @@ come from those runs:
   configuration committed here) is routed without DRC markers and meets
   setup (+28.15 ps), hold (+0.48 ps) and the clock pin slew at TT at
   sign-off; it fails data slew on 9 pins (worst 371.9 ps against 320),
-  which the ECO stage leaves because their nets have more than four
+  the loads of two repair nets of 15 and 11 loads (`net4986`,
+  `net4967`), which the ECO stage leaves because they have more than four
   loads. Its leaves went from 126 (up to 31 registers) to 158 (up to 21).
   The top, the flat timing and the revision still use bank-eco-16 (commit
   c57b3b7), which passes every check but the clock pin slew at TT (63.5 ps
