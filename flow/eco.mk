@@ -43,7 +43,8 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/config.mk flow/$(1)/setup
 #                     nets that the edits make route as clocks
 #   ECO_LATE_REPAIR   1: repair_design and hold repair again after the
 #                     swaps, with one more reroute where they change a net,
-#                     up to ECO_LATE_ROUNDS times
+#                     up to ECO_LATE_ROUNDS times, with the halfway buffer
+#                     for nets over ECO_LATE_DATA_SLEW (ps)
 #   ECO_REPAIR_ESTIMATE 1: the repairs see placement estimates for the nets
 #                     that they change, under the extraction of the rest,
 #                     with the signal wire resistance and capacitance
@@ -130,10 +131,12 @@ eco_typical_top  = $$$$(TC_NLDM_LIB_FILES) \
 # buffer of their own at their centre (ECO_CLOCK_GROUP). The late repair
 # runs again after its reroute while something is left (ECO_LATE_ROUNDS):
 # top-eco-20's last reroute moved an 89 um repair net to 348.7 ps at SS.
+# repair_design leaves that net (top-eco-21), so the late repair buffers
+# nets over 300 ps halfway as the first edits do (ECO_LATE_DATA_SLEW).
 eco_settings_top = ECO_CLOCK_SLEW=59 ECO_CLOCK_UPSIZE=56 ECO_CLOCK_REPEAT=40 ECO_CLOCK_GROUP=15 ECO_REROUTE_CLOCKS=1 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 \
                    ECO_HOLD_SCENES='fast slow typical' ECO_HOLD_ROUNDS=4 \
                    ECO_REPAIR=1 ECO_REPAIR_ESTIMATE=1 ECO_REPAIR_SETUP_MARGIN=15 ECO_REPAIR_HOLD_MARGIN=12 \
-                   ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 ECO_LATE_ROUNDS=3 \
+                   ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 ECO_LATE_ROUNDS=3 ECO_LATE_DATA_SLEW=300 \
                    ECO_CORNER_SESSIONS=1 ECO_DATA_SLEW=270 ECO_BUFFER_CELL=BUFx4_ASAP7_75t_L \
                    ECO_BUFFER_LOADS=4 ECO_PORT_SKEW=40 ECO_PORT_NEIGHBOUR=20 \
                    ECO_ESTIMATE_SCALE_R=2.0 ECO_ESTIMATE_SCALE_C=1.5 \

@@ -68,7 +68,8 @@ foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_CLOCK_REPEAT 0 ECO_REROUTE_CLOCKS 0 ECO_REPAIR_ESTIMATE 0
                         ECO_ESTIMATE_SCALE_R 1 ECO_ESTIMATE_SCALE_C 1 ECO_ESTIMATE_NETS ""
                         ECO_PORT_NEIGHBOUR 0 ECO_REROUTE_PASSES 1 ECO_REROUTE_ITER 0
-                        ECO_DRT_END_ITER 0 ECO_CLOCK_GROUP 0 ECO_LATE_ROUNDS 1} {
+                        ECO_DRT_END_ITER 0 ECO_CLOCK_GROUP 0 ECO_LATE_ROUNDS 1
+                        ECO_LATE_DATA_SLEW 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -1199,7 +1200,14 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
 # the wire, and four east port registers on it came out at 62.0 to 63.6 ps
 # at TT after the reroute, where the edits had seen them under 56 ps.
 if {$::env(ECO_LATE_REPAIR)} {
-  foreach {name value} {ECO_DATA_SLEW 0 ECO_PORT_SKEW 0 ECO_CLOCK_REPEAT 0 ECO_ROUTE_REPORT ""} {
+  # repair_design finds a pin over the limit at the far end of a long
+  # extracted wire but leaves it, since it judges its own buffering on the
+  # placement estimate: place2982/A at 348.7 ps at SS on the 89 um net9195
+  # stayed through three late rounds of top-eco-21. With ECO_LATE_DATA_SLEW
+  # such nets get the first edits' halfway buffer too (3 nets over 300 ps
+  # on top-eco-21's database, net9195 among them).
+  foreach {name value} [list ECO_DATA_SLEW $::env(ECO_LATE_DATA_SLEW) ECO_PORT_SKEW 0 \
+                          ECO_CLOCK_REPEAT 0 ECO_ROUTE_REPORT ""] {
     set ::env($name) $value
   }
   # With ECO_LATE_ROUNDS above 1 the late repair runs again on each
