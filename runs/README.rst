@@ -134,6 +134,7 @@ top-eco-18        top       GDS, sign-off (slew, port skew fail)     +18.99     
 bank-evict-4      bank_eco  GDS, sign-off (slack, clocks, slew)      -443.22      -49,640      -0.51        0         0         not kept  not kept
 top-eco-19        top       GDS, sign-off stopped (clocks fail)      +17.56 est.  not kept     +5.84 est.   211       0         not kept  not kept
 top-eco-20        top       GDS, sign-off (one slew pin fails)       +18.97       0.00         +13.37       211       0         not kept  not kept
+top-eco-21        top       GDS, sign-off (one slew pin fails)       +19.12       0.00         +13.68       211       0         not kept  not kept
 frontend-eco-6    frontend  ECO stage, stopped in its reroute        -24.24 est.  not kept     -1.55 est.   0         49        not kept  not kept
 bank-eco-20       bank      GDS, sign-off (data slew fails)          +28.15       0.00         +0.48        0         0         not kept  not kept
 top-rev-20        top_eco   GDS, sign-off (slew pin, levels fail)    +18.97       0.00         +13.37       211       0         not kept  not kept

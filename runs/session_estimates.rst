@@ -20,7 +20,8 @@ top-eco-19         6a4c530   the top's ECO stage on the same routed top: nets of
 top-eco-20         8968fe8   as top-eco-19, with far clock pins grouped on a buffer of       setup +18.97 ps, hold +13.37 ps at FF;
                              their own                                                       sign-off fails one data pin's slew
                                                                                              (section 4)
-top-eco-21         483d410   as top-eco-20, with the late repair in up to three rounds       section 4
+top-eco-21         483d410   as top-eco-20, with the late repair in up to three rounds       setup +19.12 ps, hold +13.68 ps at FF;
+                                                                                             the same slew pin fails (section 4)
 frontend-eco-6     5d44797   the frontend's ECO stage with the fixes of top-eco-19 and       stopped by hand in its third reroute
                              reroute passes                                                  pass, 49 markers (section 5)
 bank-route-9       5d44797   the bank from synthesis, tree leaves of at most 20 registers    0 markers after the router's 9th pass
@@ -156,6 +157,27 @@ late repair saw it under its limit after the first reroute, and the
 router's passes over the die in the late reroute moved it. The late repair
 now runs again on each reroute's extraction while it finds something to
 mend, up to three rounds (``ECO_LATE_ROUNDS``, top-eco-21).
+
+In top-eco-21 the first pass and the first late round repeated top-eco-20's
+edits; the second round routed 2 nets again and the third found nothing.
+After the stage setup is +19.12 ps at SS alone and hold +13.68 ps at FF
+and +17.16 ps at TT. Its sign-off read ``place2982/A`` at 348.7 ps again.
+Timed on the stage's own extractions, that pin was at 348.7 ps already
+after the first reroute, and a late edit session on the final database
+shows the cause:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   eco: 0 cells added, 0 resized, 0 removed, 0 nets to route again
+
+``repair_design`` finds the far pin of the extracted 89 um wire over its
+limit but leaves it, with or without the placement estimates, since it
+judges its own buffering on the estimate. The late repair now gives nets
+over 300 ps at SS the first edits' halfway buffer
+(``ECO_LATE_DATA_SLEW``): one edit session on top-eco-21's database
+buffers 3 nets, ``net9195`` among them. This has not run through the
+whole stage.
 
 5. frontend-eco-6
 =================

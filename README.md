@@ -257,9 +257,11 @@ Open:
   those compares more tracks, which needs the frontend to be placed and
   routed again (3 h 46 min of routing at 6 threads in frontend-route-8).
   The top (top-eco-20) fails one data pin's slew (`place2982/A`, 348.7 ps)
-  that its last reroute moved; the late repair now runs again after each
-  reroute (top-eco-21, commit 483d410, was signing off when this was
-  written).
+  that its last reroute moved, and so does top-eco-21 (commit 483d410),
+  whose late repair ran three rounds: `repair_design` finds that pin but
+  leaves the long extracted wire. The late repair now buffers nets over
+  300 ps halfway (commit d22e5c6), tried in one edit session and not yet
+  run through the stage.
 - The bank's data slew at this commit: bank-eco-20, whose tree leaves are
   limited to 20 registers, meets the clock pin slew that bank-eco-16 missed
   by three attempts (63.5 ps on 9 pins: registers moved to leaves, SLVT
