@@ -143,8 +143,9 @@ top-rev-20 (see Status).
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: every check but data slew (9 pins); frontend: fails slack and electrical; top: every group but electrical (one slew pin) and levels; revision top: 28 groups pass, fails the same slew pin and levels | bank-eco-20, frontend-eco-1, top-eco-20, top-rev-20 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
-commit cc9cdcf passed on this machine in 25 minutes (and at 84f485c in
-31). The later commits change this file only.
+commit 86720fd passed on this machine in about 32 minutes (and at 09a6c1e).
+The later commits change the ECO stage, which CI does not run, and the
+records.
 
 The insert figures come from `make bench` at commit e270256; the burst
 figure is the run `insert_burst`, which also runs in sign-off's bench
