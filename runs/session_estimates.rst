@@ -161,7 +161,12 @@ mend, up to three rounds (``ECO_LATE_ROUNDS``, top-eco-21).
 In top-eco-21 the first pass and the first late round repeated top-eco-20's
 edits; the second round routed 2 nets again and the third found nothing.
 After the stage setup is +19.12 ps at SS alone and hold +13.68 ps at FF
-and +17.16 ps at TT. Its sign-off read ``place2982/A`` at 348.7 ps again.
+and +17.16 ps at TT. Its sign-off gave top-eco-20's verdicts (26 groups
+pass, DRC among them, and clocks fails only on the pending row that
+top-eco-20 removed) and read ``place2982/A`` at 348.7 ps again; the
+revision's top on it (top-rev-21) passes 28 groups and fails the same pin
+and levels. ``runs/signoff.csv`` keeps the figures of top-eco-20 and
+top-rev-20, which the README cites.
 Timed on the stage's own extractions, that pin was at 348.7 ps already
 after the first reroute, and a late edit session on the final database
 shows the cause:
