@@ -202,22 +202,66 @@ ci: ci-function ci-coverage ci-bank-place check-floorplan-bank bank-trace-check 
 # the project's own checks and the hand-off views of every level, then the
 # eviction revision of the bank and its top with their own checks. Every
 # step runs, and the target fails at the end if one of them failed.
-.PHONY: signoff
+#
+# The steps run as three branches side by side, so that the run fits the
+# build machine's 15 threads and ends sooner:
+#   bank:      bank to GDS (8 threads), its sign-off, the revision bank and
+#              its sign-off
+#   frontend:  frontend to GDS (7 threads), its sign-off
+#   top:       once both partitions are final, their views and the top to
+#              GDS (8 threads), its sign-off, the revision top and its
+#              sign-off, then the checks, flat timing and hand-off
+# A sign-off run writes its rows into runs/signoff.csv (--record), so the
+# runs take a lock and go one at a time. A step that fails is written into
+# build/signoff/failed.txt and the branches go on; a step that the failed
+# one feeds then fails too.
+SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
+SIGNOFF_LOCK   = flock $(BUILD)/signoff/.lock
+signoff_level  = mkdir -p $(BUILD)/signoff && $(SIGNOFF_LOCK) signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --record \
+                   --out $(BUILD)/signoff/$(1) || echo signoff-$(1) >> $(SIGNOFF_FAILED)
+signoff_step   = $(1) || { echo $(2) >> $(SIGNOFF_FAILED); exit 1; }
+
+.PHONY: signoff signoff-steps so-bank so-frontend so-bank-eco so-top-final so-top so-top-eco \
+        so-checks so-revision-checks
 signoff:
-	@failed=""; \
-	$(MAKE) -j 2 bank-final frontend-final || failed="$$failed partitions"; \
-	$(MAKE) views || failed="$$failed views"; \
-	$(MAKE) top-final || failed="$$failed top"; \
-	for level in bank frontend top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record \
-	    --out $(BUILD)/signoff/$$level || failed="$$failed signoff-$$level"; \
-	done; \
-	$(MAKE) -k checks check-flat-timing check-flat-timing-bad handoff || failed="$$failed checks"; \
-	$(MAKE) SIGNOFF_RECORD=--record signoff-bank-eco || failed="$$failed signoff-bank_eco"; \
-	$(MAKE) SIGNOFF_RECORD=--record signoff-top-eco || failed="$$failed signoff-top_eco"; \
-	$(MAKE) -k check-scan-shift-bank-eco check-flat-timing-eco || failed="$$failed revision-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step ran; the verdicts are in $(BUILD)/signoff"
+	@mkdir -p $(BUILD)/signoff && : > $(SIGNOFF_FAILED)
+	@$(MAKE) -k -j 3 signoff-steps || echo steps >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then \
+	  echo "make signoff: failed: $$(sort -u $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
+	@echo "make signoff: every step ran; the verdicts are in $(BUILD)/signoff"
+
+signoff-steps: so-bank so-frontend so-bank-eco so-top so-top-eco so-checks so-revision-checks
+
+so-bank:
+	@$(call signoff_step,$(MAKE) bank-final,bank)
+	$(call signoff_level,bank)
+
+so-frontend:
+	@$(call signoff_step,$(MAKE) frontend-final,frontend)
+	$(call signoff_level,frontend)
+
+so-bank-eco: so-bank
+	@$(call signoff_step,$(MAKE) bank-eco-revision,bank-eco-revision)
+	mkdir -p $(BUILD)/signoff && $(SIGNOFF_LOCK) $(MAKE) SIGNOFF_RECORD=--record signoff-bank-eco || echo signoff-bank_eco >> $(SIGNOFF_FAILED)
+
+# The views and the top's synthesis read the partitions' final databases,
+# which must exist when make reads the rules: hence a make of its own.
+so-top-final: so-bank so-frontend
+	@$(call signoff_step,$(MAKE) views,views)
+	@$(call signoff_step,$(MAKE) top-final,top)
+
+so-top: so-top-final
+	$(call signoff_level,top)
+
+so-top-eco: so-top-final so-bank-eco
+	@$(call signoff_step,$(MAKE) bank-eco-views top-eco-db top-eco-gds top-eco-design,top-eco)
+	mkdir -p $(BUILD)/signoff && $(SIGNOFF_LOCK) $(MAKE) SIGNOFF_RECORD=--record signoff-top-eco || echo signoff-top_eco >> $(SIGNOFF_FAILED)
+
+so-checks: so-top-final so-top-eco
+	$(MAKE) -k checks check-flat-timing check-flat-timing-bad handoff || echo checks >> $(SIGNOFF_FAILED)
+
+so-revision-checks: so-checks
+	$(MAKE) -k check-scan-shift-bank-eco check-flat-timing-eco || echo revision-checks >> $(SIGNOFF_FAILED)
 
 # ---------------------------------------------------------------- clean ---
 .PHONY: clean $(LEVELS:%=clean-%)

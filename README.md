@@ -387,7 +387,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench and mutants through `signoff`, coverage of every level, the bank through placement with its placement check, the floorplan check, the bank trace check, and the early constraint check of every level |
-| `make signoff` | every level to GDS, the partitions' views, `signoff run` whole at every level (`--record`), then `make checks`, `make check-flat-timing` and `make handoff`, then the eviction revision of the bank and its top with their sign-off, scan shift and flat timing checks; fails at the end if a step failed |
+| `make signoff` | every level to GDS, the partitions' views, `signoff run` whole at every level (`--record`, one run at a time), `make checks`, `make check-flat-timing` and `make handoff`, and the eviction revision of the bank and its top with their sign-off, scan shift and flat timing checks, in three branches side by side (bank, frontend, then top); fails at the end if a step failed, listing the steps in `build/signoff/failed.txt` |
 | `make ci-coverage` | `signoff run --only coverage` at every level |
 | `make views` | the partitions' abstract LEF and Liberty views, one corner a session, from their final databases |
 | `make check-flat-timing` | flat timing across the levels in `sta`, one corner a session |
