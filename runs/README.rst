@@ -142,7 +142,8 @@ bank-eco-21       bank      GDS, whole sign-off run (SIGNOFF PASS)   +28.08     
 frontend-eco-7    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         64        not kept  not kept
 top-eco-22        top       GDS, sign-off (levels open)              +19.93       0.00         +13.48       211       0         not kept  not kept
 bank-evict-5      bank_eco  GDS, sign-off (slack, slew fail)         -425.83      -45,320      -2.19        0         0         not kept  not kept
-frontend-route-9  frontend  synthesis to route, not finished         not kept     not kept     not kept     not kept  not kept  not kept  not kept
+frontend-route-9  frontend  synthesis to route                       +13.43 est.  not kept     not kept     0         25        not kept  not kept
+top-eco-23        top       GDS, sign-off (levels open)              +12.96       0.00         +10.46       204       0         not kept  not kept
 ================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at
@@ -201,7 +202,8 @@ Clean Build at the New Outlines     bank-route-8, bank-eco-15 and 16, frontend-r
 ECO Repair and the Top              top-trial-9, bank-eco-17 to 19, frontend-eco-2 and 3, top-eco-14
 Bank Gaps and Repair Estimates      top-eco-15 to 18, frontend-eco-4 and 5
 Estimates Across Sessions           top-eco-19 to 21, frontend-eco-6, bank-route-9, bank-eco-20, top-rev-20
-Far Loads and Late Buffers          bank-eco-21, frontend-eco-7, top-eco-22, bank-evict-5, frontend-route-9
+Far Loads and Late Buffers          bank-eco-21, frontend-eco-7, top-eco-22, bank-evict-5, 
+The Top on the Signed-off Bank      frontend-route-9, top-eco-23, frontend-eco-8
 ==================================  ===============================================
 
 3. Open
@@ -231,3 +233,8 @@ levels (top-eco-22). A fourth frontend attempt, frontend-eco-7, ended its
 next reroute pass with more markers in the same region, and the frontend is
 being placed again with a partial blockage over the pending buffer during
 global placement, chosen at global route (Far Loads and Late Buffers).
+That placement routes with 25 markers just west of the blockage
+(frontend-route-9). The top built on the signed-off bank's views
+(top-eco-23) passes every group of its sign-off but levels, and flat
+timing on it fails only inside the frontend (The Top on the Signed-off
+Bank).

@@ -92,19 +92,19 @@ top,bench_sustained_inserts_per_kcycle,1000
 top,bench_sustained_lookups_per_kcycle,1000
 top,bench_workload_end_ns,5592
 top,bench_workload_start_ns,1592
-top,cell_area_um2,1885.78
+top,cell_area_um2,1900.55
 top,core_area_um2,89474.4
 top,die_area_um2,91167.2
 top,excepted_endpoints,8
 top,exceptions,10
-top,hold_slack_ns,0.013477
+top,hold_slack_ns,0.010458
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,185.266
-top,setup_slack_ns,0.019931
+top,power_mw,185.232
+top,setup_slack_ns,0.012956
 top,synth_cells,7966
 top,timed_endpoints,10136
-top,wire_length_um,292582
+top,wire_length_um,293467
 top_eco,bench_burst_inserts_per_kcycle,1000
 top_eco,bench_burst_lookups_per_kcycle,1000
 top_eco,bench_cycles,11519

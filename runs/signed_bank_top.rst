@@ -1,0 +1,112 @@
+==============================
+The Top on the Signed-off Bank
+==============================
+
+1. Runs
+=======
+
+This pass started from the signed-off bank (bank-eco-21, commit 36d1fdd
+for its ECO stage), the frontend's placement with a partial blockage over
+the pending buffer (commit a51a329, record Far Loads and Late Buffers,
+section 6), and the top of top-eco-22. Each run was made in a folder of its
+own from a clone at the commit named, with the finished stages and views
+of the other levels copied in unchanged.
+
+=================  ========  ==============================================================  ==========================================
+Run                Commit    Stage and change                                                Result
+=================  ========  ==============================================================  ==========================================
+frontend-route-9   a51a329   the frontend from synthesis with the partial blockage, 7        routed with 25 markers after the
+                             threads (the first try was stopped by the end of a session      router's 20 passes, west of the blockage
+                             in the router's 13th pass, and the route was run again)         (section 3)
+top-eco-23         9ad55ff   the top from synthesis on the views of bank-eco-21 and          SIGNOFF OPEN, levels only: setup
+                             frontend-eco-1 (make runs it from synthesis, which reads the    +12.96 ps, hold +10.46 ps at FF; flat
+                             views)                                                          timing fails only inside the frontend
+                                                                                             (section 2)
+frontend-eco-8     a51a329   the frontend's ECO stage on frontend-route-9                    running when this record was written
+                                                                                             (section 3)
+=================  ========  ==============================================================  ==========================================
+
+2. The top on bank-eco-21's views
+=================================
+
+Flat timing with bank-eco-21's netlist in the banks of top-eco-22 had
+missed hold by 1.9 ps on two paths out of the banks, since the top's hold
+repair had seen bank-eco-16's views. top-eco-23 is the top built by make
+from synthesis on bank-eco-21's views, with the frontend's views still
+those of frontend-eco-1. Its global route ends with 204 of wire overflow
+(CUGR), the detailed router with 13 markers, which the ECO stage's reroute
+cleared. Stage times at 8 threads: synthesis to the tree 7 minutes, route
+30 minutes, the ECO stage 62 minutes, the final stage 3 minutes; its
+sign-off run took 45 minutes at 4 threads.
+
+.. code-block:: text
+
+   eco: after, alone, setup 12.96 ps at slow, hold 13.95 ps at slow
+   eco: after, alone, hold 10.46 ps at fast
+   eco: after, alone, hold 12.11 ps at typical, 0 clock pins over 59 ps at typical
+
+   SIGNOFF OPEN top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+=======================  ==============  ==============
+Figure (sign-off)        top-eco-22      top-eco-23
+=======================  ==============  ==============
+Bank views               bank-eco-16     bank-eco-21
+Frontend views           frontend-eco-1  frontend-eco-1
+Setup, SS                +19.93 ps       +12.96 ps
+Hold, FF                 +13.48 ps       +10.46 ps
+Clock pin slew, TT       41.0 ps         43.1 ps
+IR drop, VDD             0.60%           0.60%
+Wire length              292,582 um      293,467 um
+Routing, DRC, LVS        pass            pass
+=======================  ==============  ==============
+
+Flat timing across the levels on top-eco-23 (``make
+check-flat-timing-slow`` and ``-fast``, with bank-eco-21's and
+frontend-eco-1's netlists and parasitics) fails only inside the frontend,
+on its own misses (-35.7 ps setup at slow, -20.15 ps hold at fast). The
+two boundary misses of the earlier check are gone:
+
+.. code-block:: text
+
+   Group          Setup, slow   Hold, fast
+   u_bank0..3     +28.08        +0.39 to +0.45
+   u_frontend     -35.70        -20.15
+   clk (top)      +12.96        +10.46
+   aclk           +188.19       +17.00
+
+   Worst hold paths across a partition boundary
+   From       To             Slack  Startpoint, endpoint
+   u_bank1    top             12.2  u_bank1/u_response.evt_parity$_SDFF_PN0_/QN, u_counters.parity_sum_q[2]$_SDFF_PN0_/D
+   u_bank3    top             17.6  u_bank3/u_expiry_queue.exp_data[13]$_DFFE_PP_/QN, u_expiry.out_data[13]$_DFFE_PP_/D
+   u_frontend top             18.8  u_frontend/u_intake.lkp_ready$_SDFF_PN0_/QN, u_lookup_port.spare_valid$_SDFF_PN0_/D
+   u_bank2    u_frontend      23.5  u_bank2/u_response.rsp_slot[2]$_SDFF_PN0_/QN, u_frontend/u_inflight.intake_slot[10]$_DFF_P_/D
+
+The worst setup path across a boundary holds +94.1 ps (bank 0's expiry
+valid into the top's expiry register). The top's rows of
+``runs/signoff.csv`` now come from this run.
+
+3. The frontend with the partial blockage
+=========================================
+
+frontend-route-9 is the frontend from synthesis with the partial blockage
+over the pending buffer during global placement. Global route had no
+overflow (312,376 um) and setup after its repair read +13.43 ps, as in the
+placement study. The detailed router took 2 hours 1 minute at 7 threads
+and ended its 20 passes with 25 markers (16,053 after its first pass, 71
+after its 13th, 25 from its 19th). The markers no longer lie in the study's
+window (x = 95 to 125 um, y = 13 to 25 um) but just west of the blockage,
+at x = 84 to 89 um, y = 14 to 16 um, on M2 to M4 (shorts, spacing and end
+of line), where the blockage put more cells, as the study's counts for
+x = 70 to 150 um had suggested.
+
+The ECO stage (frontend-eco-8) started at 04:22 with the settings of
+commit a51a329: its first edit session added 65 cells and resized 168,
+its second added 15 hold cells, and the later sessions found nothing to
+do. The setup repair in the first session ended on the output
+``b0_req_bucket[1]`` at -78.7 ps against its own margin of 30 ps, after
+its start at -40.0 ps: the nets that it changed are timed on the
+placement estimate (wire resistance twice the extraction's, capacitance
+1.5 times), which reads the long nets of bank 0's bus as slower than
+their routed wires. 488 nets were then routed again, and the router's
+first pass stood at 9,506 markers, its second at 1,188 and its third at
+906 when this record was written.

@@ -9,14 +9,16 @@ four-way buckets, each bank with an 8-entry stash and six SRAM macros. The
 design is SystemVerilog for ASAP7 at 1.0 GHz and is built as three levels: a
 bank partition placed four times, a frontend partition, and the top.
 
-![Top at the new outlines, routed (run top-eco-22, not signed off): four banks along the south, the frontend above them, M2 to M7](runs/top_eco22_routed.png)
+![Top at the new outlines, routed (run top-eco-23, not signed off): four banks along the south, the frontend above them, M2 to M7](runs/top_eco23_routed.png)
 
 ## Status
 
 The design is not signed off at this commit: the bank gives SIGNOFF PASS
 (bank-eco-21), the top gives SIGNOFF OPEN with every group passing but
-levels (top-eco-22), and the frontend fails timing and slew. The figures
-below were written at commit 0396469. Every level passed sign-off at
+levels (top-eco-23, on the signed-off bank's views), and the frontend
+fails timing and slew. The figures below were written at commit 0396469,
+and those of top-eco-23 and frontend-route-9 at the commit that added the
+record `runs/signed_bank_top.rst`. Every level passed sign-off at
 commit e56fc10 (bank-eco-12, frontend-route-4, top-eco-13), but the RTL and
 the floorplans have changed since, and those results no longer describe
 this design:
@@ -41,8 +43,9 @@ signed off on those partitions at commit 065eb28 (record
 `runs/eco_repair.rst`), at commits 1acbbe0 to b104005 (record
 `runs/gaps_estimates.rst`) and, from the same routed top, at commits
 6a4c530 to 8968fe8 (record `runs/session_estimates.rst`) and 36d1fdd to
-a51a329 (record `runs/far_loads.rst`). The figures below come from those
-runs:
+a51a329 (record `runs/far_loads.rst`), and built again from synthesis on
+the signed-off bank's views at commit 9ad55ff (record
+`runs/signed_bank_top.rst`). The figures below come from those runs:
 
 - The bank (bank-eco-21) gives SIGNOFF PASS: setup +28.08 ps at SS, hold
   +0.45 ps at FF, clock pin slew 48.5 ps at TT, worst data slew 275.9 ps,
@@ -54,8 +57,9 @@ runs:
   compare pins (371.9 ps), the far group of two repair nets of 15 and 11
   loads. The ECO settings were then moved to one file a level (commit
   d3a5b58), which changes no bank setting but makes make run the bank's
-  ECO stage again. The top, the flat timing and the revision top still use
-  bank-eco-16 (commit c57b3b7, clock pin slew 63.5 ps on 9 pins at TT).
+  ECO stage again. The top (top-eco-23) and its flat timing use
+  bank-eco-21's views; the revision top still uses top-eco-22, which was
+  built on bank-eco-16's.
   The revision's decision margin stays missed on the timestamp words
   (+127.2 ps against 298.9 ps, `make check-decision-margin`).
 - The frontend (frontend-eco-1, commit c57b3b7) is routed without DRC
@@ -76,21 +80,22 @@ runs:
   blockage over the pending buffer during global placement only takes its
   full M2 and M3 gcells to 462 and 29 and setup after global route from
   +2.41 to +13.43 ps (commit a51a329); the frontend from synthesis at that
-  commit (frontend-route-9) was started and had not finished its route
+  commit (frontend-route-9) routes in 2 hours at 7 threads and ends the
+  router's 20 passes with 25 markers, just west of the blockage (x = 84 to
+  89 um, y = 14 to 16 um); its ECO stage (frontend-eco-8) had not finished
   when these figures were written.
-- The top (top-eco-22, commit 26ff8b0 for its ECO stage, 1acbbe0 for its
-  floorplan to route, on the views of bank-eco-16 and frontend-eco-1)
-  passes every group of sign-off but levels, which is open while the
-  frontend fails: setup +19.93 ps at SS, hold +13.48 ps at FF, worst data
-  slew 261.4 ps, clock pin slew 41.0 ps at TT, port skew at every corner,
-  IR drop 0.60%, routing, DRC, LVS, equivalence, gate-level simulation, the
-  bench and the mutants. Its first run failed electrical only on the
-  pending row of top-eco-20's slew pin (`place2982/A`, 348.7 ps), which
-  the late repair's halfway buffer mended; with the row removed the second
-  run gave SIGNOFF OPEN, 28 groups passing and only levels open. Flat timing on it fails only on the frontend's own misses
-  (-35.6 ps setup, -20.2 ps hold); the banks read +22.18 and +1.11 ps, the
-  top +19.93 and +8.85 ps, and every path across a partition boundary
-  holds by at least 8.9 ps.
+- The top (top-eco-23, built by make from synthesis at commit 9ad55ff on
+  the views of bank-eco-21 and frontend-eco-1) passes every group of
+  sign-off but levels, which is open while the frontend fails: setup
+  +12.96 ps at SS, hold +10.46 ps at FF, clock pin slew 43.1 ps at TT, port
+  skew at every corner, IR drop 0.60%, routing, DRC, LVS, equivalence,
+  gate-level simulation, the bench and the mutants (SIGNOFF OPEN, 28 groups
+  passing). Flat timing on it fails only on the frontend's own misses
+  (-35.7 ps setup, -20.15 ps hold); the banks read +28.08 and +0.39 ps, the
+  top +12.96 and +10.46 ps, and every path across a partition boundary
+  holds by at least 12.2 ps, so the two 1.9 ps hold misses out of the banks
+  that top-eco-22 showed with bank-eco-21's netlist are gone. top-eco-22
+  (on bank-eco-16's views) had given +19.93 ps and +13.48 ps.
 - The eviction revision is a stage of its own (`make bank-eco-revision`,
   record `runs/bank_eco_revision.rst`). Its pick was reworked into compare
   trees of library cells (`flow/bank_eco/`), and the changed decision
@@ -104,7 +109,9 @@ runs:
   top-eco-20 on bank-evict-4's views and GDS, frozen against it (0 cells
   added or moved); its sign-off passes 28 groups and fails top-eco-20's
   slew pin and its levels check. Its run on top-eco-22 and bank-evict-5
-  (top-rev-22) had not finished at this commit.
+  (top-rev-22) was stopped unfinished by the end of a session, after 24
+  groups (electrical failed only on a pending row that had nothing left
+  under it, since removed; the others passed).
 
 ## RTL freeze
 
@@ -126,21 +133,21 @@ SRAM timing derated by 10%. The bank's rows of `runs/signoff.csv` come from
 the sign-off run of bank-eco-21 (commit 36d1fdd for its ECO stage, 5d44797
 for synthesis to route), the revision bank's from bank-evict-5, the
 frontend's from frontend-eco-1 (commit c57b3b7), the top's from the sign-off
-run of top-eco-22 (commits 1acbbe0 and 26ff8b0, on bank-eco-16's views) and
-the revision top's from top-rev-20 (see Status).
+run of top-eco-23 (commit 9ad55ff, on bank-eco-21's views) and the revision
+top's from top-rev-20 (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank +28.08 ps; frontend -35.76 ps (fail, 22 endpoints); top +19.93 ps; revision bank -425.8 ps (fail, 211 endpoints) | bank-eco-21, frontend-eco-1, top-eco-22, bank-evict-5 (`signoff run`) |
-| Hold slack, every corner | slack >= 0 | bank +0.45 ps at FF; frontend -20.16 ps at FF (fail, 2 endpoints); top +13.48 ps at FF; revision bank -2.19 ps at FF (fail, 1 endpoint) | bank-eco-21, frontend-eco-1, top-eco-22, bank-evict-5 |
-| Data slew | sign-off's bar (320 ps) | bank 275.9 ps (371.9 ps on 9 pins in bank-eco-20); frontend 424 ps, 44 pins (fail); top 261.4 ps (348.7 ps on 1 pin in top-eco-20); revision bank 508.4 ps, 61 pins (fail) | bank-eco-21, frontend-eco-1, top-eco-22, bank-evict-5 |
-| Clock pin slew at TT | at most 60 ps | bank 48.5 ps (63.5 ps on 9 pins in bank-eco-16); frontend: no pin over; top 41.0 ps | bank-eco-21, frontend-eco-1, top-eco-22 |
-| Port skew of the top, every corner | at most 50 ps | met, 44.4 ps at SS (111.3 ps on one register in top-eco-18) | top-eco-22 |
-| IR drop of the top | at most 1% | 0.60% (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-22 |
+| Setup slack at SS | slack >= 0 | bank +28.08 ps; frontend -35.76 ps (fail, 22 endpoints); top +12.96 ps; revision bank -425.8 ps (fail, 211 endpoints) | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5 (`signoff run`) |
+| Hold slack, every corner | slack >= 0 | bank +0.45 ps at FF; frontend -20.16 ps at FF (fail, 2 endpoints); top +10.46 ps at FF; revision bank -2.19 ps at FF (fail, 1 endpoint) | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5 |
+| Data slew | sign-off's bar (320 ps) | bank 275.9 ps (371.9 ps on 9 pins in bank-eco-20); frontend 424 ps, 44 pins (fail); top 277.8 ps (348.7 ps on 1 pin in top-eco-20); revision bank 508.4 ps, 61 pins (fail) | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5 |
+| Clock pin slew at TT | at most 60 ps | bank 48.5 ps (63.5 ps on 9 pins in bank-eco-16); frontend: no pin over; top 43.1 ps | bank-eco-21, frontend-eco-1, top-eco-23 |
+| Port skew of the top, every corner | at most 50 ps | met, clk 36.8 ps at SS (111.3 ps on one register in top-eco-18); aclk 74.5 ps against its 100 ps | top-eco-23 |
+| IR drop of the top | at most 1% | 0.60% (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-23 |
 | Utilization (plan formula) | bank 56%, frontend 62% | bank 58.1%, frontend 62.6%, routed | bank-eco-21, frontend-eco-1 |
 | Outline (locked goals) | bank at most 15,400 um2, frontend at most 6,970 um2 | bank 14,499.9 um2, frontend 6,925.7 um2 | bank-eco-21, frontend-eco-1 |
 | Channels between partitions | at most 10 um | 5.92 um between banks, 9.858 um below the frontend | top-eco-18 |
-| Top global route | no overflow | CUGR 211 wire overflow in its own count (fail; 232 in top-eco-14); the router ends with 19 markers at pass 24 and the ECO stage's reroute with none; routing check passes | top-eco-15 and 17 |
+| Top global route | no overflow | CUGR 204 wire overflow in its own count (fail; 211 in top-eco-15, 232 in top-eco-14); the router ends with 13 markers and the ECO stage's reroute with none; routing check passes | top-eco-23 |
 | Hold buffers in the bank's tree step | (cause of area and hold risk) | 1,167 (6,808 in bank-cts-6) | bank-route-8 |
 | Decision margin for the revision (specification, section 12) | the pick's rise plus 20 ps on each decision group | 8 of 9 groups met; timestamp words +127.2 ps against 298.9 ps (fail) | bank-eco-21 (`make check-decision-margin`) |
 | Revision cells added plus moved | at most 250 a bank | 231 added, 0 moved (sign-off goal passes) | bank-evict-5 |
@@ -152,7 +159,7 @@ the revision top's from top-rev-20 (see Status).
 | Top cells of its own | about 10,000 (locked ceiling 20,000) | 7,966 after synthesis | top-eco-14 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; revision 29 of 30, 19 of 20; bank's own draw passes | `make ci-function` and the revision's draw at commit c22a697; bank-eco-16 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS; frontend: fails slack and electrical; top: SIGNOFF OPEN, every group but levels; revision bank: fails slack and electrical; revision top: 28 groups pass, fails top-eco-20's slew pin and levels | bank-eco-21, frontend-eco-1, top-eco-22, bank-evict-5, top-rev-20 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS; frontend: fails slack and electrical; top: SIGNOFF OPEN, every group but levels; revision bank: fails slack and electrical; revision top: 28 groups pass, fails top-eco-20's slew pin and levels | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5, top-rev-20 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
 commit 98f65bf, which holds the frontend's new placement, passed on this
@@ -201,9 +208,11 @@ Closed:
   48.5 ps at TT, IR drop 0.85%, DRC and LVS clean, 58.1% utilization, an
   SLVT share of 8.6% and every scan chain shifting. The ECO stage buffers
   the far loads of slow nets of more than four loads (`ECO_BUFFER_FAR`).
-- The top's own checks pass at sign-off (top-eco-22, on the views of
-  bank-eco-16 and frontend-eco-1): every group but levels, with the late
-  repair's halfway buffer for nets over 300 ps (`ECO_LATE_DATA_SLEW`).
+- The top's own checks pass at sign-off (top-eco-23, built from synthesis
+  on the views of bank-eco-21 and frontend-eco-1): every group but levels,
+  with the late repair's halfway buffer for nets over 300 ps
+  (`ECO_LATE_DATA_SLEW`). Flat timing on it holds every path across a
+  partition boundary (hold +12.2 ps at least).
 - The frontend at its new outline meets its outline goal (6,925.7 um2) and
   utilization (62.6% routed), with 0 DRC markers and every scan chain
   shifting (frontend-eco-1).
@@ -281,19 +290,17 @@ Open:
   passes, -24.24 ps setup and -1.55 ps hold before its swaps) and
   continuing that reroute (frontend-eco-7, 64 markers after its next pass).
   The markers lie around the pending buffer's key flops and compares
-  (x = 95 to 125 um, y = 13 to 25 um). The frontend is being placed again
+  (x = 95 to 125 um, y = 13 to 25 um). The frontend was placed again
   with a partial blockage over them during global placement (commit
-  a51a329, chosen at global route, record `runs/far_loads.rst`); its route
-  (frontend-route-9, about 3 to 4 hours) had not finished at this commit,
-  and its ECO stage has not run. The top's levels check stays open while
-  the frontend fails.
-- The top and the revision top have not been run on bank-eco-21's views
-  and database. Flat timing with bank-eco-21's netlist in the banks of
-  top-eco-22 misses hold by 1.9 ps at FF on two paths out of the banks
-  (`u_bank3` to the top's expiry port register, `u_bank2` to the
-  frontend's in-flight slot), since the top's hold repair saw
-  bank-eco-16's views; the top must be built again on bank-eco-21's
-  views.
+  a51a329, chosen at global route, record `runs/far_loads.rst`): its route
+  (frontend-route-9) ends with 25 markers just west of the blockage, and
+  its ECO stage (frontend-eco-8) had not finished at this commit (record
+  `runs/signed_bank_top.rst`). The top's levels check stays open while the
+  frontend fails, and the top must be built again on the frontend's new
+  views once they exist.
+- The revision top has not been run on top-eco-23 (its last run,
+  top-rev-22 on top-eco-22, was stopped unfinished by the end of a
+  session).
 - The decision margin, missed by three attempts and listed with its best
   figure: the base bank keeps +125.7 ps of routed setup slack on the
   timestamp words of `d_write` against the 298.9 ps that the specification's
@@ -303,19 +310,19 @@ Open:
   reworked into compare trees (278.9 ps added, 299.6 ps before). The rise
   comes from the macros' paths through the pick (194.7 ps) and the
   `now_tick` path through the wrap test.
-- The top's global route: CUGR counts 211 of wire overflow on top-eco-15
-  (232 on top-eco-14); the router ends with 19 markers at pass 24, all
-  routed clean by the ECO stage's reroute.
+- The top's global route: CUGR counts 204 of wire overflow on top-eco-23
+  (211 on top-eco-15, 232 on top-eco-14); the router ends with 13 markers,
+  all routed clean by the ECO stage's reroute.
 - The frontend's ECO stage at this commit repairs before its reroute and
   routes in passes, and has not run to the end (frontend-eco-4 to 7), so
   make at this commit does not reproduce frontend-eco-1. The frontend's
   placement at this commit differs from frontend-eco-1's too.
 - Flat timing across the levels (`make check-flat-timing-slow` and
-  `-fast` on top-eco-22 with bank-eco-16 and frontend-eco-1) fails on the
-  frontend's own setup (-35.6 ps) and hold (-20.2 ps) misses only. The
-  banks read +22.18 ps and +1.11 ps as they do alone, the top +19.93 ps and
-  +8.85 ps, and every path across a partition boundary at least +8.9 ps of
-  hold.
+  `-fast` on top-eco-23 with bank-eco-21 and frontend-eco-1) fails on the
+  frontend's own setup (-35.7 ps) and hold (-20.15 ps) misses only. The
+  banks read +28.08 ps and +0.39 ps as they do alone, the top +12.96 ps and
+  +10.46 ps, and every path across a partition boundary at least +12.2 ps
+  of hold.
 - The eviction revision is not signed off. bank-evict-5 (on the signed-off
   bank-eco-21) added 231 cells and moved none, routed without markers and
   passes frozen, equiv, rtl, routing, DRC, LVS, bench, gate-level
@@ -348,11 +355,11 @@ Open:
   its sign-off, frozen among them, and fails the base top's slew pin and
   levels; flat timing on the revision fails on the revision bank's own
   setup and hold and the frontend's. The revision top was built on top-eco-22
-  and bank-evict-5 (top-rev-22) and its sign-off run had not finished at
-  this commit: of the 24 groups that had, electrical failed only on the
-  pending row of top-eco-20's slew pin, which had nothing left under it
-  and was removed, and the others passed. Release 1.0 is not made, since
-  nothing may be open for it.
+  and bank-evict-5 (top-rev-22) and its sign-off run was stopped by the end
+  of a session: of the 24 groups that had finished, electrical failed only
+  on the pending row of top-eco-20's slew pin, which had nothing left
+  under it and was removed, and the others passed. Release 1.0 is not
+  made, since nothing may be open for it.
 - `make signoff` has not run whole from one clean checkout: in this pass
   the bank's ECO stage stopped on DRT-1231, and the bank's and frontend's
   last stages were run again by hand after the fix (`runs/clean_build.rst`).
