@@ -22,8 +22,11 @@ top-eco-23         9ad55ff   the top from synthesis on the views of bank-eco-21 
                              frontend-eco-1 (make runs it from synthesis, which reads the    +12.96 ps, hold +10.46 ps at FF; flat
                              views)                                                          timing fails only inside the frontend
                                                                                              (section 2)
-frontend-eco-8     a51a329   the frontend's ECO stage on frontend-route-9                    running when this record was written
-                                                                                             (section 3)
+frontend-eco-8     a51a329   the frontend's ECO stage on frontend-route-9                    running when this record was written:
+                                                                                             reroute passes ended at 10 and 24
+                                                                                             markers (section 3)
+top-rev-23         d470e90   the revision top on top-eco-23 and bank-evict-5 (make           SIGNOFF OPEN, levels only; frozen
+                             signoff-top-eco)                                                passes (section 4)
 =================  ========  ==============================================================  ==========================================
 
 2. The top on bank-eco-21's views
@@ -107,6 +110,98 @@ do. The setup repair in the first session ended on the output
 its start at -40.0 ps: the nets that it changed are timed on the
 placement estimate (wire resistance twice the extraction's, capacitance
 1.5 times), which reads the long nets of bank 0's bus as slower than
-their routed wires. 488 nets were then routed again, and the router's
-first pass stood at 9,506 markers, its second at 1,188 and its third at
-906 when this record was written.
+their routed wires. 488 nets were then routed again. The router stopped
+twice on a pin without an access point (``u_pending.gen_entry[4].key[31]``
+and ``gen_entry[7].key[69]``, their ``SE`` pins), and the stage routed
+each time again with that net added, about 30 minutes each. Its first
+reroute pass (six passes of the router) ended with 10 markers; the second,
+which routed the 8 nets of those markers again from a fresh global route,
+rose to 424 markers in the router's first pass and ended with 24; the
+third was running when this record was written, 2 hours 15 minutes into
+the stage. The reroute does not settle in the pending buffer's
+neighbourhood: the markers move with the wires rather than going away.
+
+4. The revision top on top-eco-23
+=================================
+
+top-rev-23 is the revision top made by ``make signoff-top-eco`` from
+top-eco-23's final database and the revision bank of bank-evict-5 (its
+views and GDS), with the frontend of frontend-eco-1 (the make variables
+``TOP_ECO_BASE_STAGE`` and ``TOP_ECO_BANK_STAGE`` left empty, since those
+databases were finished in other folders and copied in). Building it took
+about a minute; its sign-off run passes 30 groups, frozen among them (no
+change to the netlist, placement, pins, pin order, outline or any wire
+layer), and leaves only levels open, since neither the revision bank nor
+the frontend is signed off:
+
+.. code-block:: text
+
+   SIGNOFF OPEN top_eco (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, faults
+
+A second run with ``--record`` wrote the revision top's rows of
+``runs/signoff.csv`` and gave the same verdict (29 groups passing; its
+record group writes the rows and compares nothing).
+
+Flat timing on the revision (``make check-flat-timing-eco``) fails on the
+revision bank's own setup (-425.8 ps) and hold (-2.19 to -2.25 ps) and on
+the frontend's own misses. Every path across a partition boundary holds
++12.4 ps of hold at least and +96.2 ps of setup.
+
+5. Slew of the revision bank
+============================
+
+The revision bank's 61 data pins over 320 ps at SS (bank-evict-5) lie on
+19 nets. They were traced in OpenSTA on the sign-off database and SPEF:
+each net's driver sees 31 to 230 ps at its input, so the slew is made on
+the net itself, where the edit's new loads hang on a long wire from a small
+base driver. Two examples:
+
+.. code-block:: text
+
+   _27819_/A1   508.4 ps   net u_decision.way_stamp[28]   driver _22508_ INVx1_ASAP7_75t_SL (input 31.1 ps), 3 loads
+   cell_11/A1   501.1 ps   net u_decision.eviction.014    driver eviction cell_5 INVx1_ASAP7_75t_SL (input 229.6 ps), 4 loads
+
+A buffer on each of the 19 nets would take the revision to 250 cells
+added, the goal's limit, before any hold cell; resizing the base drivers in
+place was not tried, since it was not settled how the frozen check counts
+a cell whose master changes width. The revision also misses setup by the
+base's decision margin, so it cannot sign off whichever way its slew is
+mended; its slew and hold stay listed with these causes.
+
+6. The length of a whole make signoff
+=====================================
+
+``make signoff`` (commit 22cc2d2) now runs three branches side by side: the
+bank to GDS at 8 threads, its sign-off, the revision bank and its
+sign-off; the frontend to GDS at 7 threads and its sign-off; and, once both
+partitions are final, their views, the top to GDS, its sign-off, the
+revision top and its sign-off, the project's checks, flat timing and the
+hand-off. Sign-off runs take a lock, since each writes its rows into
+``runs/signoff.csv``. A step that fails is listed in
+``build/signoff/failed.txt`` and the others go on. Before, every sign-off
+and the revision bank ran after the top, one after another.
+
+The stage times of the runs in this design: bank synthesis to route
+2 h 5 min (bank-route-9) and its ECO stage 1 h 22 min (bank-eco-21);
+frontend synthesis to the tree 6 minutes, global route 4.5 minutes and
+detailed route 2 h 1 min (frontend-route-9); top synthesis to GDS 1 h 43 min
+(top-eco-23); a top sign-off 45 minutes at 4 threads. The frontend's ECO
+stage is the longest and least certain step: frontend-eco-8 was still in
+its second reroute pass after 2 hours. The frontend's branch and the top's
+after it come to about 8 hours, as long as a working session on this
+machine.
+
+7. Open
+=======
+
+The bank is signed off (bank-eco-21). The top built on its views
+(top-eco-23) and the revision top on it (top-rev-23) pass every group of
+their sign-off but levels, and flat timing on both fails only inside the
+frontend and the revision bank. The frontend is not signed off: its
+placement with the partial blockage routes with 25 markers next to the
+blockage, and its ECO stage (frontend-eco-8) had not finished its reroute
+when this record was written; the top must then be built again on the
+frontend's new views. The revision bank misses setup by the base's
+decision margin, hold by 2.19 ps and data slew on 61 pins (section 5).
+No whole ``make signoff`` from one clean checkout was made in this pass
+(section 6).

@@ -104,14 +104,14 @@ the signed-off bank's views at commit 9ad55ff (record
   every layout check, frozen, equivalence, the bench and the scan shift
   check (four chains of 1,130 flops), but misses setup by 425.8 ps at SS
   on `d_write` (the base's decision margin), hold by 2.19 ps on the base's
-  worst hold path and data slew on 61 pins (508.4 ps). The revision's top
-  (`make signoff-top-eco`, `signoff/top_eco.toml`) is the top of
-  top-eco-20 on bank-evict-4's views and GDS, frozen against it (0 cells
-  added or moved); its sign-off passes 28 groups and fails top-eco-20's
-  slew pin and its levels check. Its run on top-eco-22 and bank-evict-5
-  (top-rev-22) was stopped unfinished by the end of a session, after 24
-  groups (electrical failed only on a pending row that had nothing left
-  under it, since removed; the others passed).
+  worst hold path and data slew on 61 pins (508.4 ps), whose 19 nets are
+  long wires from small base drivers to the edit's new loads. The
+  revision's top (`make signoff-top-eco`, `signoff/top_eco.toml`) is the
+  top of top-eco-23 on bank-evict-5's views and GDS, frozen against it (0
+  cells added or moved): its sign-off passes 30 groups, frozen among them,
+  and leaves only levels open (top-rev-23, SIGNOFF OPEN). Flat timing on it
+  fails only on the revision bank's and the frontend's own misses; every
+  path across a partition boundary holds +12.4 ps of hold at least.
 
 ## RTL freeze
 
@@ -134,7 +134,7 @@ the sign-off run of bank-eco-21 (commit 36d1fdd for its ECO stage, 5d44797
 for synthesis to route), the revision bank's from bank-evict-5, the
 frontend's from frontend-eco-1 (commit c57b3b7), the top's from the sign-off
 run of top-eco-23 (commit 9ad55ff, on bank-eco-21's views) and the revision
-top's from top-rev-20 (see Status).
+top's from top-rev-23 (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -159,7 +159,7 @@ top's from top-rev-20 (see Status).
 | Top cells of its own | about 10,000 (locked ceiling 20,000) | 7,966 after synthesis | top-eco-14 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; revision 29 of 30, 19 of 20; bank's own draw passes | `make ci-function` and the revision's draw at commit c22a697; bank-eco-16 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS; frontend: fails slack and electrical; top: SIGNOFF OPEN, every group but levels; revision bank: fails slack and electrical; revision top: 28 groups pass, fails top-eco-20's slew pin and levels | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5, top-rev-20 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS; frontend: fails slack and electrical; top: SIGNOFF OPEN, every group but levels; revision bank: fails slack and electrical; revision top: SIGNOFF OPEN, every group but levels | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5, top-rev-23 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
 commit 98f65bf, which holds the frontend's new placement, passed on this
@@ -298,9 +298,6 @@ Open:
   `runs/signed_bank_top.rst`). The top's levels check stays open while the
   frontend fails, and the top must be built again on the frontend's new
   views once they exist.
-- The revision top has not been run on top-eco-23 (its last run,
-  top-rev-22 on top-eco-22, was stopped unfinished by the end of a
-  session).
 - The decision margin, missed by three attempts and listed with its best
   figure: the base bank keeps +125.7 ps of routed setup slack on the
   timestamp words of `d_write` against the 298.9 ps that the specification's
@@ -351,18 +348,26 @@ Open:
   Simulated beside the revision over the seven bank runs, the stash-load
   mutant changed no bank output in any cycle while it loaded entries in up
   to 284 cycles a run, and `queue_error[0]` was never raised. The
-  revision's top (top-rev-20, `make signoff-top-eco`) passes 28 groups of
-  its sign-off, frozen among them, and fails the base top's slew pin and
-  levels; flat timing on the revision fails on the revision bank's own
-  setup and hold and the frontend's. The revision top was built on top-eco-22
-  and bank-evict-5 (top-rev-22) and its sign-off run was stopped by the end
-  of a session: of the 24 groups that had finished, electrical failed only
-  on the pending row of top-eco-20's slew pin, which had nothing left
-  under it and was removed, and the others passed. Release 1.0 is not
-  made, since nothing may be open for it.
-- `make signoff` has not run whole from one clean checkout: in this pass
-  the bank's ECO stage stopped on DRT-1231, and the bank's and frontend's
-  last stages were run again by hand after the fix (`runs/clean_build.rst`).
+  revision's top on top-eco-23 and bank-evict-5 (top-rev-23, `make
+  signoff-top-eco`) passes every group of its sign-off but levels, frozen
+  among them; flat timing on the revision fails on the revision bank's own
+  setup and hold and the frontend's. The revision bank's slew and hold
+  were not repaired: a buffer on each of the 19 slow nets would use the
+  last 19 cells under the goal of 250 before any hold cell, and the
+  revision misses setup by the base's margin whichever way they are
+  mended (`runs/signed_bank_top.rst`, section 5). Release 1.0 is not made,
+  since nothing may be open for it.
+- `make signoff` has not run whole from one clean checkout: in its last
+  such pass the bank's ECO stage stopped on DRT-1231, and the bank's and
+  frontend's last stages were run again by hand after the fix
+  (`runs/clean_build.rst`). It now runs its steps in three branches side by
+  side (commit 22cc2d2). From the stage times of this design's runs (bank
+  synthesis to route 2 h 5 min and its ECO stage 1 h 22 min at 8 threads;
+  frontend synthesis to route 2 h 15 min at 7 threads and its ECO stage
+  over 2 hours in frontend-eco-8; top synthesis to GDS 1 h 43 min; a top
+  sign-off 45 min), the whole run takes about 8 hours on this machine, as
+  long as a working session here, so it has to start at a session's
+  beginning on a commit that is not changed during it.
 - Two mutants survive the top's bench (28 of 30 caught, 20 of 20 in control
   logic, `make ci-function` at commit c22a697). Neither changes a top
   port, so no top-level case can catch them, and both stay in the draw.
