@@ -146,6 +146,7 @@ frontend-route-9  frontend  synthesis to route                       +13.43 est.
 top-eco-23        top       GDS, sign-off (levels open)              +12.96       0.00         +10.46       204       0         not kept  not kept
 top-rev-23        top_eco   GDS, sign-off (levels open)              +12.96       0.00         +10.46       204       0         not kept  not kept
 frontend-eco-8    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         24        not kept  not kept
+frontend-eco-9    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         not kept  not kept  not kept
 ================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at
@@ -205,7 +206,7 @@ ECO Repair and the Top              top-trial-9, bank-eco-17 to 19, frontend-eco
 Bank Gaps and Repair Estimates      top-eco-15 to 18, frontend-eco-4 and 5
 Estimates Across Sessions           top-eco-19 to 21, frontend-eco-6, bank-route-9, bank-eco-20, top-rev-20
 Far Loads and Late Buffers          bank-eco-21, frontend-eco-7, top-eco-22, bank-evict-5, 
-The Top on the Signed-off Bank      frontend-route-9, top-eco-23, top-rev-23, frontend-eco-8
+The Top on the Signed-off Bank      frontend-route-9, top-eco-23, top-rev-23, frontend-eco-8 and 9
 ==================================  ===============================================
 
 3. Open

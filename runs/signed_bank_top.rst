@@ -27,6 +27,9 @@ frontend-eco-8     a51a329   the frontend's ECO stage on frontend-route-9       
                                                                                              markers (section 3)
 top-rev-23         d470e90   the revision top on top-eco-23 and bank-evict-5 (make           SIGNOFF OPEN, levels only; frozen
                              signoff-top-eco)                                                passes (section 4)
+frontend-eco-9     aadf2ee   the ECO stage on frontend-route-9 with swaps, the halfway       running when this record was written
+                             buffers for slow nets and the late repair, without the          (section 3)
+                             first edits' setup repair (settings on make's command line)
 =================  ========  ==============================================================  ==========================================
 
 2. The top on bank-eco-21's views
@@ -120,6 +123,17 @@ rose to 424 markers in the router's first pass and ended with 24; the
 third was running when this record was written, 2 hours 15 minutes into
 the stage. The reroute does not settle in the pending buffer's
 neighbourhood: the markers move with the wires rather than going away.
+
+Since the first edits' setup repair changed 233 cells and sent 488 nets
+through that neighbourhood, a second ECO run on the same routed database
+(frontend-eco-9) leaves that repair out: the slow nets get the halfway
+buffer (23 cells, 46 nets to route again with the 19 nets of the router's
+markers), then come the threshold swaps and the late repair, whose hold
+repair mends the shift path that swaps cannot. It was started at 06:56 in
+a folder of its own, with the settings given on make's command line; its
+reroute met the same pin without an access point
+(``u_pending.gen_entry[4].key[31]``, ``SE``) and stood at 61 markers in its
+third router pass when this record was written.
 
 4. The revision top on top-eco-23
 =================================

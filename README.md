@@ -17,8 +17,9 @@ The design is not signed off at this commit: the bank gives SIGNOFF PASS
 (bank-eco-21), the top gives SIGNOFF OPEN with every group passing but
 levels (top-eco-23, on the signed-off bank's views), and the frontend
 fails timing and slew. The figures below were written at commit 0396469,
-and those of top-eco-23 and frontend-route-9 at the commit that added the
-record `runs/signed_bank_top.rst`. Every level passed sign-off at
+and those of top-eco-23, top-rev-23, frontend-route-9 and frontend-eco-8
+and 9 at commit aadf2ee and the one after it (record
+`runs/signed_bank_top.rst`). Every level passed sign-off at
 commit e56fc10 (bank-eco-12, frontend-route-4, top-eco-13), but the RTL and
 the floorplans have changed since, and those results no longer describe
 this design:
@@ -294,8 +295,11 @@ Open:
   with a partial blockage over them during global placement (commit
   a51a329, chosen at global route, record `runs/far_loads.rst`): its route
   (frontend-route-9) ends with 25 markers just west of the blockage, and
-  its ECO stage (frontend-eco-8) had not finished at this commit (record
-  `runs/signed_bank_top.rst`). The top's levels check stays open while the
+  its ECO stage (frontend-eco-8) had not finished at this commit: its
+  reroute passes ended at 10 and then 24 markers around the pending
+  buffer. A second ECO run without the first edits' setup repair
+  (frontend-eco-9, settings on make's command line) was running too
+  (record `runs/signed_bank_top.rst`). The top's levels check stays open while the
   frontend fails, and the top must be built again on the frontend's new
   views once they exist.
 - The decision margin, missed by three attempts and listed with its best
