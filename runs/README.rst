@@ -145,7 +145,7 @@ bank-evict-5      bank_eco  GDS, sign-off (slack, slew fail)         -425.83    
 frontend-route-9  frontend  synthesis to route                       +13.43 est.  not kept     not kept     0         25        not kept  not kept
 top-eco-23        top       GDS, sign-off (levels open)              +12.96       0.00         +10.46       204       0         not kept  not kept
 top-rev-23        top_eco   GDS, sign-off (levels open)              +12.96       0.00         +10.46       204       0         not kept  not kept
-frontend-eco-8    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         24        not kept  not kept
+frontend-eco-8    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         31        not kept  not kept
 frontend-eco-9    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         not kept  not kept  not kept
 ================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
 

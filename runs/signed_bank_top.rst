@@ -23,8 +23,8 @@ top-eco-23         9ad55ff   the top from synthesis on the views of bank-eco-21 
                              views)                                                          timing fails only inside the frontend
                                                                                              (section 2)
 frontend-eco-8     a51a329   the frontend's ECO stage on frontend-route-9                    running when this record was written:
-                                                                                             reroute passes ended at 10 and 24
-                                                                                             markers (section 3)
+                                                                                             reroute passes ended at 10, 24 and
+                                                                                             31 markers (section 3)
 top-rev-23         d470e90   the revision top on top-eco-23 and bank-evict-5 (make           SIGNOFF OPEN, levels only; frozen
                              signoff-top-eco)                                                passes (section 4)
 frontend-eco-9     aadf2ee   the ECO stage on frontend-route-9 with swaps, the halfway       running when this record was written
@@ -120,8 +120,8 @@ each time again with that net added, about 30 minutes each. Its first
 reroute pass (six passes of the router) ended with 10 markers; the second,
 which routed the 8 nets of those markers again from a fresh global route,
 rose to 424 markers in the router's first pass and ended with 24; the
-third was running when this record was written, 2 hours 15 minutes into
-the stage. The reroute does not settle in the pending buffer's
+third (16 nets) ended with 31, and the fourth was running when this record
+was written, 3 hours 15 minutes into the stage. The reroute does not settle in the pending buffer's
 neighbourhood: the markers move with the wires rather than going away.
 
 Since the first edits' setup repair changed 233 cells and sent 488 nets
@@ -132,8 +132,8 @@ markers), then come the threshold swaps and the late repair, whose hold
 repair mends the shift path that swaps cannot. It was started at 06:56 in
 a folder of its own, with the settings given on make's command line; its
 reroute met the same pin without an access point
-(``u_pending.gen_entry[4].key[31]``, ``SE``) and stood at 61 markers in its
-third router pass when this record was written.
+(``u_pending.gen_entry[4].key[31]``, ``SE``) and stood at 94 markers in its
+fifth router pass when this record was written.
 
 4. The revision top on top-eco-23
 =================================

@@ -296,7 +296,7 @@ Open:
   a51a329, chosen at global route, record `runs/far_loads.rst`): its route
   (frontend-route-9) ends with 25 markers just west of the blockage, and
   its ECO stage (frontend-eco-8) had not finished at this commit: its
-  reroute passes ended at 10 and then 24 markers around the pending
+  reroute passes ended at 10, 24 and 31 markers around the pending
   buffer. A second ECO run without the first edits' setup repair
   (frontend-eco-9, settings on make's command line) was running too
   (record `runs/signed_bank_top.rst`). The top's levels check stays open while the
