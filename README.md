@@ -18,8 +18,7 @@ The design is not signed off at this commit: the bank gives SIGNOFF PASS
 levels (top-eco-23, on the signed-off bank's views), and the frontend
 fails timing and slew. The figures below were written at commit 0396469,
 and those of top-eco-23, top-rev-23, frontend-route-9 and frontend-eco-8
-and 9 at commit aadf2ee and the one after it (record
-`runs/signed_bank_top.rst`). Every level passed sign-off at
+and 9 at commits aadf2ee to 771b5cc (record `runs/signed_bank_top.rst`). Every level passed sign-off at
 commit e56fc10 (bank-eco-12, frontend-route-4, top-eco-13), but the RTL and
 the floorplans have changed since, and those results no longer describe
 this design:
