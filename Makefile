@@ -49,7 +49,7 @@ inputs_floorplan = flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/floorplan.t
                    flow/$(1)/pdn.tcl constraints/$(1)/func.sdc $(FLOW_COMMON)
 inputs_place     = flow/$(1)/config.mk flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(FLOW_COMMON) \
                    $(wildcard flow/$(1)/place_*.tcl flow/$(1)/post_global_place.tcl)
-inputs_cts       = flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+inputs_cts       = flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/pre_cts.tcl) \
                    constraints/$(1)/func.sdc $(FLOW_COMMON)
 inputs_route     = flow/$(1)/config.mk flow/$(1)/setup.tcl $(wildcard flow/$(1)/global_route.tcl) $(FLOW_COMMON)
 inputs_final     = flow/$(1)/config.mk flow/$(1)/setup.tcl $(FLOW_COMMON) $(gds_inputs_$(1))
