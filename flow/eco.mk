@@ -52,6 +52,9 @@ inputs_eco = flow/common/eco.tcl flow/eco.mk flow/$(1)/eco_settings.mk flow/$(1)
 #   ECO_PORT_NEIGHBOUR a late port register group with an ungated port
 #                     register near the mean within this (um) goes onto
 #                     that register's clock net
+#   ECO_REROUTE_WINDOW the signal nets of every cell within this (um) of a
+#                     marker of the router's report lose their wires with
+#                     the marker's own nets, in each reroute pass
 steps_eco = run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
             NUM_CORES=$(eco_cores_$(1)) \
             CORNERS='slow fast typical' \

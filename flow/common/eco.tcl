@@ -69,7 +69,7 @@ foreach {name default} {ECO_PART main ECO_HOLD_SCENES fast ECO_ROUTE_REPORT ""
                         ECO_ESTIMATE_SCALE_R 1 ECO_ESTIMATE_SCALE_C 1 ECO_ESTIMATE_NETS ""
                         ECO_PORT_NEIGHBOUR 0 ECO_REROUTE_PASSES 1 ECO_REROUTE_ITER 0
                         ECO_DRT_END_ITER 0 ECO_CLOCK_GROUP 0 ECO_LATE_ROUNDS 1
-                        ECO_LATE_DATA_SLEW 0 ECO_BUFFER_FAR 0} {
+                        ECO_LATE_DATA_SLEW 0 ECO_BUFFER_FAR 0 ECO_REROUTE_WINDOW 0} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
   }
@@ -860,6 +860,47 @@ switch $part {
       close $report
     }
     puts "eco: [dict size $names] nets in the router's report"
+    # With ECO_REROUTE_WINDOW (um), the signal nets of every cell within that
+    # distance of a marker lose their wires too, so that the router has the
+    # marker's neighbourhood to work in and not only the marker's own nets
+    # between fixed neighbours (frontend-eco-8's passes rose from 10 to 24
+    # and 31 markers in one window of the pending buffer).
+    if {$::env(ECO_REROUTE_WINDOW) > 0 && $::env(ECO_ROUTE_REPORT) ne ""
+        && [file size $::env(ECO_ROUTE_REPORT)] > 0} {
+      set dbu    [$block getDbUnitsPerMicron]
+      set margin [expr {round($::env(ECO_REROUTE_WINDOW) * $dbu)}]
+      set report [open $::env(ECO_ROUTE_REPORT)]
+      set boxes {}
+      foreach line [split [read $report] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+          lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+                              [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+        }
+      }
+      close $report
+      if {[llength $boxes] == 0} {
+        error "eco: no marker box read from $::env(ECO_ROUTE_REPORT)"
+      }
+      set before [dict size $names]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach window $boxes {
+          lassign $window wx1 wy1 wx2 wy2
+          if {[$box xMax] < $wx1 || [$box xMin] > $wx2 || [$box yMax] < $wy1 || [$box yMin] > $wy2} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+              dict set names [$net getName] 1
+            }
+          }
+          break
+        }
+      }
+      puts "eco: [expr {[dict size $names] - $before}] more signal nets of cells within\
+        $::env(ECO_REROUTE_WINDOW) um of [llength $boxes] markers"
+    }
     if {$::env(ECO_REROUTE) ne ""} {
       source $::env(ECO_REROUTE)
       foreach name $reroute {
