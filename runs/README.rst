@@ -24,130 +24,134 @@ Utilization is by the specification's formula, standard cells and taps
 over the core less the macros or partitions. "Not run" marks a stage that
 was not reached and "not kept" a figure that the run did not keep.
 
-================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
-Run               Level     Stage reached                            Setup WNS    Setup TNS    Hold WNS     Overflow  DRC       Area      Util.
-                                                                     (ps)         (ps)         (ps)                             (um2)
-================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
-bank-synth-1      bank      synthesis                                not run      not run      not run      not run   not run   3,219     not run
-bank-place-1      bank      floorplan, failed in macro placement     not run      not run      not run      not run   not run   not run   not run
-bank-place-2      bank      placement, failed in detailed placement  not run      not run      not run      not run   not run   not run   not run
-bank-place-3      bank      placement                                -0.10 est.   -0.13 est.   not run      0         not run   3,683.8   45.5%
-bank-cts-1        bank      clock tree, stopped by hand              not run      not run      not run      not run   not run   not kept  not kept
-bank-cts-2        bank      clock tree, failed in hold repair        +0.30 est.   0.00 est.    -14.28 est.  not run   not run   not kept  not kept
-bank-place-4      bank      placement                                -17.98 est.  -124.6 est.  not run      not run   not run   3,635.0   44.9%
-bank-place-5      bank      placement                                +0.30 est.   0.00 est.    not run      not run   not run   3,757.4   46.4%
-bank-place-6      bank      placement                                +2.64 est.   0.00 est.    not run      not run   not run   3,767.3   46.5%
-bank-cts-3        bank      clock tree, failed in hold repair        not kept     not kept     -13.45 est.  not run   not run   not kept  not kept
-bank-cts-4        bank      clock tree                               +0.18 est.   0.00 est.    +10.32 est.  not run   not run   not kept  not kept
-bank-grt-1        bank      global route, stopped                    not kept     not kept     not kept     overflow  not run   not kept  not kept
-bank-grt-2        bank      global route, stopped                    not kept     not kept     not kept     5,735     not run   not kept  not kept
-bank-place-7      bank      placement                                +0.86 est.   0.00 est.    not run      not run   not run   not kept  46.5%
-bank-cts-5        bank      clock tree                               -2.11 est.   -4.43 est.   +9.73 est.   not run   not run   not kept  55.2%
-bank-grt-3        bank      global route, stopped                    not kept     not kept     not kept     overflow  not run   not kept  not kept
-bank-grt-4        bank      global route, failed (GRT-0116)          not kept     not kept     not kept     8         not run   not kept  not kept
-bank-place-8      bank      placement                                +0.61 est.   0.00 est.    not run      not run   not run   3,766     46.5%
-bank-cts-6        bank      clock tree                               +0.26 est.   0.00 est.    +15.0 est.   not run   not run   4,477     55.2%
-bank-route-1      bank      global route, stopped after repair       +0.66 est.   0.00 est.    not kept     0         not run   not kept  not kept
-frontend-synth-1  frontend  synthesis                                not run      not run      not run      not run   not run   4,123     not run
-frontend-place-1  frontend  placement, no setup repair               -108.04      -67,160      not run      not run   not run   not kept  not kept
-frontend-place-2  frontend  placement, stopped by hand               not kept     not kept     not run      not run   not run   not kept  not kept
-frontend-place-3  frontend  placement                                met          0.00         not run      not run   not run   not kept  not kept
-frontend-place-4  frontend  placement                                +0.52        0.00         not run      not run   not run   4,550.4   51.6%
-frontend-place-5  frontend  placement                                +16.9        0.00         not run      not run   not run   3,600.3   40.8%
-frontend-place-6  frontend  placement                                +0.94        0.00         not run      not run   not run   3,626.7   41.1%
-frontend-place-7  frontend  placement, outline 180.036 x 39.960      met          0.00         not run      not run   not run   not kept  53.6%
-frontend-cts-1    frontend  clock tree (scratch, for sizing)         not kept     not kept     not kept     not run   not run   not kept  not kept
-frontend-grt-1    frontend  global route, failed                     not kept     not kept     not kept     1,019     not run   not kept  not kept
-frontend-cts-2    frontend  clock tree                               -20.6        -20.6        +15.0        not run   not run   not kept  61.9%
-frontend-grt-2    frontend  global route, detailed route running     -11.7        -11.7        +8.7         0         not run   4,164     61.9%
-top-synth-1       top       synthesis, failed in elaboration         not run      not run      not run      not run   not run   not run   not run
-top-synth-2       top       synthesis, netlist unreadable            not run      not run      not run      not run   not run   not run   not run
-top-synth-3       top       synthesis                                not run      not run      not run      not run   not run   1,226.7   not run
-top-place-1       top       placement, check failed                  met est.     0.00 est.    not run      not run   not run   not kept  not kept
-top-place-2       top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run   1,656.3   6.6%
-top-place-3       top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run   1,656.3   6.6%
-bank-route-2      bank      GDS, whole sign-off run                  -38.8        -834.3       +4.3         0         0         4,404.3   54.3%
-frontend-route-2  frontend  GDS, whole sign-off run                  -18.7        -80.7        +11.6        0         0         4,129.0   61.4%
-top-route-1       top       global route overflowed, stopped         met est.     0.00 est.    not kept     over      not run   not kept  not kept
-top-route-4       top       clock tree, failed in hold repair        not kept     not kept     -502.3       not run   not run   not kept  not kept
-top-route-5       top       GDS, whole sign-off run                  -44.3        -702.9       -121.6       91        0         not kept  5.4%
-bank-route-4      bank      GDS, whole sign-off run                  -2.6         -2.6         -5.1         0         0         4,315.3   54.0%
-frontend-route-4  frontend  GDS, whole sign-off run                  +4.0         0.00         +5.1         0         0         4,014.8   60.0%
-top-trial-6       top       clock tree and global route (scratch)    +37.1 est.   0.00 est.    +30.0 est.   94        not run   not kept  not kept
-top-route-6       top       GDS, whole sign-off run                  -237.2       -1,891       -6.2         103       0         2,037.7   6.4%
-top-route-7       top       GDS, flow's report only, reverted        -418.2       -1,488.6     not kept     not kept  0         not kept  not kept
-bank-eco-8        bank      ECO on a copy, timed only                +11.65       not kept     -7.84        not run   not run   not kept  not kept
-bank-eco-9        bank      ECO on a copy, timed only                +11.65       not kept     -7.84        not run   not run   not kept  not kept
-bank-eco-10       bank      ECO on a copy, timed only                +11.65       not kept     -5.08        not run   not run   not kept  not kept
-bank-eco-11       bank      buffer ECO, stopped in detailed route    not kept     not kept     not kept     not run   789       not kept  not kept
-bank-eco-12       bank      GDS, whole sign-off run (ECO stage)      +25.0        0.00         +1.1         0         0         4,315.3   54.0%
-top-cts-8         top       clock tree, stopped                      not kept     not kept     not kept     not run   not run   not kept  not kept
-top-cts-9         top       clock tree, stopped                      not kept     not kept     not kept     not run   not run   not kept  not kept
-top-route-8       top       GDS, router left 2 markers, not judged   not kept     not kept     not kept     103       2         not kept  not kept
-top-route-9       top       GDS, sign-off stopped in DRC             +5.1         0.00         -10.7        103       7         not kept  not kept
-top-eco-10        top       GDS, whole sign-off run (ECO stage)      +46.0        0.00         -5.3         103       0         not kept  6.4%
-top-eco-11        top       ECO stage only, not signed off           +894.9 est.  not kept     +0.21 est.   103       0         not kept  not kept
-top-eco-12        top       GDS, sign-off stopped after LVS          +57.2 est.   not kept     +0.07 est.   103       0         not kept  not kept
-top-eco-13        top       GDS, whole sign-off run (ECO stage)      +62.7        0.00         +0.07        103       0         2,044.2   6.4%
-bank-cts-7        bank      clock tree                               not kept     not kept     not kept     not run   not run   not kept  52.2%
-bank-cts-8        bank      clock tree                               not kept     not kept     not kept     not run   not run   not kept  56.7%
-bank-grt-5        bank      global route, stopped                    not kept     not kept     not kept     overflow  not run   not kept  not kept
-bank-cts-9        bank      clock tree                               not kept     not kept     not kept     not run   not run   not kept  59.5%
-bank-cts-10       bank      clock tree                               +18.6 est.   0.00 est.    +10.0 est.   not run   not run   not kept  56.5%
-bank-grt-6        bank      global route, stopped                    not kept     not kept     not kept     85        not run   not kept  not kept
-bank-cts-11       bank      clock tree                               not kept     not kept     not kept     not run   not run   not kept  56.2%
-bank-route-5      bank      detailed route, stopped at 48 markers    not kept     not kept     not kept     0         48        not kept  not kept
-bank-route-6      bank      detailed route                           not kept     not kept     not kept     0         0         not kept  56.7%
-bank-eco-13       bank      GDS, sign-off timing groups only         +18.6        not kept     -0.4         0         0         not kept  not kept
-bank-route-7      bank      detailed route, 24 markers at pass 20    not kept     not kept     not kept     0         24        not kept  57.3%
-bank-eco-14       bank      GDS, sign-off timing groups only         -0.94        not kept     +0.003       0         0         not kept  58.6%
-bank-cts-12       bank      clock tree; its route was cut off        not kept     not kept     not kept     not run   not run   not kept  57.3%
-frontend-cts-3    frontend  clock tree                               met est.     0.00 est.    not kept     not run   not run   not kept  64.4%
-frontend-cts-4    frontend  clock tree                               met est.     0.00 est.    not kept     not run   not run   not kept  66.4%
-frontend-cts-5    frontend  clock tree                               met est.     0.00 est.    not kept     not run   not run   not kept  63.8%
-frontend-cts-6    frontend  clock tree                               met est.     0.00 est.    not kept     not run   not run   not kept  63.4%
-frontend-grt-3    frontend  global route, stopped                    not kept     not kept     not kept     190       not run   not kept  not kept
-frontend-route-5  frontend  global route, failed (GRT-0232)          +13.2 est.   not kept     not kept     0         not run   not kept  63.4%
-frontend-route-6  frontend  global route, failed (GRT-0116)          not kept     not kept     not kept     3         not run   not kept  not kept
-frontend-route-7  frontend  detailed route, cut off at 1 marker      met est.     0.00 est.    not kept     0         1         not kept  62.5%
-top-trial-7       top       global route on tree-step views          not kept     not kept     not kept     201       not run   not kept  not kept
-bank-route-8      bank      detailed route                           not kept     not kept     not kept     0         0         not kept  not kept
-bank-eco-15       bank      ECO stage, failed (DRT-1231)             not run      not run      not run      0         not run   not kept  not kept
-bank-eco-16       bank      GDS, sign-off (clock slew open)          +22.18       0.00         +1.11        0         0         4,014.3   58.7%
-frontend-route-8  frontend  detailed route, 18 markers at pass 20    not kept     not kept     not kept     0         18        not kept  not kept
-frontend-eco-1    frontend  GDS, sign-off (slack, slew fail)         -35.76       -431.1       -20.16       0         0         3,945.5   62.6%
-top-trial-8       top       detailed route on placed views           not kept     not kept     not kept     0         0         not kept  not kept
-top-route-10      top       global route, failed (GRT-0116)          not kept     not kept     not kept     2         not run   not kept  not kept
-top-trial-9       top       GDS, sign-off (slack, clocks, IR fail)   -12.49       -21.65       -31.92       198       0         not kept  not kept
-bank-eco-17       bank      ECO stage, stopped after its reroute     -12.03 est.  not kept     -34.29 est.  0         not kept  not kept  not kept
-bank-eco-18       bank      ECO stage, swaps (GDS not kept)          +16.11 est.  not kept     -13.37 est.  0         not kept  not kept  not kept
-bank-eco-19       bank      ECO stage, swaps (GDS not run)           +22.18 est.  not kept     +1.83 est.   0         not kept  not kept  not kept
-frontend-eco-2    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         86        not kept  not kept
-frontend-eco-3    frontend  ECO stage, stopped after its reroute     -120.7 est.  not kept     -3.77 est.   0         0         not kept  not kept
-top-eco-14        top       GDS, sign-off (routing fails)            +14.54       not kept     +4.52        232       8         not kept  not kept
-top-eco-15        top       ECO stage, routing check alone (passes)  -23.54 est.  not kept     +6.90 est.   211       0         not kept  not kept
-frontend-eco-4    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         76        not kept  not kept
-frontend-eco-5    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         49        not kept  not kept
-top-eco-16        top       ECO stage, failed in late repair         -38.18 est.  not kept     -4.67 est.   211       0         not kept  not kept
-top-eco-17        top       GDS, sign-off (slack, slew, skew fail)   -76.18       -117.3       met          211       0         not kept  not kept
-top-eco-18        top       GDS, sign-off (slew, port skew fail)     +18.99       0.00         +8.93        211       0         not kept  not kept
-bank-evict-4      bank_eco  GDS, sign-off (slack, clocks, slew)      -443.22      -49,640      -0.51        0         0         not kept  not kept
-top-eco-19        top       GDS, sign-off stopped (clocks fail)      +17.56 est.  not kept     +5.84 est.   211       0         not kept  not kept
-top-eco-20        top       GDS, sign-off (one slew pin fails)       +18.97       0.00         +13.37       211       0         not kept  not kept
-top-eco-21        top       GDS, sign-off (one slew pin fails)       +19.12       0.00         +13.68       211       0         not kept  not kept
-frontend-eco-6    frontend  ECO stage, stopped in its reroute        -24.24 est.  not kept     -1.55 est.   0         49        not kept  not kept
-bank-eco-20       bank      GDS, sign-off (data slew fails)          +28.15       0.00         +0.48        0         0         not kept  not kept
-top-rev-20        top_eco   GDS, sign-off (slew pin, levels fail)    +18.97       0.00         +13.37       211       0         not kept  not kept
-bank-eco-21       bank      GDS, whole sign-off run (SIGNOFF PASS)   +28.08       0.00         +0.45        0         0         not kept  58.1%
-frontend-eco-7    frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         64        not kept  not kept
-top-eco-22        top       GDS, sign-off (levels open)              +19.93       0.00         +13.48       211       0         not kept  not kept
-bank-evict-5      bank_eco  GDS, sign-off (slack, slew fail)         -425.83      -45,320      -2.19        0         0         not kept  not kept
-frontend-route-9  frontend  synthesis to route                       +13.43 est.  not kept     not kept     0         25        not kept  not kept
-top-eco-23        top       GDS, sign-off (levels open)              +12.96       0.00         +10.46       204       0         not kept  not kept
-top-rev-23        top_eco   GDS, sign-off (levels open)              +12.96       0.00         +10.46       204       0         not kept  not kept
-frontend-eco-8    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         31        not kept  not kept
-frontend-eco-9    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         not kept  not kept  not kept
-================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
+=================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
+Run                Level     Stage reached                            Setup WNS    Setup TNS    Hold WNS     Overflow  DRC       Area      Util.
+                                                                      (ps)         (ps)         (ps)                             (um2)
+=================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
+bank-synth-1       bank      synthesis                                not run      not run      not run      not run   not run   3,219     not run
+bank-place-1       bank      floorplan, failed in macro placement     not run      not run      not run      not run   not run   not run   not run
+bank-place-2       bank      placement, failed in detailed placement  not run      not run      not run      not run   not run   not run   not run
+bank-place-3       bank      placement                                -0.10 est.   -0.13 est.   not run      0         not run   3,683.8   45.5%
+bank-cts-1         bank      clock tree, stopped by hand              not run      not run      not run      not run   not run   not kept  not kept
+bank-cts-2         bank      clock tree, failed in hold repair        +0.30 est.   0.00 est.    -14.28 est.  not run   not run   not kept  not kept
+bank-place-4       bank      placement                                -17.98 est.  -124.6 est.  not run      not run   not run   3,635.0   44.9%
+bank-place-5       bank      placement                                +0.30 est.   0.00 est.    not run      not run   not run   3,757.4   46.4%
+bank-place-6       bank      placement                                +2.64 est.   0.00 est.    not run      not run   not run   3,767.3   46.5%
+bank-cts-3         bank      clock tree, failed in hold repair        not kept     not kept     -13.45 est.  not run   not run   not kept  not kept
+bank-cts-4         bank      clock tree                               +0.18 est.   0.00 est.    +10.32 est.  not run   not run   not kept  not kept
+bank-grt-1         bank      global route, stopped                    not kept     not kept     not kept     overflow  not run   not kept  not kept
+bank-grt-2         bank      global route, stopped                    not kept     not kept     not kept     5,735     not run   not kept  not kept
+bank-place-7       bank      placement                                +0.86 est.   0.00 est.    not run      not run   not run   not kept  46.5%
+bank-cts-5         bank      clock tree                               -2.11 est.   -4.43 est.   +9.73 est.   not run   not run   not kept  55.2%
+bank-grt-3         bank      global route, stopped                    not kept     not kept     not kept     overflow  not run   not kept  not kept
+bank-grt-4         bank      global route, failed (GRT-0116)          not kept     not kept     not kept     8         not run   not kept  not kept
+bank-place-8       bank      placement                                +0.61 est.   0.00 est.    not run      not run   not run   3,766     46.5%
+bank-cts-6         bank      clock tree                               +0.26 est.   0.00 est.    +15.0 est.   not run   not run   4,477     55.2%
+bank-route-1       bank      global route, stopped after repair       +0.66 est.   0.00 est.    not kept     0         not run   not kept  not kept
+frontend-synth-1   frontend  synthesis                                not run      not run      not run      not run   not run   4,123     not run
+frontend-place-1   frontend  placement, no setup repair               -108.04      -67,160      not run      not run   not run   not kept  not kept
+frontend-place-2   frontend  placement, stopped by hand               not kept     not kept     not run      not run   not run   not kept  not kept
+frontend-place-3   frontend  placement                                met          0.00         not run      not run   not run   not kept  not kept
+frontend-place-4   frontend  placement                                +0.52        0.00         not run      not run   not run   4,550.4   51.6%
+frontend-place-5   frontend  placement                                +16.9        0.00         not run      not run   not run   3,600.3   40.8%
+frontend-place-6   frontend  placement                                +0.94        0.00         not run      not run   not run   3,626.7   41.1%
+frontend-place-7   frontend  placement, outline 180.036 x 39.960      met          0.00         not run      not run   not run   not kept  53.6%
+frontend-cts-1     frontend  clock tree (scratch, for sizing)         not kept     not kept     not kept     not run   not run   not kept  not kept
+frontend-grt-1     frontend  global route, failed                     not kept     not kept     not kept     1,019     not run   not kept  not kept
+frontend-cts-2     frontend  clock tree                               -20.6        -20.6        +15.0        not run   not run   not kept  61.9%
+frontend-grt-2     frontend  global route, detailed route running     -11.7        -11.7        +8.7         0         not run   4,164     61.9%
+top-synth-1        top       synthesis, failed in elaboration         not run      not run      not run      not run   not run   not run   not run
+top-synth-2        top       synthesis, netlist unreadable            not run      not run      not run      not run   not run   not run   not run
+top-synth-3        top       synthesis                                not run      not run      not run      not run   not run   1,226.7   not run
+top-place-1        top       placement, check failed                  met est.     0.00 est.    not run      not run   not run   not kept  not kept
+top-place-2        top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run   1,656.3   6.6%
+top-place-3        top       placement, check failed                  +42.3 est.   0.00 est.    not run      not run   not run   1,656.3   6.6%
+bank-route-2       bank      GDS, whole sign-off run                  -38.8        -834.3       +4.3         0         0         4,404.3   54.3%
+frontend-route-2   frontend  GDS, whole sign-off run                  -18.7        -80.7        +11.6        0         0         4,129.0   61.4%
+top-route-1        top       global route overflowed, stopped         met est.     0.00 est.    not kept     over      not run   not kept  not kept
+top-route-4        top       clock tree, failed in hold repair        not kept     not kept     -502.3       not run   not run   not kept  not kept
+top-route-5        top       GDS, whole sign-off run                  -44.3        -702.9       -121.6       91        0         not kept  5.4%
+bank-route-4       bank      GDS, whole sign-off run                  -2.6         -2.6         -5.1         0         0         4,315.3   54.0%
+frontend-route-4   frontend  GDS, whole sign-off run                  +4.0         0.00         +5.1         0         0         4,014.8   60.0%
+top-trial-6        top       clock tree and global route (scratch)    +37.1 est.   0.00 est.    +30.0 est.   94        not run   not kept  not kept
+top-route-6        top       GDS, whole sign-off run                  -237.2       -1,891       -6.2         103       0         2,037.7   6.4%
+top-route-7        top       GDS, flow's report only, reverted        -418.2       -1,488.6     not kept     not kept  0         not kept  not kept
+bank-eco-8         bank      ECO on a copy, timed only                +11.65       not kept     -7.84        not run   not run   not kept  not kept
+bank-eco-9         bank      ECO on a copy, timed only                +11.65       not kept     -7.84        not run   not run   not kept  not kept
+bank-eco-10        bank      ECO on a copy, timed only                +11.65       not kept     -5.08        not run   not run   not kept  not kept
+bank-eco-11        bank      buffer ECO, stopped in detailed route    not kept     not kept     not kept     not run   789       not kept  not kept
+bank-eco-12        bank      GDS, whole sign-off run (ECO stage)      +25.0        0.00         +1.1         0         0         4,315.3   54.0%
+top-cts-8          top       clock tree, stopped                      not kept     not kept     not kept     not run   not run   not kept  not kept
+top-cts-9          top       clock tree, stopped                      not kept     not kept     not kept     not run   not run   not kept  not kept
+top-route-8        top       GDS, router left 2 markers, not judged   not kept     not kept     not kept     103       2         not kept  not kept
+top-route-9        top       GDS, sign-off stopped in DRC             +5.1         0.00         -10.7        103       7         not kept  not kept
+top-eco-10         top       GDS, whole sign-off run (ECO stage)      +46.0        0.00         -5.3         103       0         not kept  6.4%
+top-eco-11         top       ECO stage only, not signed off           +894.9 est.  not kept     +0.21 est.   103       0         not kept  not kept
+top-eco-12         top       GDS, sign-off stopped after LVS          +57.2 est.   not kept     +0.07 est.   103       0         not kept  not kept
+top-eco-13         top       GDS, whole sign-off run (ECO stage)      +62.7        0.00         +0.07        103       0         2,044.2   6.4%
+bank-cts-7         bank      clock tree                               not kept     not kept     not kept     not run   not run   not kept  52.2%
+bank-cts-8         bank      clock tree                               not kept     not kept     not kept     not run   not run   not kept  56.7%
+bank-grt-5         bank      global route, stopped                    not kept     not kept     not kept     overflow  not run   not kept  not kept
+bank-cts-9         bank      clock tree                               not kept     not kept     not kept     not run   not run   not kept  59.5%
+bank-cts-10        bank      clock tree                               +18.6 est.   0.00 est.    +10.0 est.   not run   not run   not kept  56.5%
+bank-grt-6         bank      global route, stopped                    not kept     not kept     not kept     85        not run   not kept  not kept
+bank-cts-11        bank      clock tree                               not kept     not kept     not kept     not run   not run   not kept  56.2%
+bank-route-5       bank      detailed route, stopped at 48 markers    not kept     not kept     not kept     0         48        not kept  not kept
+bank-route-6       bank      detailed route                           not kept     not kept     not kept     0         0         not kept  56.7%
+bank-eco-13        bank      GDS, sign-off timing groups only         +18.6        not kept     -0.4         0         0         not kept  not kept
+bank-route-7       bank      detailed route, 24 markers at pass 20    not kept     not kept     not kept     0         24        not kept  57.3%
+bank-eco-14        bank      GDS, sign-off timing groups only         -0.94        not kept     +0.003       0         0         not kept  58.6%
+bank-cts-12        bank      clock tree; its route was cut off        not kept     not kept     not kept     not run   not run   not kept  57.3%
+frontend-cts-3     frontend  clock tree                               met est.     0.00 est.    not kept     not run   not run   not kept  64.4%
+frontend-cts-4     frontend  clock tree                               met est.     0.00 est.    not kept     not run   not run   not kept  66.4%
+frontend-cts-5     frontend  clock tree                               met est.     0.00 est.    not kept     not run   not run   not kept  63.8%
+frontend-cts-6     frontend  clock tree                               met est.     0.00 est.    not kept     not run   not run   not kept  63.4%
+frontend-grt-3     frontend  global route, stopped                    not kept     not kept     not kept     190       not run   not kept  not kept
+frontend-route-5   frontend  global route, failed (GRT-0232)          +13.2 est.   not kept     not kept     0         not run   not kept  63.4%
+frontend-route-6   frontend  global route, failed (GRT-0116)          not kept     not kept     not kept     3         not run   not kept  not kept
+frontend-route-7   frontend  detailed route, cut off at 1 marker      met est.     0.00 est.    not kept     0         1         not kept  62.5%
+top-trial-7        top       global route on tree-step views          not kept     not kept     not kept     201       not run   not kept  not kept
+bank-route-8       bank      detailed route                           not kept     not kept     not kept     0         0         not kept  not kept
+bank-eco-15        bank      ECO stage, failed (DRT-1231)             not run      not run      not run      0         not run   not kept  not kept
+bank-eco-16        bank      GDS, sign-off (clock slew open)          +22.18       0.00         +1.11        0         0         4,014.3   58.7%
+frontend-route-8   frontend  detailed route, 18 markers at pass 20    not kept     not kept     not kept     0         18        not kept  not kept
+frontend-eco-1     frontend  GDS, sign-off (slack, slew fail)         -35.76       -431.1       -20.16       0         0         3,945.5   62.6%
+top-trial-8        top       detailed route on placed views           not kept     not kept     not kept     0         0         not kept  not kept
+top-route-10       top       global route, failed (GRT-0116)          not kept     not kept     not kept     2         not run   not kept  not kept
+top-trial-9        top       GDS, sign-off (slack, clocks, IR fail)   -12.49       -21.65       -31.92       198       0         not kept  not kept
+bank-eco-17        bank      ECO stage, stopped after its reroute     -12.03 est.  not kept     -34.29 est.  0         not kept  not kept  not kept
+bank-eco-18        bank      ECO stage, swaps (GDS not kept)          +16.11 est.  not kept     -13.37 est.  0         not kept  not kept  not kept
+bank-eco-19        bank      ECO stage, swaps (GDS not run)           +22.18 est.  not kept     +1.83 est.   0         not kept  not kept  not kept
+frontend-eco-2     frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         86        not kept  not kept
+frontend-eco-3     frontend  ECO stage, stopped after its reroute     -120.7 est.  not kept     -3.77 est.   0         0         not kept  not kept
+top-eco-14         top       GDS, sign-off (routing fails)            +14.54       not kept     +4.52        232       8         not kept  not kept
+top-eco-15         top       ECO stage, routing check alone (passes)  -23.54 est.  not kept     +6.90 est.   211       0         not kept  not kept
+frontend-eco-4     frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         76        not kept  not kept
+frontend-eco-5     frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         49        not kept  not kept
+top-eco-16         top       ECO stage, failed in late repair         -38.18 est.  not kept     -4.67 est.   211       0         not kept  not kept
+top-eco-17         top       GDS, sign-off (slack, slew, skew fail)   -76.18       -117.3       met          211       0         not kept  not kept
+top-eco-18         top       GDS, sign-off (slew, port skew fail)     +18.99       0.00         +8.93        211       0         not kept  not kept
+bank-evict-4       bank_eco  GDS, sign-off (slack, clocks, slew)      -443.22      -49,640      -0.51        0         0         not kept  not kept
+top-eco-19         top       GDS, sign-off stopped (clocks fail)      +17.56 est.  not kept     +5.84 est.   211       0         not kept  not kept
+top-eco-20         top       GDS, sign-off (one slew pin fails)       +18.97       0.00         +13.37       211       0         not kept  not kept
+top-eco-21         top       GDS, sign-off (one slew pin fails)       +19.12       0.00         +13.68       211       0         not kept  not kept
+frontend-eco-6     frontend  ECO stage, stopped in its reroute        -24.24 est.  not kept     -1.55 est.   0         49        not kept  not kept
+bank-eco-20        bank      GDS, sign-off (data slew fails)          +28.15       0.00         +0.48        0         0         not kept  not kept
+top-rev-20         top_eco   GDS, sign-off (slew pin, levels fail)    +18.97       0.00         +13.37       211       0         not kept  not kept
+bank-eco-21        bank      GDS, whole sign-off run (SIGNOFF PASS)   +28.08       0.00         +0.45        0         0         not kept  58.1%
+frontend-eco-7     frontend  ECO stage, stopped in its reroute        not kept     not kept     not kept     0         64        not kept  not kept
+top-eco-22         top       GDS, sign-off (levels open)              +19.93       0.00         +13.48       211       0         not kept  not kept
+bank-evict-5       bank_eco  GDS, sign-off (slack, slew fail)         -425.83      -45,320      -2.19        0         0         not kept  not kept
+frontend-route-9   frontend  synthesis to route                       +13.43 est.  not kept     not kept     0         25        not kept  not kept
+top-eco-23         top       GDS, sign-off (levels open)              +12.96       0.00         +10.46       204       0         not kept  not kept
+top-rev-23         top_eco   GDS, sign-off (levels open)              +12.96       0.00         +10.46       204       0         not kept  not kept
+frontend-eco-8     frontend  ECO stage, stopped by the session end    not kept     not kept     not kept     0         226       not kept  not kept
+frontend-eco-9     frontend  ECO stage, stopped by the session end    not kept     not kept     not kept     0         94        not kept  not kept
+frontend-route-10  frontend  synthesis to route, stopped by hand      -23.9 est.   not kept     not kept     0         628       not kept  not kept
+frontend-route-11  frontend  synthesis to route                       +13.27 est.  not kept     not kept     0         3         not kept  62%
+frontend-eco-10    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         not kept  not kept  not kept
+frontend-eco-11    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         not kept  not kept  not kept
+=================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at
 New Outlines. Their "est." figures are the ECO stage's own, on its
@@ -182,32 +186,33 @@ Frontend Clock Tree and Route.
 
 Each run is described in one of the records below.
 
-==================================  ===============================================
-Record                              Runs
-==================================  ===============================================
-First Synthesis                     bank-synth-1, frontend-synth-1, top-synth-1 to 3
-Bank Floorplan                      bank-place-1, bank-place-2
-Bank Placement                      bank-place-3 to 6
-Bank Clock Tree Hold Failure        bank-cts-1, bank-cts-2
-Bank Clock Tree and Route           bank-cts-3 to 6, bank-grt-1 to 4, bank-place-7 and 8, bank-route-1
-Bank Decision Restructure           estimate before placement, bank-place-6
-Frontend Outline and Placement      frontend-place-1 to 6
-Top Outline and Placement           top-place-1 to 3
-First Full Pass                     bank-route-2 and 3, frontend-route-2 and 3, top-route-1 and 2
-Top Global Route and aclk Balance   top global route trials T1 to T9, top-route-4 and 5
-Partition Timing ECO                bank-eco-1 to 7 (scratch copies of bank-route-3)
-Second Pass                         bank-route-4, frontend-route-4, top-trial-6, top-route-6 and 7, bank-eco-8 to 10
-Threshold-Swap ECO Stage            bank-eco-11 and 12, top-cts-8 and 9, top-route-8 and 9, top-eco-10
-Top ECO Edits and Timing Order      top-eco-11 to 13
-Re-outline and Hold at Its Causes   bank-cts-7 to bank-cts-12, frontend-cts-3 to frontend-route-7, top-trial-7
-Bank Eviction Revision              bank-evict-1 to 4
-Clean Build at the New Outlines     bank-route-8, bank-eco-15 and 16, frontend-route-8, frontend-eco-1, top-trial-8, top-route-10
-ECO Repair and the Top              top-trial-9, bank-eco-17 to 19, frontend-eco-2 and 3, top-eco-14
-Bank Gaps and Repair Estimates      top-eco-15 to 18, frontend-eco-4 and 5
-Estimates Across Sessions           top-eco-19 to 21, frontend-eco-6, bank-route-9, bank-eco-20, top-rev-20
-Far Loads and Late Buffers          bank-eco-21, frontend-eco-7, top-eco-22, bank-evict-5, 
-The Top on the Signed-off Bank      frontend-route-9, top-eco-23, top-rev-23, frontend-eco-8 and 9
-==================================  ===============================================
+==============================================  ===============================================
+Record                                          Runs
+==============================================  ===============================================
+First Synthesis                                 bank-synth-1, frontend-synth-1, top-synth-1 to 3
+Bank Floorplan                                  bank-place-1, bank-place-2
+Bank Placement                                  bank-place-3 to 6
+Bank Clock Tree Hold Failure                    bank-cts-1, bank-cts-2
+Bank Clock Tree and Route                       bank-cts-3 to 6, bank-grt-1 to 4, bank-place-7 and 8, bank-route-1
+Bank Decision Restructure                       estimate before placement, bank-place-6
+Frontend Outline and Placement                  frontend-place-1 to 6
+Top Outline and Placement                       top-place-1 to 3
+First Full Pass                                 bank-route-2 and 3, frontend-route-2 and 3, top-route-1 and 2
+Top Global Route and aclk Balance               top global route trials T1 to T9, top-route-4 and 5
+Partition Timing ECO                            bank-eco-1 to 7 (scratch copies of bank-route-3)
+Second Pass                                     bank-route-4, frontend-route-4, top-trial-6, top-route-6 and 7, bank-eco-8 to 10
+Threshold-Swap ECO Stage                        bank-eco-11 and 12, top-cts-8 and 9, top-route-8 and 9, top-eco-10
+Top ECO Edits and Timing Order                  top-eco-11 to 13
+Re-outline and Hold at Its Causes               bank-cts-7 to bank-cts-12, frontend-cts-3 to frontend-route-7, top-trial-7
+Bank Eviction Revision                          bank-evict-1 to 4
+Clean Build at the New Outlines                 bank-route-8, bank-eco-15 and 16, frontend-route-8, frontend-eco-1, top-trial-8, top-route-10
+ECO Repair and the Top                          top-trial-9, bank-eco-17 to 19, frontend-eco-2 and 3, top-eco-14
+Bank Gaps and Repair Estimates                  top-eco-15 to 18, frontend-eco-4 and 5
+Estimates Across Sessions                       top-eco-19 to 21, frontend-eco-6, bank-route-9, bank-eco-20, top-rev-20
+Far Loads and Late Buffers                      bank-eco-21, frontend-eco-7, top-eco-22, bank-evict-5, 
+The Top on the Signed-off Bank                  frontend-route-9, top-eco-23, top-rev-23, frontend-eco-8 and 9
+Frontend Clock Leaves and the Window Reroute    frontend-eco-8 and 9 (their ends), frontend-route-10 and 11, frontend-eco-10 and 11
+==============================================  ===============================================
 
 3. Open
 =======

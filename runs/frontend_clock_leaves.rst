@@ -1,0 +1,133 @@
+============================================
+Frontend Clock Leaves and the Window Reroute
+============================================
+
+1. Runs
+=======
+
+This pass looked again at where the frontend's detailed routes leave their
+markers, changed the tree step and the slew repair of the frontend, and
+gave the ECO stage's reroute a window around each marker. Each run was made
+in a folder of its own from a clone at the commit named.
+
+=================  ========  ==============================================================  ==========================================
+Run                Commit    Stage and change                                                Result
+=================  ========  ==============================================================  ==========================================
+frontend-eco-8     a51a329   the ECO stage on frontend-route-9 (record The Top on the        stopped by the end of the session in its
+                             Signed-off Bank)                                                fourth reroute pass (226 markers after
+                                                                                             the router's second pass there)
+frontend-eco-9     aadf2ee   the ECO stage on frontend-route-9 without the first edits'      stopped by the end of the session in its
+                             setup repair                                                    first reroute pass (94 markers after the
+                                                                                             router's fourth pass)
+frontend-route-10  62e92d2   the frontend from synthesis with clock buffers padded four      stopped by hand in the router's sixth
+                             sites at the tree step and slew repaired with 30% to spare,     pass (628 markers after the fifth); setup
+                             without the padding of the pending entries' cells               -23.9 ps at global route (section 3)
+frontend-route-11  62e92d2   the same with the pending entries' cells padded one site        3 markers after the router's 20 passes
+                                                                                             (frontend-route-9: 25); setup +13.27 ps
+                                                                                             at global route (section 3)
+frontend-eco-10    3773da3   the ECO stage on frontend-route-9 with a 1 um window around     running when this record was written
+                             each marker in its reroute (section 4)                          (section 4)
+frontend-eco-11    3773da3   the ECO stage on frontend-route-11                              running when this record was written
+=================  ========  ==============================================================  ==========================================
+
+frontend-route-10 was made from a clone at commit 62e92d2 with
+``flow/frontend/pre_cts.tcl`` cut after the clock buffers' padding, and
+frontend-eco-10 from a clone at commit a51a329 with the ECO script and the
+frontend's ECO settings of commit 3773da3.
+
+2. Where the markers were
+=========================
+
+frontend-route-9 kept 25 markers at x = 84 to 89 um, y = 12 to 16 um. The
+cells there were counted on its routed database in windows of 3 x 2.16 um:
+the window at x = 84 to 87 um, y = 13.0 to 15.1 um held 90% cell area,
+among the densest windows over the pending buffer. Its clock buffers are
+the cause that stands out. Each of the eight pending entries has a gated
+clock of 143 flops, for which the tree builder makes 25 buffers, 16 of them
+leaves of about 9 flops (it stops dividing a region at 15 sinks). The
+entries' flops lie bit by bit over the same span, and the tree builder's
+log gives every entry the same sink region (x = 57 to 121 um, y = 6 to
+19 um), so the eight trees put their leaves on the same spots. The eight
+trees' 200 buffers (136 BUFx8, 64 BUFx12) lie between x = 84 and 156 um;
+at the spot of the markers (x = 85 to 90 um, y = 11.5 to 17 um) 14 BUFx8
+of the trees and their dummy loads sit among 22 of the entries' flops, and
+526 of the frontend's 614 clock buffers had a neighbour closer than 0.2 um
+in their row.
+The tree builder's sink clustering does not change this: with
+``CTS_CLUSTER_SIZE`` 30 and ``CTS_CLUSTER_DIAMETER`` 40 it still built 25
+buffers a tree, since the division into leaf regions stops at 15 sinks
+whatever the clustering size (a first try of frontend-route-10, stopped at
+the tree step).
+
+Its routed nets also had little slew to spare: 26 nets had a pin over
+270 ps at SS before the ECO stage (frontend-eco-9's first edit session),
+against the limit of 320 ps, while the frontend repaired slew at placement
+to the limit itself.
+
+3. Padding at the tree step
+===========================
+
+``flow/frontend/pre_cts.tcl`` (commit 62e92d2) gives every clock buffer
+master four sites of padding on each side and the pending entries' cells
+(1,152) one site, for the legalization after the tree and the hold repair
+after it. ``SLEW_MARGIN`` 30 repairs slew to 70% of the limit at placement
+and after global route, as in the bank.
+
+==================================  =================  =================  =================
+Figure                              frontend-route-9   frontend-route-10  frontend-route-11
+==================================  =================  =================  =================
+Clock buffers (tree step)           614                609                609
+Neighbour closer than 0.2 um        526                0                  0
+Hold buffers at the tree step       1,266              762                761
+Hold buffers after global route     144                598                155
+Setup after global route            +13.43 ps          -23.9 ps           +13.27 ps
+Global route wire length            312,376 um         307,912 um         306,803 um
+Markers, router iterations 3, 6     983, 189           1,134, 628         676, 182
+Markers, iterations 10, 15, 19      125, 31, 25        stopped            39, 9, 3
+Detailed route time (7 threads)     2 h 1 min          not finished       2 h 3 min
+==================================  =================  =================  =================
+
+frontend-route-10's global route repair met a hold miss of -34.7 ps on the
+intake's skid registers and put 598 hold buffers in; its setup repair
+ended at -23.9 ps on ``b0_req_bucket[1]``. It differs from frontend-route-11
+only in the one site of padding of the pending entries' cells, so the
+difference is the placement's spread after legalization rather than a
+cause of its own; it was stopped in the router's sixth pass once
+frontend-route-11 was ahead in every pass.
+
+frontend-route-11's three markers (two shorts and one spacing, on M2 and
+M3) lie at x = 88.0 to 88.3 um, y = 14.8 to 15.4 um, beside the M5 power
+strap pair at x = 87.8 and 88.0 um, whose via stacks down to the M2 rails
+stand every 0.54 um of the column. The markers of its tenth pass (39) lay
+on the same column from y = 9 to 21 um. The padding took the markers from
+25 to 3, but the spot is still the strap column west of the blockage.
+
+4. The window reroute
+=====================
+
+The ECO stage routes again the nets of the markers that the router left,
+from a global route of their own, between neighbours that keep their
+wires (flow/common/eco.tcl, reroute). In frontend-eco-8 its passes ended at
+10, 24 and 31 markers, and its fourth pass was at 226 after two router
+passes when the session ended. With ``ECO_REROUTE_WINDOW`` (commit 3773da3,
+1 um for the frontend), the signal nets of every cell within that distance
+of a marker lose their wires too, so the router has the marker's
+neighbourhood to work in: frontend-route-9's 25 markers free 305 more nets,
+found in 3 seconds. A report that holds no marker box stops the stage with
+an error (tried on an empty report).
+
+frontend-eco-10 runs the committed ECO settings with the window on
+frontend-route-9. Its first edit sessions made the same edits as
+frontend-eco-8 (65 cells added, 168 resized; 15 hold cells), so 769 nets
+lost their wires before the reroute. The router stopped twice on a pin
+without an access point (``SE`` of ``u_pending.gen_entry[4].key[31]`` and
+``gen_entry[7].key[69]``), as in frontend-eco-8, and the reroute began again
+each time with that net added; its third start went from 10,666 markers
+after the router's first pass to 1,917, 1,441 and 411.
+
+5. Open
+=======
+
+The frontend's ECO stage on frontend-route-11 (frontend-eco-11) and the
+top built from synthesis on its views were running when this record was
+written.
