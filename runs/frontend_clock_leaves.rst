@@ -25,9 +25,13 @@ frontend-route-10  62e92d2   the frontend from synthesis with clock buffers padd
 frontend-route-11  62e92d2   the same with the pending entries' cells padded one site        3 markers after the router's 20 passes
                                                                                              (frontend-route-9: 25); setup +13.27 ps
                                                                                              at global route (section 3)
-frontend-eco-10    3773da3   the ECO stage on frontend-route-9 with a 1 um window around     running when this record was written
-                             each marker in its reroute (section 4)                          (section 4)
-frontend-eco-11    3773da3   the ECO stage on frontend-route-11                              running when this record was written
+frontend-eco-10    3773da3   the ECO stage on frontend-route-9 with a 1 um window around     stopped by hand in its second reroute
+                             each marker in its reroute (section 4)                          pass: the first ended with 126 markers
+frontend-eco-11    3773da3   the ECO stage on frontend-route-11 (section 5)                  first reroute pass ended with 3 markers;
+                                                                                             running when this record was written
+frontend-grt-4     3773da3   frontend-route-11's settings with signal wires estimated 1.5    setup -394.1 ps after the global route's
+                             times as resistive and 1.45 times as capacitive (trial, 3       repair (section 6); not taken
+                             threads)
 =================  ========  ==============================================================  ==========================================
 
 frontend-route-10 was made from a clone at commit 62e92d2 with
@@ -118,16 +122,65 @@ an error (tried on an empty report).
 
 frontend-eco-10 runs the committed ECO settings with the window on
 frontend-route-9. Its first edit sessions made the same edits as
-frontend-eco-8 (65 cells added, 168 resized; 15 hold cells), so 769 nets
+frontend-eco-8 (65 cells added, 168 resized; 15 hold cells), so 770 nets
 lost their wires before the reroute. The router stopped twice on a pin
 without an access point (``SE`` of ``u_pending.gen_entry[4].key[31]`` and
 ``gen_entry[7].key[69]``), as in frontend-eco-8, and the reroute began again
-each time with that net added; its third start went from 10,666 markers
-after the router's first pass to 1,917, 1,441 and 411.
+each time with that net added, losing the router passes made before.
+Its third start went
+from 12,751 markers after the router's first pass to 126 after its sixth
+(frontend-eco-8's first pass, without the window, had ended at 10), and
+its second pass (80 marker nets and 267 nets of the windows) stood at
+1,136 after two router passes when it was stopped, so that the cores went
+to the runs below. On frontend-route-9 the window did not help: the
+reroute of 770 nets through the pending buffer is the larger cost, and
+the window adds to it.
 
-5. Open
+5. The ECO stage on frontend-route-11
+=====================================
+
+frontend-eco-11 is the ECO stage of commit 3773da3 on frontend-route-11.
+Its first edit session (SS) added 23 cells and resized 109 (the setup
+repair started at -53.7 ps on ``u_issue.gen_request[3].key[100]`` on the
+routed extraction and ended on the output ``b0_req_bucket[1]``, whose
+changed nets it times on the scaled placement estimate), the hold sessions
+added 8 and 4 cells, and 289, 16 and 8 nets were to be routed again. With
+the router's 5 marker nets and 95 nets of the windows around its 3
+markers, 374 nets lost their wires. The router stopped once on a pin
+without an access point (``SI`` of ``u_migration.state[9]``, whose
+neighbours include resized cells), and the reroute began again with that
+net, 20 minutes lost. The first reroute pass then went from 5,665 markers
+after the router's first pass to 112 after its fourth and ended with 3,
+again on the strap column at x = 88 um (y = 7.9 to 14.9 um); its second
+pass (5 marker nets and 153 nets of the windows) was running when this
+record was written. Each router pass over the whole frontend takes 5 to
+20 minutes at 6 threads, however few nets lost their wires.
+
+6. Estimates scaled to the routed wires (trial)
+===============================================
+
+The routed frontend reads its setup about 65 ps worse than the global
+route did (+13.27 ps after global route, -53.7 ps on the routed
+extraction, frontend-route-11), so the ECO stage has to repair setup after
+routing, and every repair sends nets through the pending buffer again.
+frontend-grt-4 estimated signal wires 1.5 times as resistive and 1.45 times
+as capacitive on M2 to M6 (``flow/frontend/setup.tcl`` changed in a scratch
+clone only), from placement to global route, so that the repairs before
+routing see what the routed wires give. Placement grew from 3,701 to
+3,860 um2 and the tree step's hold repair put 1,181 buffers in (761), with
+setup at -67.5 ps after it. After global route the setup repair resized
+1,178 cells and inserted 190 buffers and ended at -394.1 ps on the output
+``b0_req_bucket[0]`` with 497 endpoints still failing, and the hold repair
+after it stopped at -91.1 ps with 17 buffers. The bank-bus outputs run across the frontend to their groups at
+its ends, and their budget leaves no room for wires that slow; the trial
+was not taken.
+
+7. Open
 =======
 
-The frontend's ECO stage on frontend-route-11 (frontend-eco-11) and the
-top built from synthesis on its views were running when this record was
-written.
+The frontend is not signed off. frontend-eco-11 was in its second reroute
+pass when this record was written; if it ends without markers, its late
+repair, the final stage and the frontend's sign-off follow (about 1.5
+hours), and the top must be built again on its views. The markers of every
+run since frontend-route-9 sit on the M5 strap column at x = 88 um, west
+of the placement blockage, beside the pending entries' clock leaves.

@@ -18,7 +18,10 @@ The design is not signed off at this commit: the bank gives SIGNOFF PASS
 levels (top-eco-23, on the signed-off bank's views), and the frontend
 fails timing and slew. The figures below were written at commit 0396469,
 and those of top-eco-23, top-rev-23, frontend-route-9 and frontend-eco-8
-and 9 at commits aadf2ee to 771b5cc (record `runs/signed_bank_top.rst`). Every level passed sign-off at
+and 9 at commits aadf2ee to 771b5cc (record `runs/signed_bank_top.rst`),
+and those of frontend-route-10 and 11, frontend-eco-10 and 11 and
+frontend-grt-4 at commits 62e92d2 to 3773da3 (record
+`runs/frontend_clock_leaves.rst`). Every level passed sign-off at
 commit e56fc10 (bank-eco-12, frontend-route-4, top-eco-13), but the RTL and
 the floorplans have changed since, and those results no longer describe
 this design:
@@ -82,8 +85,20 @@ the signed-off bank's views at commit 9ad55ff (record
   +2.41 to +13.43 ps (commit a51a329); the frontend from synthesis at that
   commit (frontend-route-9) routes in 2 hours at 7 threads and ends the
   router's 20 passes with 25 markers, just west of the blockage (x = 84 to
-  89 um, y = 14 to 16 um); its ECO stage (frontend-eco-8) had not finished
-  when these figures were written.
+  89 um, y = 14 to 16 um); its ECO stage (frontend-eco-8) was stopped by
+  the end of a session in its fourth reroute pass. There the eight pending
+  entries' gated-clock trees put their leaf buffers on the same spots, 14
+  BUFx8 of them and two dummy loads among the entries' flops, on the M5
+  strap column at x = 88 um. With four sites of padding beside every clock
+  buffer and one beside the pending entries' cells at the tree step, and
+  slew repaired with 30% to spare (commit 62e92d2), the frontend from
+  synthesis (frontend-route-11) routes in 2 hours 3 minutes with 3
+  markers, on the same column. Its ECO stage (frontend-eco-11, commit
+  3773da3, which also routes again the nets of every cell within 1 um of a
+  marker) ended its first reroute pass with 3 markers and was in its second
+  when these figures were written. The routed frontend still reads setup
+  about 65 ps worse than its global route (-53.7 ps before the ECO stage's
+  repair).
 - The top (top-eco-23, built by make from synthesis at commit 9ad55ff on
   the views of bank-eco-21 and frontend-eco-1) passes every group of
   sign-off but levels, which is open while the frontend fails: setup
@@ -281,26 +296,25 @@ Closed:
 Open:
 
 - Sign-off of the frontend at the new outline. frontend-eco-1 misses
-  setup, output setup, hold, data slew and capacitance (`signoff/pending`).
-  Four ECO attempts did not close it and it is listed with its best
-  figures: without estimates for the nets that the repair changes
-  (frontend-eco-3, -120.7 ps after the reroute), with them (frontend-eco-4
-  and 5, reroute stalled at 76 and 49 markers), with the estimates
-  corrected and the reroute in passes (frontend-eco-6, 49 markers after two
-  passes, -24.24 ps setup and -1.55 ps hold before its swaps) and
-  continuing that reroute (frontend-eco-7, 64 markers after its next pass).
-  The markers lie around the pending buffer's key flops and compares
-  (x = 95 to 125 um, y = 13 to 25 um). The frontend was placed again
-  with a partial blockage over them during global placement (commit
-  a51a329, chosen at global route, record `runs/far_loads.rst`): its route
-  (frontend-route-9) ends with 25 markers just west of the blockage, and
-  its ECO stage (frontend-eco-8) had not finished at this commit: its
-  reroute passes ended at 10, 24 and 31 markers around the pending
-  buffer. A second ECO run without the first edits' setup repair
-  (frontend-eco-9, settings on make's command line) was running too
-  (record `runs/signed_bank_top.rst`). The top's levels check stays open while the
-  frontend fails, and the top must be built again on the frontend's new
-  views once they exist.
+  setup, output setup, hold, data slew and capacitance (`signoff/pending`),
+  and it is listed with those figures. ECO attempts on later routes did not
+  reach a routed database without markers: frontend-eco-3 to 7 (record
+  `runs/gaps_estimates.rst` and later), frontend-eco-8 and 9 on
+  frontend-route-9 (blockage over the pending buffer, 25 markers after its
+  route), stopped by the end of a session at 226 and 94 markers in their
+  reroutes, and frontend-eco-10, the same with a 1 um window of nets routed
+  again around each marker, which ended its first pass with 126 markers
+  and was stopped. The markers of every run since frontend-route-9 lie on
+  the M5 strap column at x = 88 um, where the pending entries' eight clock
+  trees put leaf buffers on the same spot. frontend-route-11 (clock buffers
+  and pending entries padded at the tree step, commit 62e92d2) routes with
+  3 markers there, and its ECO stage (frontend-eco-11) ended its first
+  reroute pass with 3 and was in its second at this commit. A trial with
+  signal wires estimated as slow as the routed ones from placement on
+  (frontend-grt-4) failed setup by 394.1 ps at global route and was not
+  taken. The top's levels check stays open while the frontend fails, and
+  the top must be built again on the frontend's new views once they exist
+  (record `runs/frontend_clock_leaves.rst`).
 - The decision margin, missed by three attempts and listed with its best
   figure: the base bank keeps +125.7 ps of routed setup slack on the
   timestamp words of `d_write` against the 298.9 ps that the specification's
@@ -313,10 +327,10 @@ Open:
 - The top's global route: CUGR counts 204 of wire overflow on top-eco-23
   (211 on top-eco-15, 232 on top-eco-14); the router ends with 13 markers,
   all routed clean by the ECO stage's reroute.
-- The frontend's ECO stage at this commit repairs before its reroute and
-  routes in passes, and has not run to the end (frontend-eco-4 to 7), so
-  make at this commit does not reproduce frontend-eco-1. The frontend's
-  placement at this commit differs from frontend-eco-1's too.
+- The frontend's stages at this commit are those of frontend-route-11 and
+  frontend-eco-11, whose ECO stage had not run to the end, so make at this
+  commit does not reproduce frontend-eco-1, whose figures the frontend's
+  rows still give.
 - Flat timing across the levels (`make check-flat-timing-slow` and
   `-fast` on top-eco-23 with bank-eco-21 and frontend-eco-1) fails on the
   frontend's own setup (-35.7 ps) and hold (-20.15 ps) misses only. The
@@ -366,11 +380,12 @@ Open:
   (`runs/clean_build.rst`). It now runs its steps in three branches side by
   side (commit 22cc2d2). From the stage times of this design's runs (bank
   synthesis to route 2 h 5 min and its ECO stage 1 h 22 min at 8 threads;
-  frontend synthesis to route 2 h 15 min at 7 threads and its ECO stage
-  over 2 hours in frontend-eco-8; top synthesis to GDS 1 h 43 min; a top
-  sign-off 45 min), the whole run takes about 8 hours on this machine, as
-  long as a working session here, so it has to start at a session's
-  beginning on a commit that is not changed during it.
+  frontend synthesis to route 2 h 15 min at 7 threads (frontend-route-11)
+  and its ECO stage over 1.5 hours in frontend-eco-11, each reroute pass
+  40 to 50 minutes; top synthesis to GDS 1 h 43 min; a top sign-off 45 min),
+  the whole run takes about 8 hours on this machine, as long as a working
+  session here, so it has to start at a session's beginning on a commit
+  that is not changed during it.
 - Two mutants survive the top's bench (28 of 30 caught, 20 of 20 in control
   logic, `make ci-function` at commit c22a697). Neither changes a top
   port, so no top-level case can catch them, and both stay in the draw.
