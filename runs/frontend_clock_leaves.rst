@@ -30,8 +30,8 @@ frontend-eco-10    3773da3   the ECO stage on frontend-route-9 with a 1 um windo
 frontend-eco-11    3773da3   the ECO stage on frontend-route-11 (section 5)                  first reroute pass ended with 3 markers;
                                                                                              running when this record was written
 frontend-grt-4     3773da3   frontend-route-11's settings with signal wires estimated 1.5    setup -394.1 ps after the global route's
-                             times as resistive and 1.45 times as capacitive (trial, 3       repair (section 6); not taken
-                             threads)
+                             times as resistive and 1.45 times as capacitive (trial, 3       repair (section 6); stopped by hand in
+                             threads)                                                        the incremental route after it
 =================  ========  ==============================================================  ==========================================
 
 frontend-route-10 was made from a clone at commit 62e92d2 with
@@ -171,7 +171,8 @@ routing see what the routed wires give. Placement grew from 3,701 to
 setup at -67.5 ps after it. After global route the setup repair resized
 1,178 cells and inserted 190 buffers and ended at -394.1 ps on the output
 ``b0_req_bucket[0]`` with 497 endpoints still failing, and the hold repair
-after it stopped at -91.1 ps with 17 buffers. The bank-bus outputs run across the frontend to their groups at
+after it stopped at -91.1 ps with 17 buffers. The run was stopped in the
+incremental global route that follows. The bank-bus outputs run across the frontend to their groups at
 its ends, and their budget leaves no room for wires that slow; the trial
 was not taken.
 
