@@ -95,8 +95,8 @@ the signed-off bank's views at commit 9ad55ff (record
   synthesis (frontend-route-11) routes in 2 hours 3 minutes with 3
   markers, on the same column. Its ECO stage (frontend-eco-11, commit
   3773da3, which also routes again the nets of every cell within 1 um of a
-  marker) ended its first reroute pass with 3 markers and was in its second
-  when these figures were written. The routed frontend still reads setup
+  marker) ended its reroute passes with 3 and then 8 markers around the
+  same spot and was in its third when these figures were written. The routed frontend still reads setup
   about 65 ps worse than its global route (-53.7 ps before the ECO stage's
   repair).
 - The top (top-eco-23, built by make from synthesis at commit 9ad55ff on
@@ -308,8 +308,8 @@ Open:
   the M5 strap column at x = 88 um, where the pending entries' eight clock
   trees put leaf buffers on the same spot. frontend-route-11 (clock buffers
   and pending entries padded at the tree step, commit 62e92d2) routes with
-  3 markers there, and its ECO stage (frontend-eco-11) ended its first
-  reroute pass with 3 and was in its second at this commit. A trial with
+  3 markers there, and its ECO stage (frontend-eco-11) ended its first two
+  reroute passes with 3 and 8 and was in its third at this commit. A trial with
   signal wires estimated as slow as the routed ones from placement on
   (frontend-grt-4) failed setup by 394.1 ps at global route and was not
   taken. The top's levels check stays open while the frontend fails, and
@@ -381,8 +381,8 @@ Open:
   side (commit 22cc2d2). From the stage times of this design's runs (bank
   synthesis to route 2 h 5 min and its ECO stage 1 h 22 min at 8 threads;
   frontend synthesis to route 2 h 15 min at 7 threads (frontend-route-11)
-  and its ECO stage over 1.5 hours in frontend-eco-11, each reroute pass
-  40 to 50 minutes; top synthesis to GDS 1 h 43 min; a top sign-off 45 min),
+  and its ECO stage more than 2 hours 20 minutes in frontend-eco-11,
+  unfinished, each reroute pass 40 to 50 minutes; top synthesis to GDS 1 h 43 min; a top sign-off 45 min),
   the whole run takes about 8 hours on this machine, as long as a working
   session here, so it has to start at a session's beginning on a commit
   that is not changed during it.
