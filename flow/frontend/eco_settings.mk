@@ -31,9 +31,12 @@ eco_cores_frontend := 6
 # 196 to 49 markers in two such passes and was stopped in its third.
 # Routed again on their own, between neighbours that keep their wires, a
 # window's marker nets did not settle: frontend-eco-8's passes ended at 10,
-# 24 and 31 markers, all around the pending buffer. Each pass now also
-# takes the wires of the signal nets of every cell within 1 um of a marker
-# (315 nets for frontend-route-9's 25 markers).
+# 24 and 31 markers, all around the pending buffer. Taking also the wires
+# of the signal nets of every cell within 1 um of a marker
+# (ECO_REROUTE_WINDOW=1.0) did worse on the same route (frontend-eco-10:
+# 126 markers after its first pass) and did not settle on
+# frontend-route-11 either (frontend-eco-11: 3, then 8), so the window is
+# not used.
 eco_typical_frontend  = $$$$(TC_NLDM_LIB_FILES)
 eco_settings_frontend = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
                         ECO_HOLD_SCENES='fast typical slow' ECO_HOLD_ROUNDS=4 \
@@ -41,5 +44,5 @@ eco_settings_frontend = ECO_CLOCK_SLEW=59 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 
                         ECO_REPAIR_SETUP_MARGIN=30 ECO_REPAIR_HOLD_MARGIN=5 \
                         ECO_REPAIR_SLEW_MARGIN=10 ECO_LATE_REPAIR=1 \
                         ECO_ESTIMATE_SCALE_R=2.0 ECO_ESTIMATE_SCALE_C=1.5 \
-                        ECO_REROUTE_PASSES=5 ECO_REROUTE_ITER=6 ECO_REROUTE_WINDOW=1.0 \
+                        ECO_REROUTE_PASSES=5 ECO_REROUTE_ITER=6 \
                         ECO_ROUTE_REPORT=$(BUILD)/frontend/reports/asap7/frontend/base/5_route_drc.rpt

@@ -304,7 +304,8 @@ Open:
   route), stopped by the end of a session at 226 and 94 markers in their
   reroutes, and frontend-eco-10, the same with a 1 um window of nets routed
   again around each marker, which ended its first pass with 126 markers
-  and was stopped. The markers of every run since frontend-route-9 lie on
+  and was stopped; the frontend's ECO settings no longer use the window.
+  The markers of every run since frontend-route-9 lie on
   the M5 strap column at x = 88 um, where the pending entries' eight clock
   trees put leaf buffers on the same spot. frontend-route-11 (clock buffers
   and pending entries padded at the tree step, commit 62e92d2) routes with
