@@ -136,7 +136,7 @@ its second pass (80 marker nets and 267 nets of the windows) stood at
 to the runs below. On frontend-route-9 the window did not help: the
 reroute of 770 nets through the pending buffer is the larger cost, and
 the window adds to it. After frontend-eco-11's second pass (section 5) the
-frontend's ECO settings stopped using the window (commit after 065c32d);
+frontend's ECO settings stopped using the window (commit 1db3888);
 the option stays in the ECO stage, off for every level.
 
 5. The ECO stage on frontend-route-11
