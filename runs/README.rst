@@ -152,6 +152,7 @@ frontend-route-11  frontend  synthesis to route                       +13.27 est
 frontend-eco-10    frontend  ECO stage, stopped by hand               not kept     not kept     not kept     0         1,136     not kept  not kept
 frontend-eco-11    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         8         not kept  not kept
 frontend-grt-4     frontend  global route trial, stopped by hand      -394.1 est.  -6,639 est.  -91.1 est.   not kept  not run   not kept  63%
+frontend-place-8   frontend  placement trial, blockage from 80 um     not kept     not kept     not run      not run   not run   not kept  not kept
 =================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at
@@ -212,7 +213,7 @@ Bank Gaps and Repair Estimates                  top-eco-15 to 18, frontend-eco-4
 Estimates Across Sessions                       top-eco-19 to 21, frontend-eco-6, bank-route-9, bank-eco-20, top-rev-20
 Far Loads and Late Buffers                      bank-eco-21, frontend-eco-7, top-eco-22, bank-evict-5, 
 The Top on the Signed-off Bank                  frontend-route-9, top-eco-23, top-rev-23, frontend-eco-8 and 9
-Frontend Clock Leaves and the Window Reroute    frontend-eco-8 and 9 (their ends), frontend-route-10 and 11, frontend-eco-10 and 11, frontend-grt-4
+Frontend Clock Leaves and the Window Reroute    frontend-eco-8 and 9 (their ends), frontend-route-10 and 11, frontend-eco-10 and 11, frontend-grt-4, frontend-place-8
 ==============================================  ===============================================
 
 3. Open

@@ -33,6 +33,8 @@ frontend-eco-11    3773da3   the ECO stage on frontend-route-11 (section 5)     
 frontend-grt-4     3773da3   frontend-route-11's settings with signal wires estimated 1.5    setup -394.1 ps after the global route's
                              times as resistive and 1.45 times as capacitive (trial, 3       repair (section 6); stopped by hand in
                              threads)                                                        the incremental route after it
+frontend-place-8   2499040   the placement of frontend-route-11 with the blockage's west     placement only (section 7)
+                             edge at x = 80 um instead of 90 um (trial, 3 threads)
 =================  ========  ==============================================================  ==========================================
 
 frontend-route-10 was made from a clone at commit 62e92d2 with
@@ -184,7 +186,27 @@ incremental global route that follows. The bank-bus outputs run across the front
 its ends, and their budget leaves no room for wires that slow; the trial
 was not taken.
 
-7. Open
+7. The blockage's west edge (trial)
+===================================
+
+frontend-place-8 places the frontend with the partial blockage from
+x = 80 um instead of 90 um, to see whether the density west of the
+blockage is the blockage's own edge. Cell area and pins were counted in
+4 um columns over the rows of y = 9 to 19 um of the placed database:
+
+===============  ==========  ==========  ==========  ==========  ==========  ==========
+Column (x, um)   76 to 80    80 to 84    84 to 88    88 to 92    128 to 132  132 to 140
+===============  ==========  ==========  ==========  ==========  ==========  ==========
+route-11         58%, 12.9   67%, 16.0   55%, 15.5   41%, 13.0   67%, 14.3   69 to 59%
+place-8          31%, 6.7    51%, 11.2   48%, 11.8   45%, 11.1   64%, 14.8   77 to 73%
+===============  ==========  ==========  ==========  ==========  ==========  ==========
+
+(cell area and signal pins per um2). The west edge no longer gathers
+cells, and the cells go east of the blockage instead, where x = 132 to
+140 um rises to 73 to 77% with 15.5 to 17.1 pins per um2. It was not
+routed.
+
+8. Open
 =======
 
 The frontend is not signed off. frontend-eco-11 was in its third reroute
