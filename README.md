@@ -19,8 +19,8 @@ levels (top-eco-23, on the signed-off bank's views), and the frontend
 fails timing and slew. The figures below were written at commit 0396469,
 and those of top-eco-23, top-rev-23, frontend-route-9 and frontend-eco-8
 and 9 at commits aadf2ee to 771b5cc (record `runs/signed_bank_top.rst`),
-and those of frontend-route-10 and 11, frontend-eco-10 and 11 and
-frontend-grt-4 at commits 62e92d2 to 3773da3 (record
+and those of frontend-route-10 and 11, frontend-eco-10 and 11,
+frontend-grt-4 and frontend-place-8 at commits 62e92d2 to 2499040 (record
 `runs/frontend_clock_leaves.rst`). Every level passed sign-off at
 commit e56fc10 (bank-eco-12, frontend-route-4, top-eco-13), but the RTL and
 the floorplans have changed since, and those results no longer describe
@@ -96,8 +96,8 @@ the signed-off bank's views at commit 9ad55ff (record
   markers, on the same column. Its ECO stage (frontend-eco-11, commit
   3773da3, which also routes again the nets of every cell within 1 um of a
   marker) ended its reroute passes with 3 and then 8 markers around the
-  same spot and was in its third when these figures were written. The routed frontend still reads setup
-  about 65 ps worse than its global route (-53.7 ps before the ECO stage's
+  same spot and was in its third when these figures were written. The
+  routed frontend still reads setup about 65 ps worse than its global route (-53.7 ps before the ECO stage's
   repair).
 - The top (top-eco-23, built by make from synthesis at commit 9ad55ff on
   the views of bank-eco-21 and frontend-eco-1) passes every group of
