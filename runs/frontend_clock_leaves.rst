@@ -33,8 +33,9 @@ frontend-eco-11    3773da3   the ECO stage on frontend-route-11 (section 5)     
 frontend-grt-4     3773da3   frontend-route-11's settings with signal wires estimated 1.5    setup -394.1 ps after the global route's
                              times as resistive and 1.45 times as capacitive (trial, 3       repair (section 6); stopped by hand in
                              threads)                                                        the incremental route after it
-frontend-place-8   2499040   the placement of frontend-route-11 with the blockage's west     placement only (section 7)
-                             edge at x = 80 um instead of 90 um (trial, 3 threads)
+frontend-place-8   2499040   the placement of frontend-route-11 with the blockage's west     setup -47.2 ps at global route (section
+                             edge at x = 80 um instead of 90 um (trial, 3 threads to the     7); detailed route running when this
+                             tree, 7 after)                                                  record was written
 =================  ========  ==============================================================  ==========================================
 
 frontend-route-10 was made from a clone at commit 62e92d2 with
@@ -203,8 +204,12 @@ place-8          31%, 6.7    51%, 11.2   48%, 11.8   45%, 11.1   64%, 14.8   77 
 
 (cell area and signal pins per um2). The west edge no longer gathers
 cells, and the cells go east of the blockage instead, where x = 132 to
-140 um rises to 73 to 77% with 15.5 to 17.1 pins per um2. It was not
-routed.
+140 um rises to 73 to 77% with 15.5 to 17.1 pins per um2. After the tree
+step (768 hold buffers) and global route (308,222 um), the global route's
+repair ended at -47.2 ps of setup on the output ``b0_req_bucket[6]`` (11
+endpoints) and put 307 hold buffers in, against +13.27 ps and 155 in
+frontend-route-11; the bank-bus outputs to bank 0 are again the paths that
+move most with the placement.
 
 8. Open
 =======
