@@ -152,7 +152,7 @@ frontend-route-11  frontend  synthesis to route                       +13.27 est
 frontend-eco-10    frontend  ECO stage, stopped by hand               not kept     not kept     not kept     0         1,136     not kept  not kept
 frontend-eco-11    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         8         not kept  not kept
 frontend-grt-4     frontend  global route trial, stopped by hand      -394.1 est.  -6,639 est.  -91.1 est.   not kept  not run   not kept  63%
-frontend-place-8   frontend  trial to global route, blockage 80 um   -47.2 est.   -96.4 est.   not kept     not kept  not run   not kept  not kept
+frontend-place-8   frontend  trial to global route, blockage 80 um    -47.2 est.   -96.4 est.   not kept     not kept  not run   not kept  not kept
 =================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at
