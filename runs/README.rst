@@ -150,7 +150,7 @@ frontend-eco-9     frontend  ECO stage, stopped by the session end    not kept  
 frontend-route-10  frontend  synthesis to route, stopped by hand      -23.9 est.   not kept     not kept     0         628       not kept  not kept
 frontend-route-11  frontend  synthesis to route                       +13.27 est.  not kept     not kept     0         3         not kept  62%
 frontend-eco-10    frontend  ECO stage, stopped by hand               not kept     not kept     not kept     0         1,136     not kept  not kept
-frontend-eco-11    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         8         not kept  not kept
+frontend-eco-11    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         15        not kept  not kept
 frontend-grt-4     frontend  global route trial, stopped by hand      -394.1 est.  -6,639 est.  -91.1 est.   not kept  not run   not kept  63%
 frontend-place-8   frontend  trial to global route, blockage 80 um    -47.2 est.   -96.4 est.   not kept     not kept  not run   not kept  not kept
 =================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========

@@ -27,7 +27,7 @@ frontend-route-11  62e92d2   the same with the pending entries' cells padded one
                                                                                              at global route (section 3)
 frontend-eco-10    3773da3   the ECO stage on frontend-route-9 with a 1 um window around     stopped by hand in its second reroute
                              each marker in its reroute (section 4)                          pass: the first ended with 126 markers
-frontend-eco-11    3773da3   the ECO stage on frontend-route-11 (section 5)                  reroute passes ended with 3 and 8
+frontend-eco-11    3773da3   the ECO stage on frontend-route-11 (section 5)                  reroute passes ended with 3, 8 and 15
                                                                                              markers; running when this record was
                                                                                              written
 frontend-grt-4     3773da3   frontend-route-11's settings with signal wires estimated 1.5    setup -394.1 ps after the global route's
@@ -161,8 +161,9 @@ again on the strap column at x = 88 um (y = 7.9 to 14.9 um). Its second
 pass (5 marker nets and 153 nets of the windows) went from 3,339 markers
 after the router's first pass to 581 after its third and ended with 8, at
 x = 86 to 94 um, y = 7.5 to 14.4 um (shorts on M2 to M4, one of them
-against the root net of a pending entry's clock), and its third pass (15
-marker nets and 295 nets of the windows) was running when this record was
+against the root net of a pending entry's clock). Its third pass (15
+marker nets and 295 nets of the windows) ended with 15, and its fourth (9
+marker nets and 196 nets of the windows) was running when this record was
 written. As in frontend-eco-8 the markers move around the same
 neighbourhood rather than going away. Each router pass over the whole frontend takes 5 to
 20 minutes at 6 threads, however few nets lost their wires.
@@ -214,9 +215,9 @@ move most with the placement.
 8. Open
 =======
 
-The frontend is not signed off. frontend-eco-11 was in its third reroute
-pass when this record was written, and its markers had gone from 3 to 8;
-were it to end without markers, its late repair, the final stage and the
+The frontend is not signed off. frontend-eco-11 was in its fourth reroute
+pass when this record was written, and its markers had gone from 3 to 8
+and 15; were it to end without markers, its late repair, the final stage and the
 frontend's sign-off would follow (about 1.5 hours), and the top must be
 built again on its views. The markers of every run since
 frontend-route-9 lie at x = 84 to 94 um, west of the placement blockage

@@ -95,8 +95,8 @@ the signed-off bank's views at commit 9ad55ff (record
   synthesis (frontend-route-11) routes in 2 hours 3 minutes with 3
   markers, on the same column. Its ECO stage (frontend-eco-11, commit
   3773da3, which also routes again the nets of every cell within 1 um of a
-  marker) ended its reroute passes with 3 and then 8 markers around the
-  same spot and was in its third when these figures were written. The
+  marker) ended its reroute passes with 3, 8 and then 15 markers around
+  the same spot and was in its fourth when these figures were written. The
   routed frontend still reads setup about 65 ps worse than its global route (-53.7 ps before the ECO stage's
   repair).
 - The top (top-eco-23, built by make from synthesis at commit 9ad55ff on
@@ -309,8 +309,9 @@ Open:
   the M5 strap column at x = 88 um, where the pending entries' eight clock
   trees put leaf buffers on the same spot. frontend-route-11 (clock buffers
   and pending entries padded at the tree step, commit 62e92d2) routes with
-  3 markers there, and its ECO stage (frontend-eco-11) ended its first two
-  reroute passes with 3 and 8 and was in its third at this commit. A trial with
+  3 markers there, and its ECO stage (frontend-eco-11) ended its first
+  three reroute passes with 3, 8 and 15 and was in its fourth at this
+  commit. A trial with
   signal wires estimated as slow as the routed ones from placement on
   (frontend-grt-4) failed setup by 394.1 ps at global route and was not
   taken. The top's levels check stays open while the frontend fails, and
