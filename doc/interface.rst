@@ -110,12 +110,16 @@ drain rule holds only for such a sequence.
 
 ``ins_op`` selects the operation: 0 for an insert (install ``ins_key`` on
 ``ins_queue``) and 1 for an update (move the flow ``ins_key`` to
-``ins_queue``). ``ins_ready`` is high in every cycle in which
-CONTROL.ENABLE is 1 and the pending-insert buffer has room by the rule of
-Batzen-FST Specification, section 4.2, so a stream of inserts is accepted at
-one per cycle. That rule counts the inserts that may still be on their way
-to the buffer, so ``ins_ready`` can fall while entries are still free.
-Inserts already accepted always proceed.
+``ins_queue``). ``ins_ready`` is high in every cycle in which CONTROL.ENABLE
+is 1 and the pending-insert buffer has room by the rule of Batzen-FST
+Specification, section 4.2. That rule counts the inserts that may still be on
+their way to the buffer, so ``ins_ready`` can fall while entries are still
+free. Inserts already accepted always proceed. A stream of inserts is accepted
+at one per cycle while every entry leaves the buffer in the cycle after it is
+written, as when the inserts go to banks other than the lookups'. Inserts that
+all go to one bank are limited by its 3 write credits to about 3 in every 8
+cycles, and inserts to random banks beside a lookup in every cycle are limited
+by the buffer's depth.
 
 An insert of a key that is present when it reaches its bank changes nothing
 and is counted as a duplicate. An insert into a full bucket
@@ -159,9 +163,11 @@ Bits     Field       Value
 21:0     key         key[21:0] of the flow
 =======  ==========  ============================================
 
-Events of one bank leave in the order the bank produced them. The order
-between banks is free. No event is lost while ``exp_ready`` is low, because
-the sweep waits for free queue entries.
+Inserts report no slot, so the fields do not name a flow uniquely when two
+flows of one bucket agree in key bits 21:0. Events of one bank leave in the
+order the bank produced them. The order between banks is free. No event is
+lost while ``exp_ready`` is low, because the sweep waits for free queue
+entries.
 
 7. AXI4-Lite slave
 ==================
@@ -170,7 +176,9 @@ the sweep waits for free queue entries.
 ----------------
 
 The slave has 12-bit addresses and 32-bit data and handles one transaction at
-a time. A new address is accepted only after the previous response has been
+a time. It raises ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` only in answer to a presented request, as AXI4-Lite
+allows. A new address is accepted only after the previous response has been
 taken. A write accepts its address and data in the same cycle, once
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high. When a write and a
 read are presented together, the write goes first. Address bits 1:0 are
@@ -184,7 +192,11 @@ while their valid is low.
 
 A configuration write takes effect for every lookup and insert accepted
 after its write response has been presented. For those accepted between the
-write's address handshake and its response, the order is free.
+write's address handshake and its response, the handshake edge included, the
+order is free. A lookup accepted earlier that is still held when the write
+acts, in the lookup port's skid buffer or by the dispatch hold rule of
+Batzen-FST Specification, section 4.3, can also be answered under the new
+CONTROL.ENABLE (order free).
 
 7.2 Register map
 ----------------
@@ -309,8 +321,10 @@ decisions presented after ``rst_n`` falls are an in-order prefix of the
 lookups still outstanding, and each of them is correct.
 
 After ``rst_n`` rises, ``lkp_ready`` and the AXI readies stay low until every
-bank has finished its init sweep, and rise no later than 300 ``clk`` cycles
-after the rise at the pin. ``ins_ready`` rises only after that and once
+bank has finished its init sweep. ``lkp_ready`` rises no later than 300
+``clk`` cycles after the rise at the pin. The AXI readies rise only in answer
+to a presented request (section 7.1), which is accepted no later than 300
+``clk`` cycles after the rise. ``ins_ready`` rises only after that and once
 CONTROL.ENABLE has been set. A lookup, insert or AXI request presented in the
 first cycle after ``rst_n`` rises is held by its valid, accepted at the first
 edge with ready high and then handled normally.
@@ -518,6 +532,11 @@ Two inserts of one key
     The first installs and the second is counted as a duplicate. A lookup
     accepted between them, or after both, is answered with the first insert's
     queue. If the first is dropped as FULL, the second is decided on its own.
+    If the first insert's flow leaves the table (it expires or, in the ECO
+    revision, is evicted) while the second is still pending, a lookup decided
+    by its bank after that is answered with the second insert's queue, which
+    the bank then installs. Since the departure is not visible at the ports,
+    the order is free between the two queues.
 
 Lookup against an insert accepted at the same edge or later
     The lookup may be answered with the insert's queue or as a miss (order
@@ -559,8 +578,10 @@ Update against an open migration
 
 Update when all eight migration entries are in use
     The update is dropped and counted in UPDATE_DROPS, the flow stays on its
-    queue, and inserts keep flowing. An entry counts as in use from the dispatch
-    of its update until the response of its commit.
+    queue, and inserts keep flowing. This holds also for an update of a flow
+    whose migration is open, because every update reserves a FREE entry at
+    dispatch (Batzen-FST Specification, section 4.4). An entry counts as in
+    use from the dispatch of its update until the response of its commit.
 
 Update against a commit of the same flow
     If the commit reaches the bank first, the update opens a new migration
@@ -591,8 +612,12 @@ Drain report against a commit
 
 Drain report against the opening of a migration
     A report presented before the update is accepted never applies to the new
-    migration. A report presented after the first lookup of the flow that is
-    answered with the old queue applies. Between the two the order is free.
+    migration. A report presented after the first lookup that the open
+    migration steers to the old queue applies. Between the two the order is
+    free. A lookup decided before the update has reached its bank is also
+    answered with the flow's current queue, by the bank, but the migration is
+    not open yet, so for a report presented after such a lookup the order is
+    free.
 
 Drain report and idle drain together
     The migration drains once, counted by whichever rule acted first.

@@ -491,8 +491,10 @@ it is read exactly.
 
 An OPEN entry also drains when (now_tick - last-steer tick) mod 2^16 is
 greater than ``cfg_migration_idle``. The driver sets this longer than the
-queue manager's longest residence, so that an idle flow, or a queue that stops
-reporting, cannot hold an entry forever.
+queue manager's longest residence, so that an idle flow cannot hold an entry
+forever. A queue that stops reporting holds the entry only until its flow
+goes idle, so a flow still steered at least once every
+``cfg_migration_idle`` ticks keeps the entry for as long as that lasts.
 
 A drain takes effect one cycle after the report or the idle test that caused
 it. At most one entry drains in a cycle, the lowest index first, so every
@@ -563,7 +565,9 @@ by a register next to its pin, so a bank-bus path is one register-to-register
 cycle across the top.
 
 The tick generator increments the 16-bit ``now_tick`` every TICK_PRESCALE + 1
-cycles of ``clk`` (1 us at the reset value). It compares its count with the
+cycles of ``clk`` (1 us at the reset value). After a core reset ``now_tick``
+is 0 and counts from the first ``clk`` edge after the core reset ends, during
+the banks' init sweep. It compares its count with the
 current register value, so a new TICK_PRESCALE takes effect within the tick
 period under way. An operation records the bank's
 copy of ``now_tick`` in its decision cycle, which lags the top's count by one
