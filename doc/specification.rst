@@ -630,7 +630,9 @@ a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
 The top sends a registered core reset to each partition's ``rst_n`` port, and
 each partition captures it in a register next to the pin. Only valid bits,
 state and counters are reset. Data registers are not, and are gated by their
-valid bits.
+valid bits. The top's ``dec_`` output register is the exception. Its queue and
+tag are reset with ``dec_valid``, because the frontend takes the core reset
+one edge later and presents decisions until then.
 
 Counting from edge 1, the first ``clk`` edge that samples ``rst_n`` low, the
 synchronizer output is low after edge 2 and the core logic is reset from

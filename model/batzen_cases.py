@@ -831,6 +831,22 @@ def build_reset_core():
               reset_hook=after_reset((REG_CONTROL, 1)))
     run.phase(lookups=[Lookup(survivor)] + [Lookup(k) for k in flows[:16]],
               ctl=[run.write_register(REG_STATUS, 1)])
+
+    # rst_n at its minimum length while a decision leaves in every cycle
+    # The flows are looked up five times over and the reset falls after
+    # the second pass, so the pipeline is still full when it does.
+    flows = [placer.key() for _ in range(20)]
+    install(run, flows, [queue(run) for _ in flows])
+    lookups = [Lookup(flows[n % len(flows)]) for n in range(5 * len(flows))]
+    survivor = run.key()
+    lookups.append(Lookup(run.key(), post_reset=True))
+    writes = [insert(survivor, queue(run), post_reset=True)]
+    ctl = [wait_decided(2 * len(flows)), reset(RESET_CORE, blocking=True),
+           axi_write(REG_CONTROL, 1)]
+    run.phase(lookups=lookups, writes=writes, ctl=ctl,
+              reset_hook=after_reset((REG_CONTROL, 1)))
+    run.phase(lookups=[Lookup(survivor)] + [Lookup(k) for k in flows],
+              ctl=[run.write_register(REG_STATUS, 1)])
     run.finish()
     return run
 

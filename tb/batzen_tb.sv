@@ -1226,6 +1226,16 @@ module batzen_tb;
     if (core_rise_edge != NEVER && !core_quiet && dec_valid)
       check_decision(rst_n);
 
+    // Decision fields without dec_valid
+    // Checked in every cycle from the 4th edge of the power-on reset, the
+    // first at which the outputs are defined.
+    if (edges >= PORT_RESET_EDGES && !dec_valid
+        && (dec_miss || dec_queue != 0 || dec_tag != 0))
+      fail($sformatf("dec_valid 0 with dec_miss %0d dec_queue %0d dec_tag %0d%s",
+                     dec_miss, dec_queue, dec_tag,
+                     rst_n ? "" : $sformatf(" at edge %0d of rst_n low",
+                                            edges - core_fall_edge)));
+
     // Lookup and insert handshakes
     if (rst_n && lkp_valid && lkp_ready) begin
       slot                 = board_tail % SCOREBOARD_SIZE;

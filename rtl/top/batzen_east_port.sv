@@ -24,23 +24,35 @@ module batzen_east_port
   output logic [TAG_BITS-1:0]   frontend_drn_index
 );
 
-  // Valid and miss
+  // Decision
+  // The frontend leaves its reset one edge after this register does and
+  // presents decisions meanwhile, so the queue and tag are reset with the
+  // valid to keep them 0 while it is low.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      dec_valid          <= 1'b0;
-      dec_miss           <= 1'b0;
+      dec_valid <= 1'b0;
+      dec_miss  <= 1'b0;
+      dec_queue <= '0;
+      dec_tag   <= '0;
+    end else begin
+      dec_valid <= frontend_dec_valid;
+      dec_miss  <= frontend_dec_valid & frontend_dec_miss;
+      dec_queue <= frontend_dec_queue;
+      dec_tag   <= frontend_dec_tag;
+    end
+  end
+
+  // Drain valid
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       frontend_drn_valid <= 1'b0;
     end else begin
-      dec_valid          <= frontend_dec_valid;
-      dec_miss           <= frontend_dec_valid & frontend_dec_miss;
       frontend_drn_valid <= drn_valid;
     end
   end
 
-  // Data
+  // Drain data
   always_ff @(posedge clk) begin
-    dec_queue          <= frontend_dec_queue;
-    dec_tag            <= frontend_dec_tag;
     frontend_drn_queue <= drn_queue;
     frontend_drn_index <= drn_index;
   end
