@@ -16,7 +16,11 @@ bank partition placed four times, a frontend partition, and the top.
 The design is not signed off at this commit: the bank gives SIGNOFF PASS
 (bank-eco-21), the top gives SIGNOFF OPEN with every group passing but
 levels (top-eco-23, on the signed-off bank's views), and the frontend
-fails timing and slew. The figures below were written at commit 0396469,
+fails timing and slew. The top's RTL has changed since its layout runs
+(commit 025ad6f, the reset of the `dec_` register's queue and tag), so
+the top's and the revision top's layout figures below are of the RTL
+before it. The top has not yet been built again from this RTL, and its
+sign-off and flat timing must be run again. The figures below were written at commit 0396469,
 and those of top-eco-23, top-rev-23, frontend-route-9 and frontend-eco-8
 and 9 at commits aadf2ee to 771b5cc (record `runs/signed_bank_top.rst`),
 and those of frontend-route-10 and 11, frontend-eco-10 and 11,
@@ -130,10 +134,12 @@ the signed-off bank's views at commit 9ad55ff (record
 
 ## RTL freeze
 
-The RTL is frozen again at commit 68201d3, the last commit that changed
-`rtl/`, after the insert-rate and MIGRATION_IDLE changes and the kept
-install nets of the bank. From here on an RTL change needs a reason from a
-report, a review or a failing test. The bank's port trace
+The RTL is frozen again at commit 025ad6f, the last commit that changed
+`rtl/`, where the queue and tag of the top's `dec_` output register are
+reset with `dec_valid`. The partitions' RTL is unchanged since commit 68201d3, after
+the insert-rate and MIGRATION_IDLE changes and the kept install nets of the
+bank. From here on an RTL change needs a reason from a report, a review or
+a failing test. The bank's port trace
 (`tests/cases/bank/decision_trace.txt`, `make bank-trace-check`) is
 unchanged since commit b639eef and still matches the RTL (20,001 cycles
 identical).
@@ -198,7 +204,8 @@ Closed:
   findings and the review of the revision) and the model report.
 - Python reference model (`model/`) and two Murphi models (`make model`,
   outside CI).
-- RTL of every level at full size, frozen at 68201d3.
+- RTL of every level at full size, frozen at 025ad6f (partitions at
+  68201d3).
 - Top-level testbench of thirteen runs (`tb/`, cases in `tests/cases/top/`;
   sign-off runs `insert_burst` beside `starvation`), the bank's own
   testbench (`tests/bank/`), and a frontend testbench (`tests/frontend/`)
