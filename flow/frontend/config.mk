@@ -51,25 +51,13 @@ export MAX_ROUTING_LAYER = M6
 # Close above the utilization, so that the cells spread evenly over the
 # thin core, where global routing is tight east-west (frontend-route-5).
 export PLACE_DENSITY         = 0.66
-
-# Slew repaired with 30% to spare, as in the bank: the routed wires around
-# the pending buffer run over 1.5 times their span (frontend-eco-1), and the
-# routed frontend-route-9 had 26 nets with a pin over 270 ps of slew at SS.
-export SLEW_MARGIN           = 30
-
-# The pending buffer's key compares ended every route and ECO reroute with
-# markers on M2 to M4 (frontend-route-8, frontend-eco-4 to 7). A partial
-# blockage over them during global placement only takes their full M2 and
-# M3 gcells at global route from 520 and 57 to 462 and 29.
-export PRE_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/place_blockage.tcl
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/common/post_detail_place.tcl
 export FLOW_SCAN_ENABLE_FREE = 1
 
 # ---------------------------------------------------------- clock tree ---
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 export BLOCK_SDC              = $(SDC_FILE)
 # Hold is repaired to 10 ps: flat timing across the hierarchy reads hold
