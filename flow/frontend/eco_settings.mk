@@ -2,8 +2,8 @@
 # eco_settings.mk: ECO stage settings of the frontend
 # ============================================================================
 
-# Fixed, so that the stage repeats exactly
-eco_cores_frontend := 4
+# Fixed, so that the stage repeats exactly. frontend-eco-1 ran at 8.
+eco_cores_frontend := 8
 
 # The frontend is built as frontend-eco-1 was, its best routed database:
 # threshold swaps, hold at FF and one reroute of the router's marker nets,
