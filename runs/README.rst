@@ -150,9 +150,13 @@ frontend-eco-9     frontend  ECO stage, stopped by the session end    not kept  
 frontend-route-10  frontend  synthesis to route, stopped by hand      -23.9 est.   not kept     not kept     0         628       not kept  not kept
 frontend-route-11  frontend  synthesis to route                       +13.27 est.  not kept     not kept     0         3         not kept  62%
 frontend-eco-10    frontend  ECO stage, stopped by hand               not kept     not kept     not kept     0         1,136     not kept  not kept
-frontend-eco-11    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         15        not kept  not kept
+frontend-eco-11    frontend  ECO stage, stopped by the session end    not kept     not kept     not kept     0         15        not kept  not kept
 frontend-grt-4     frontend  global route trial, stopped by hand      -394.1 est.  -6,639 est.  -91.1 est.   not kept  not run   not kept  63%
 frontend-place-8   frontend  trial to global route, blockage 80 um    -47.2 est.   -96.4 est.   not kept     not kept  not run   not kept  not kept
+bank-eco-22        bank      GDS, whole sign-off run (SIGNOFF PASS)   +28.08       0.00         +0.45        0         0         not kept  58.1%
+bank-evict-6       bank_eco  GDS, sign-off (slack, slew fail)         -425.83      -45,320      -2.19        0         0         not kept  not kept
+frontend-route-12  frontend  synthesis to route                       not kept     not kept     not kept     0         18        not kept  not kept
+frontend-eco-12    frontend  ECO stage, running at this commit        not kept     not kept     not kept     0         21        not kept  not kept
 =================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at
@@ -214,6 +218,7 @@ Estimates Across Sessions                       top-eco-19 to 21, frontend-eco-6
 Far Loads and Late Buffers                      bank-eco-21, frontend-eco-7, top-eco-22, bank-evict-5, 
 The Top on the Signed-off Bank                  frontend-route-9, top-eco-23, top-rev-23, frontend-eco-8 and 9
 Frontend Clock Leaves and the Window Reroute    frontend-eco-8 and 9 (their ends), frontend-route-10 and 11, frontend-eco-10 and 11, frontend-grt-4, frontend-place-8
+Decision Reset and the Empty Rebuild            bank-eco-22, bank-evict-6, frontend-route-12, frontend-eco-12
 ==============================================  ===============================================
 
 3. Open

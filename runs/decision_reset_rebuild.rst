@@ -1,0 +1,133 @@
+=====================================
+Decision Reset and the Empty Rebuild
+=====================================
+
+1. Runs
+=======
+
+The top's ``dec_`` output register was changed (commit 025ad6f), and every
+level had to be built again, because the build folder of the earlier runs
+was gone. The partitions were built by ``make`` in one empty build folder
+of the main checkout, the bank at 8 threads and the frontend at 7, side by
+side, with the sign-off runs of each level under one lock (``--record``).
+frontend-eco-11 and the detailed route of frontend-place-8 (record
+Frontend Clock Leaves and the Window Reroute) ended with the earlier
+session, and their results were lost with its build folder.
+
+=================  ========  ==============================================================  ==========================================
+Run                Commit    Stage and change                                                Result
+=================  ========  ==============================================================  ==========================================
+bank-eco-22        025ad6f   ``make bank-final`` from an empty folder, the bank's inputs     SIGNOFF PASS, setup +28.08 ps, hold
+                             as at bank-eco-21                                               +0.45 ps, every figure as bank-eco-21
+                                                                                             (section 3)
+bank-evict-6       83f2737   ``make bank-eco-revision`` on bank-eco-22                       SIGNOFF OPEN (slack, electrical), as
+                                                                                             bank-evict-5 (section 3)
+frontend-route-12  83f2737   the frontend from synthesis with the settings of                18 markers after the router's 20 passes,
+                             frontend-route-8 (section 4)                                    17 nets in its report, as
+                                                                                             frontend-route-8
+frontend-eco-12    83f2737   the ECO stage of frontend-eco-1 on frontend-route-12, 8         in its reroute when this record was
+                             threads (section 4)                                             written (21 markers at the router's
+                                                                                             sixth pass)
+=================  ========  ==============================================================  ==========================================
+
+2. Decision fields at a core reset
+==================================
+
+The east port reset ``dec_valid`` and ``dec_miss`` with the top's core
+reset, but loaded ``dec_queue`` and ``dec_tag`` from the frontend at every
+edge. The frontend captures its ``rst_n`` next to its pin, one edge after
+the top's own logic, so it still presents decisions at edges 4 and 5 of a
+core reset, and the two fields carried them while ``dec_valid`` was
+already 0. The top bench now fails every cycle in which ``dec_valid`` is 0
+and a field is not, from the fourth edge of the power-on reset on. On the
+RTL before the change, ``reset_core`` gives:
+
+.. code-block:: text
+
+   BENCH FAIL reset_core phase 3 edge 833: dec_valid 0 with dec_miss 0 dec_queue 3825 dec_tag 222 at edge 4 of rst_n low
+   BENCH FAIL reset_core phase 3 edge 834: dec_valid 0 with dec_miss 0 dec_queue 2459 dec_tag 223 at edge 5 of rst_n low
+   BENCH FAIL reset_core phase 7 edge 1602: dec_valid 0 with dec_miss 0 dec_queue 2827 dec_tag 884 at edge 4 of rst_n low
+
+Every core reset of the run failed at edges 4 and 5 and was clean from
+edge 6, and the other twelve runs passed. The queue and tag registers are
+now reset with ``dec_valid``, and all thirteen runs pass (``make bench``).
+``reset_core`` gained a phase in which twenty flows are looked up back to
+back and ``rst_n`` falls for its minimum of 8 cycles while a decision
+leaves in every cycle (3,689 cycles in all). Scratch copies of the east
+port that drop the new reset, or load the fields from the frontend during
+it, failed the new check. No other top output has its valid reset ahead of
+the stage that feeds its data under a promise of 0. The AXI responses are
+reset with their valids, and ``exp_data`` is defined only while
+``exp_valid`` is high.
+
+``signoff run signoff/top.toml --only lock,design,bench,mutants`` on the
+changed RTL passes, with 28 of 30 mutants caught and 20 of 20 in control
+logic, as before.
+
+3. The bank from an empty folder
+================================
+
+The bank's stage inputs are those of bank-eco-21, and bank-eco-22 repeats
+it exactly at the same thread counts. The sign-off run wrote the same 26
+figures into ``runs/signoff.csv``, which did not change:
+
+.. code-block:: text
+
+   SIGNOFF PASS bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.028077 hold_slack_ns=0.000447 timed_endpoints=19832 ...
+
+The first start of the bank's build was stopped at the start of its global
+route, and the second went on from the tree step's saved stage. The
+route stage ended 1 h 26 min after that restart, the ECO stage and GDS
+1 h 27 min after the route, and the sign-off run took 25 minutes.
+
+The revision on it (bank-evict-6) also repeats bank-evict-5: 231 cells
+added (196 of the pick, 32 stamp buffers, 3 restored), 0 moved, and the
+same open items:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bank_eco (not signed off): 27 passed; open: slack, electrical; ...
+       fail setup/func/SS: -0.42583 ns (at least 0), u_request.s_prev_same$_SDFF_PN0_/QN to u_decision.d_write[70]$_DFF_P_/D; 211 of 9824 endpoints miss
+       fail hold/func/FF: -0.002186 ns (at least 0), u_decision.d_write[83]$_DFF_P_/QN to u_write_buffer.entries[619]$_DFF_P_/D; 1 of 9824 endpoints miss
+       fail slew/func/SS: 61 pins over; worst _27819_/A1 0.5084 ns (at most 0.32)
+
+4. The frontend on frontend-eco-1's flow
+========================================
+
+No frontend run after frontend-eco-1 reached a routed database without
+markers (records Far Loads and Late Buffers, The Top on the Signed-off
+Bank, Frontend Clock Leaves and the Window Reroute). frontend-eco-1 did,
+and the top's last sign-off (top-eco-23) was made on its views. The
+frontend's settings are therefore those of commit c57b3b7 again (commits
+35afb1b and 83f2737): no placement blockage, no clock buffer padding, the
+flow's default slew margin, and an ECO stage of threshold swaps, hold at FF
+and one reroute of the router's marker nets, at 8 threads as frontend-eco-1
+ran. The shared ECO script has gained options since c57b3b7, which these
+settings leave at their defaults.
+
+frontend-route-12 repeats frontend-route-8: global route without overflow,
+18 markers after the router's 20 passes and 17 nets in the router's report,
+of which 15 had wires. Its detailed route took 3 h 51 min at 7 threads
+beside the bank's runs. The ECO stage's reroute over the whole frontend
+starts, as frontend-eco-1's did, from 1,000 markers after the router's
+first pass:
+
+.. code-block:: text
+
+   eco: 17 nets in the router's report
+   eco: wires of 15 nets removed
+   [INFO DRT-0199]   Number of violations = 1000.
+   [INFO DRT-0199]   Number of violations = 528.
+   [INFO DRT-0199]   Number of violations = 21.
+
+5. Not run
+==========
+
+When this record was written, frontend-eco-12 was still in its reroute,
+and the frontend's sign-off, its views, the top from synthesis on the new
+RTL, the top's and the revision top's sign-off, flat timing and the
+project's checks had not run. A chain in the build folder starts them in
+that order as each input is finished. The top's figures in the README are
+those of top-eco-23 and top-rev-23, which were built from the RTL before
+commit 025ad6f.

@@ -14,21 +14,25 @@ bank partition placed four times, a frontend partition, and the top.
 ## Status
 
 The design is not signed off at this commit: the bank gives SIGNOFF PASS
-(bank-eco-21), the top gives SIGNOFF OPEN with every group passing but
-levels (top-eco-23, on the signed-off bank's views), and the frontend
-fails timing and slew. The top's RTL has changed since its layout runs
-(commit 025ad6f, the reset of the `dec_` register's queue and tag), so
-the top's and the revision top's layout figures below are of the RTL
-before it. The top has not yet been built again from this RTL, and its
-sign-off and flat timing must be run again. The figures below were written at commit 0396469,
-and those of top-eco-23, top-rev-23, frontend-route-9 and frontend-eco-8
-and 9 at commits aadf2ee to 771b5cc (record `runs/signed_bank_top.rst`),
-and those of frontend-route-10 and 11, frontend-eco-10 and 11,
-frontend-grt-4 and frontend-place-8 at commits 62e92d2 to 2499040 (record
-`runs/frontend_clock_leaves.rst`). Every level passed sign-off at
-commit e56fc10 (bank-eco-12, frontend-route-4, top-eco-13), but the RTL and
-the floorplans have changed since, and those results no longer describe
-this design:
+(bank-eco-21, and bank-eco-22 from an empty build folder at commit
+025ad6f, identical), the frontend fails timing and slew (frontend-eco-1),
+and the top gave SIGNOFF OPEN with every group passing but levels
+(top-eco-23). The top's RTL has changed since its layout runs (commit
+025ad6f, the reset of the `dec_` register's queue and tag), so the top's
+and the revision top's layout figures below are of the RTL before it. The
+top has not yet been built again from this RTL, and its sign-off and flat
+timing must be run again. The frontend's flow is that of frontend-eco-1
+again (commit 35afb1b), and its rebuild (frontend-route-12, which repeats
+frontend-route-8) was in its ECO stage at commit 83f2737 (record
+`runs/decision_reset_rebuild.rst`). The other figures below were written
+at commit 0396469, and those of top-eco-23, top-rev-23, frontend-route-9
+and frontend-eco-8 and 9 at commits aadf2ee to 771b5cc (record
+`runs/signed_bank_top.rst`), and those of frontend-route-10 and 11,
+frontend-eco-10 and 11, frontend-grt-4 and frontend-place-8 at commits
+62e92d2 to 2499040 (record `runs/frontend_clock_leaves.rst`). Every level
+passed sign-off at commit e56fc10 (bank-eco-12, frontend-route-4,
+top-eco-13), but the RTL and the floorplans have changed since, and those
+results no longer describe this design:
 
 - The insert port takes an insert in every cycle, and MIGRATION_IDLE is
   clamped to a maximum that TICK_PRESCALE sets.
@@ -74,35 +78,20 @@ the signed-off bank's views at commit 9ad55ff (record
   setup by 35.76 ps (22 endpoints, from the pending buffer to bank 2's
   request registers), output setup by 2.38 ps, hold by 20.16 ps on one
   shift path at FF, data slew on 44 pins (worst 424 ps against 320) and the
-  capacitance limit on one pin. Four ECO attempts at it (frontend-eco-3
-  without placement estimates for the nets that it changes, frontend-eco-4
-  and 5 with them, frontend-eco-6 with the estimates corrected and its
-  reroute in passes, frontend-eco-7 continuing that reroute) did not reach
-  a routed database without markers: frontend-eco-6 left 49 markers among
-  the pending buffer's key compares after two passes, and frontend-eco-7's
-  next pass left 64 in the same region (x = 95 to 125 um, y = 13 to
-  25 um), where frontend-route-8 kept its 18. At global route that window
-  holds 520 full M2 gcells and 519 full M4 gcells and 67.8% cell area, so
-  the markers come from wiring demand and pin access there. A partial
-  blockage over the pending buffer during global placement only takes its
-  full M2 and M3 gcells to 462 and 29 and setup after global route from
-  +2.41 to +13.43 ps (commit a51a329); the frontend from synthesis at that
-  commit (frontend-route-9) routes in 2 hours at 7 threads and ends the
-  router's 20 passes with 25 markers, just west of the blockage (x = 84 to
-  89 um, y = 14 to 16 um); its ECO stage (frontend-eco-8) was stopped by
-  the end of a session in its fourth reroute pass. There the eight pending
-  entries' gated-clock trees put their leaf buffers on the same spots, 14
-  BUFx8 of them and two dummy loads among the entries' flops, on the M5
-  strap column at x = 88 um. With four sites of padding beside every clock
-  buffer and one beside the pending entries' cells at the tree step, and
-  slew repaired with 30% to spare (commit 62e92d2), the frontend from
-  synthesis (frontend-route-11) routes in 2 hours 3 minutes with 3
-  markers, on the same column. Its ECO stage (frontend-eco-11, commit
-  3773da3, which also routes again the nets of every cell within 1 um of a
-  marker) ended its reroute passes with 3, 8 and then 15 markers around
-  the same spot and was in its fourth when these figures were written. The
-  routed frontend still reads setup about 65 ps worse than its global route (-53.7 ps before the ECO stage's
-  repair).
+  capacitance limit on one pin. Every later attempt left routed markers
+  around the pending buffer and did not settle in its ECO reroute: repairs
+  before the reroute (frontend-eco-3 to 7, records `runs/gaps_estimates.rst`
+  and later), a partial placement blockage over the pending buffer
+  (frontend-route-9, frontend-eco-8 and 9), padding at the tree step
+  (frontend-route-11, 3 markers on the M5 strap column at x = 88 um, where
+  the pending entries' clock trees put their leaf buffers on the same spot)
+  and a window reroute around each marker (frontend-eco-10 and 11). The
+  frontend's settings are therefore those of frontend-eco-1 again (commit
+  35afb1b), and the frontend is listed with its figures. Built again from an
+  empty folder, frontend-route-12 repeats frontend-route-8 (18 markers,
+  17 nets in the router's report), and its ECO stage (frontend-eco-12)
+  was in its reroute at commit 83f2737, from 1,000 markers after the
+  router's first pass down to 21 at its sixth.
 - The top (top-eco-23, built by make from synthesis at commit 9ad55ff on
   the views of bank-eco-21 and frontend-eco-1) passes every group of
   sign-off but levels, which is open while the frontend fails: setup
@@ -225,7 +214,12 @@ Closed:
   `scripts/decision_margins.txt`.
 - Flat timing counts the top's port budgets from the top's own registers,
   as the top's sign-off does (`scripts/flat_timing.tcl`).
-- The bank at its new outline is signed off (bank-eco-21, SIGNOFF PASS):
+- The top's `dec_miss`, `dec_queue` and `dec_tag` are 0 in every cycle in
+  which `dec_valid` is 0, through a core reset too (commit 025ad6f). The
+  top bench checks it in every cycle of every run, and `reset_core` looks
+  flows up back to back while `rst_n` falls for its minimum length.
+- The bank at its new outline is signed off (bank-eco-21, SIGNOFF PASS,
+  repeated with the same figures by bank-eco-22 from an empty build folder):
   setup +28.08 ps, hold +0.45 ps, data slew 275.9 ps, clock pin slew
   48.5 ps at TT, IR drop 0.85%, DRC and LVS clean, 58.1% utilization, an
   SLVT share of 8.6% and every scan chain shifting. The ECO stage buffers
@@ -304,26 +298,18 @@ Open:
 
 - Sign-off of the frontend at the new outline. frontend-eco-1 misses
   setup, output setup, hold, data slew and capacitance (`signoff/pending`),
-  and it is listed with those figures. ECO attempts on later routes did not
-  reach a routed database without markers: frontend-eco-3 to 7 (record
-  `runs/gaps_estimates.rst` and later), frontend-eco-8 and 9 on
-  frontend-route-9 (blockage over the pending buffer, 25 markers after its
-  route), stopped by the end of a session at 226 and 94 markers in their
-  reroutes, and frontend-eco-10, the same with a 1 um window of nets routed
-  again around each marker, which ended its first pass with 126 markers
-  and was stopped; the frontend's ECO settings no longer use the window.
-  The markers of every run since frontend-route-9 lie on
-  the M5 strap column at x = 88 um, where the pending entries' eight clock
-  trees put leaf buffers on the same spot. frontend-route-11 (clock buffers
-  and pending entries padded at the tree step, commit 62e92d2) routes with
-  3 markers there, and its ECO stage (frontend-eco-11) ended its first
-  three reroute passes with 3, 8 and 15 and was in its fourth at this
-  commit. A trial with
-  signal wires estimated as slow as the routed ones from placement on
-  (frontend-grt-4) failed setup by 394.1 ps at global route and was not
-  taken. The top's levels check stays open while the frontend fails, and
-  the top must be built again on the frontend's new views once they exist
-  (record `runs/frontend_clock_leaves.rst`).
+  and it is listed with those figures. No later attempt reached a routed
+  database without markers (frontend-eco-3 to 11, records
+  `runs/gaps_estimates.rst` to `runs/frontend_clock_leaves.rst`), so the
+  frontend's flow is that of frontend-eco-1 again (commit 35afb1b). Its
+  rebuild (frontend-route-12, frontend-eco-12) had not finished its ECO
+  stage at commit 83f2737, and its sign-off has not run on it
+  (`runs/decision_reset_rebuild.rst`). The top's levels check stays open
+  while the frontend fails.
+- The top on the RTL of commit 025ad6f. The top's and the revision top's
+  layout, sign-off and flat timing have not been run again since the
+  `dec_` register's change; their figures here (top-eco-23, top-rev-23)
+  are of the RTL before it. They wait for the frontend's rebuild.
 - The decision margin, missed by three attempts and listed with its best
   figure: the base bank keeps +125.7 ps of routed setup slack on the
   timestamp words of `d_write` against the 298.9 ps that the specification's
@@ -336,10 +322,6 @@ Open:
 - The top's global route: CUGR counts 204 of wire overflow on top-eco-23
   (211 on top-eco-15, 232 on top-eco-14); the router ends with 13 markers,
   all routed clean by the ECO stage's reroute.
-- The frontend's stages at this commit are those of frontend-route-11 and
-  frontend-eco-11, whose ECO stage had not run to the end, so make at this
-  commit does not reproduce frontend-eco-1, whose figures the frontend's
-  rows still give.
 - Flat timing across the levels (`make check-flat-timing-slow` and
   `-fast` on top-eco-23 with bank-eco-21 and frontend-eco-1) fails on the
   frontend's own setup (-35.7 ps) and hold (-20.15 ps) misses only. The
@@ -389,12 +371,12 @@ Open:
   (`runs/clean_build.rst`). It now runs its steps in three branches side by
   side (commit 22cc2d2). From the stage times of this design's runs (bank
   synthesis to route 2 h 5 min and its ECO stage 1 h 22 min at 8 threads;
-  frontend synthesis to route 2 h 15 min at 7 threads (frontend-route-11)
-  and its ECO stage more than 2 hours 20 minutes in frontend-eco-11,
-  unfinished, each reroute pass 40 to 50 minutes; top synthesis to GDS 1 h 43 min; a top sign-off 45 min),
-  the whole run takes about 8 hours on this machine, as long as a working
-  session here, so it has to start at a session's beginning on a commit
-  that is not changed during it.
+  frontend synthesis to route 4 h 8 min at 7 threads beside the bank's
+  runs (frontend-route-12) and its ECO stage more than 35 minutes,
+  unfinished at commit 83f2737; top synthesis to GDS 1 h 43 min; a
+  sign-off run 25 to 45 min),
+  the whole run takes more than 8 hours on this machine, longer than a
+  working session here.
 - Two mutants survive the top's bench (28 of 30 caught, 20 of 20 in control
   logic, `make ci-function` at commit c22a697). Neither changes a top
   port, so no top-level case can catch them, and both stay in the draw.
