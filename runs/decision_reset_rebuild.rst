@@ -25,9 +25,8 @@ bank-evict-6       83f2737   ``make bank-eco-revision`` on bank-eco-22          
 frontend-route-12  83f2737   the frontend from synthesis with the settings of                18 markers after the router's 20 passes,
                              frontend-route-8 (section 4)                                    17 nets in its report, as
                                                                                              frontend-route-8
-frontend-eco-12    83f2737   the ECO stage of frontend-eco-1 on frontend-route-12, 8         in its reroute when this record was
-                             threads (section 4)                                             written (21 markers at the router's
-                                                                                             sixth pass)
+frontend-eco-12    83f2737   the ECO stage of frontend-eco-1 on frontend-route-12, 8         0 markers; setup -35.76 ps, hold
+                             threads (section 4)                                             -20.15 ps, as frontend-eco-1
 =================  ========  ==============================================================  ==========================================
 
 2. Decision fields at a core reset
@@ -120,14 +119,23 @@ first pass:
    [INFO DRT-0199]   Number of violations = 1000.
    [INFO DRT-0199]   Number of violations = 528.
    [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: reroute pass 1 ended with 0 markers
+   eco: before, setup -66.00 ps at slow, hold -26.04 ps at fast, 0 clock pins over 59 ps at typical
+   eco: 395 cells to SLVT on the setup paths
+   eco: after, setup -35.76 ps at slow, hold -20.15 ps at fast, 0 clock pins over 59 ps at typical
+
+The stage's figures before and after are frontend-eco-1's to the hundredth
+of a picosecond (record Clean Build at the New Outlines, section 5). The
+ECO stage took 1 h 24 min and the final stage 4 minutes.
 
 5. Not run
 ==========
 
-When this record was written, frontend-eco-12 was still in its reroute,
-and the frontend's sign-off, its views, the top from synthesis on the new
-RTL, the top's and the revision top's sign-off, flat timing and the
-project's checks had not run. A chain in the build folder starts them in
-that order as each input is finished. The top's figures in the README are
-those of top-eco-23 and top-rev-23, which were built from the RTL before
-commit 025ad6f.
+When this record was written, the frontend's sign-off was running, and the
+top was being built from synthesis on the new RTL with the views of
+bank-eco-22 and frontend-eco-12. The top's and the revision top's sign-off,
+flat timing and the project's checks had not run. A chain in the build
+folder starts them in that order as each input is finished. The top's
+figures in the README are those of top-eco-23 and top-rev-23, which were
+built from the RTL before commit 025ad6f.

@@ -22,8 +22,8 @@ and the top gave SIGNOFF OPEN with every group passing but levels
 and the revision top's layout figures below are of the RTL before it. The
 top has not yet been built again from this RTL, and its sign-off and flat
 timing must be run again. The frontend's flow is that of frontend-eco-1
-again (commit 35afb1b), and its rebuild (frontend-route-12, which repeats
-frontend-route-8) was in its ECO stage at commit 83f2737 (record
+again (commit 35afb1b), and its rebuild (frontend-route-12 and
+frontend-eco-12) repeats frontend-route-8 and frontend-eco-1 (record
 `runs/decision_reset_rebuild.rst`). The other figures below were written
 at commit 0396469, and those of top-eco-23, top-rev-23, frontend-route-9
 and frontend-eco-8 and 9 at commits aadf2ee to 771b5cc (record
@@ -90,8 +90,8 @@ the signed-off bank's views at commit 9ad55ff (record
   35afb1b), and the frontend is listed with its figures. Built again from an
   empty folder, frontend-route-12 repeats frontend-route-8 (18 markers,
   17 nets in the router's report), and its ECO stage (frontend-eco-12)
-  was in its reroute at commit 83f2737, from 1,000 markers after the
-  router's first pass down to 21 at its sixth.
+  repeats frontend-eco-1: 0 markers, setup -35.76 ps and hold -20.15 ps
+  by the stage's own timing. Its sign-off had not ended at this commit.
 - The top (top-eco-23, built by make from synthesis at commit 9ad55ff on
   the views of bank-eco-21 and frontend-eco-1) passes every group of
   sign-off but levels, which is open while the frontend fails: setup
@@ -302,14 +302,15 @@ Open:
   database without markers (frontend-eco-3 to 11, records
   `runs/gaps_estimates.rst` to `runs/frontend_clock_leaves.rst`), so the
   frontend's flow is that of frontend-eco-1 again (commit 35afb1b). Its
-  rebuild (frontend-route-12, frontend-eco-12) had not finished its ECO
-  stage at commit 83f2737, and its sign-off has not run on it
+  rebuild (frontend-route-12, frontend-eco-12) gives the same figures by
+  the ECO stage's timing, and its sign-off had not ended at this commit
   (`runs/decision_reset_rebuild.rst`). The top's levels check stays open
   while the frontend fails.
 - The top on the RTL of commit 025ad6f. The top's and the revision top's
   layout, sign-off and flat timing have not been run again since the
   `dec_` register's change; their figures here (top-eco-23, top-rev-23)
-  are of the RTL before it. They wait for the frontend's rebuild.
+  are of the RTL before it. The top was being built on the views of
+  bank-eco-22 and frontend-eco-12 when this was written.
 - The decision margin, missed by three attempts and listed with its best
   figure: the base bank keeps +125.7 ps of routed setup slack on the
   timestamp words of `d_write` against the 298.9 ps that the specification's
@@ -372,8 +373,7 @@ Open:
   side (commit 22cc2d2). From the stage times of this design's runs (bank
   synthesis to route 2 h 5 min and its ECO stage 1 h 22 min at 8 threads;
   frontend synthesis to route 4 h 8 min at 7 threads beside the bank's
-  runs (frontend-route-12) and its ECO stage more than 35 minutes,
-  unfinished at commit 83f2737; top synthesis to GDS 1 h 43 min; a
+  runs (frontend-route-12) and its ECO stage 1 h 24 min at 8 threads; top synthesis to GDS 1 h 43 min; a
   sign-off run 25 to 45 min),
   the whole run takes more than 8 hours on this machine, longer than a
   working session here.
