@@ -156,7 +156,7 @@ frontend-place-8   frontend  trial to global route, blockage 80 um    -47.2 est.
 bank-eco-22        bank      GDS, whole sign-off run (SIGNOFF PASS)   +28.08       0.00         +0.45        0         0         not kept  58.1%
 bank-evict-6       bank_eco  GDS, sign-off (slack, slew fail)         -425.83      -45,320      -2.19        0         0         not kept  not kept
 frontend-route-12  frontend  synthesis to route                       not kept     not kept     not kept     0         18        not kept  not kept
-frontend-eco-12    frontend  GDS (sign-off running)                   -35.76 est.  not kept     -20.15 est.  0         0         not kept  not kept
+frontend-eco-12    frontend  GDS, sign-off (slack, slew open)         -35.76       -431.1       -20.16       0         0         not kept  not kept
 =================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at

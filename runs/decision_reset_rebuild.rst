@@ -129,11 +129,20 @@ The stage's figures before and after are frontend-eco-1's to the hundredth
 of a picosecond (record Clean Build at the New Outlines, section 5). The
 ECO stage took 1 h 24 min and the final stage 4 minutes.
 
+Its sign-off run (19 min) gives the same open items as frontend-eco-1, all
+on the pending list, and wrote the same figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN frontend (not signed off): 25 passed; open: slack, electrical; ...
+       fail setup/func/SS: -0.03576 ns (at least 0), u_pending.starved_banks[1]$_SDFF_PN0_/QN to u_issue.gen_request[2].key[25]$_DFF_P_/D; 22 of 8546 endpoints miss
+       fail hold/func/FF: -0.020155 ns (at least 0), u_pending.gen_entry[5].key[24]$_DFF_P_/QN to u_pending.gen_entry[5].key[23]$_DFF_P_/SI; 2 of 8546 endpoints miss
+       fail slew/func/SS: 44 pins over; worst _32798_/B 0.4241 ns (at most 0.32)
+
 5. Not run
 ==========
 
-When this record was written, the frontend's sign-off was running, and the
-top was being built from synthesis on the new RTL with the views of
+When this record was written, the top was being built from synthesis on the new RTL with the views of
 bank-eco-22 and frontend-eco-12. The top's and the revision top's sign-off,
 flat timing and the project's checks had not run. A chain in the build
 folder starts them in that order as each input is finished. The top's

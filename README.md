@@ -91,7 +91,8 @@ the signed-off bank's views at commit 9ad55ff (record
   empty folder, frontend-route-12 repeats frontend-route-8 (18 markers,
   17 nets in the router's report), and its ECO stage (frontend-eco-12)
   repeats frontend-eco-1: 0 markers, setup -35.76 ps and hold -20.15 ps
-  by the stage's own timing. Its sign-off had not ended at this commit.
+  by the stage's own timing, and its sign-off gives SIGNOFF OPEN with the
+  same misses, all listed.
 - The top (top-eco-23, built by make from synthesis at commit 9ad55ff on
   the views of bank-eco-21 and frontend-eco-1) passes every group of
   sign-off but levels, which is open while the frontend fails: setup
@@ -302,9 +303,8 @@ Open:
   database without markers (frontend-eco-3 to 11, records
   `runs/gaps_estimates.rst` to `runs/frontend_clock_leaves.rst`), so the
   frontend's flow is that of frontend-eco-1 again (commit 35afb1b). Its
-  rebuild (frontend-route-12, frontend-eco-12) gives the same figures by
-  the ECO stage's timing, and its sign-off had not ended at this commit
-  (`runs/decision_reset_rebuild.rst`). The top's levels check stays open
+  rebuild (frontend-route-12, frontend-eco-12) gives the same figures at
+  sign-off (SIGNOFF OPEN, `runs/decision_reset_rebuild.rst`). The top's levels check stays open
   while the frontend fails.
 - The top on the RTL of commit 025ad6f. The top's and the revision top's
   layout, sign-off and flat timing have not been run again since the
