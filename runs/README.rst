@@ -157,6 +157,8 @@ bank-eco-22        bank      GDS, whole sign-off run (SIGNOFF PASS)   +28.08    
 bank-evict-6       bank_eco  GDS, sign-off (slack, slew fail)         -425.83      -45,320      -2.19        0         0         not kept  not kept
 frontend-route-12  frontend  synthesis to route                       not kept     not kept     not kept     0         18        not kept  not kept
 frontend-eco-12    frontend  GDS, sign-off (slack, slew open)         -35.76       -431.1       -20.16       0         0         not kept  not kept
+top-eco-24         top       GDS, sign-off (levels open)              +18.51       0.00         +12.78       228       0         not kept  not kept
+top-rev-24         top_eco   GDS, sign-off (levels open)              +18.51       0.00         +12.78       228       0         not kept  not kept
 =================  ========  =======================================  ===========  ===========  ===========  ========  ========  ========  ========
 
 The runs from top-trial-9 on are described in ECO Repair and the Top at
@@ -218,7 +220,7 @@ Estimates Across Sessions                       top-eco-19 to 21, frontend-eco-6
 Far Loads and Late Buffers                      bank-eco-21, frontend-eco-7, top-eco-22, bank-evict-5, 
 The Top on the Signed-off Bank                  frontend-route-9, top-eco-23, top-rev-23, frontend-eco-8 and 9
 Frontend Clock Leaves and the Window Reroute    frontend-eco-8 and 9 (their ends), frontend-route-10 and 11, frontend-eco-10 and 11, frontend-grt-4, frontend-place-8
-Decision Reset and the Empty Rebuild            bank-eco-22, bank-evict-6, frontend-route-12, frontend-eco-12
+Decision Reset and the Empty Rebuild            bank-eco-22, bank-evict-6, frontend-route-12, frontend-eco-12, top-eco-24, top-rev-24
 ==============================================  ===============================================
 
 3. Open
@@ -253,3 +255,9 @@ That placement routes with 25 markers just west of the blockage
 (top-eco-23) passes every group of its sign-off but levels, and flat
 timing on it fails only inside the frontend (The Top on the Signed-off
 Bank).
+No frontend run after frontend-eco-1 reached a routed database without
+markers, so the frontend is built with its flow again, and its rebuild
+repeats it (frontend-eco-12). The top of both revisions, built again on
+the RTL with the reset ``dec_`` register (top-eco-24, top-rev-24), passes
+every group of its sign-off but levels, and flat timing on it fails only
+inside the partitions (Decision Reset and the Empty Rebuild).

@@ -92,19 +92,19 @@ top,bench_sustained_inserts_per_kcycle,1000
 top,bench_sustained_lookups_per_kcycle,1000
 top,bench_workload_end_ns,5592
 top,bench_workload_start_ns,1592
-top,cell_area_um2,1900.55
+top,cell_area_um2,1932.29
 top,core_area_um2,89474.4
 top,die_area_um2,91167.2
 top,excepted_endpoints,8
 top,exceptions,10
-top,hold_slack_ns,0.010458
+top,hold_slack_ns,0.012783
 top,max_delays_ns,1
 top,period_ns,1
-top,power_mw,185.232
-top,setup_slack_ns,0.012956
-top,synth_cells,7966
+top,power_mw,185.626
+top,setup_slack_ns,0.018512
+top,synth_cells,8190
 top,timed_endpoints,10136
-top,wire_length_um,293467
+top,wire_length_um,294404
 top_eco,bench_burst_inserts_per_kcycle,1000
 top_eco,bench_burst_lookups_per_kcycle,1000
 top_eco,bench_cycles,11519
@@ -119,16 +119,16 @@ top_eco,bench_sustained_inserts_per_kcycle,1000
 top_eco,bench_sustained_lookups_per_kcycle,1000
 top_eco,bench_workload_end_ns,5592
 top_eco,bench_workload_start_ns,1592
-top_eco,cell_area_um2,1900.55
+top_eco,cell_area_um2,1932.29
 top_eco,core_area_um2,89474.4
 top_eco,die_area_um2,91167.2
 top_eco,excepted_endpoints,8
 top_eco,exceptions,10
-top_eco,hold_slack_ns,0.010458
+top_eco,hold_slack_ns,0.012783
 top_eco,max_delays_ns,1
 top_eco,period_ns,1
-top_eco,power_mw,185.661
-top_eco,setup_slack_ns,0.012956
-top_eco,synth_cells,7966
+top_eco,power_mw,186.056
+top_eco,setup_slack_ns,0.018513
+top_eco,synth_cells,8190
 top_eco,timed_endpoints,10136
-top_eco,wire_length_um,293467
+top_eco,wire_length_um,294404

@@ -9,23 +9,27 @@ four-way buckets, each bank with an 8-entry stash and six SRAM macros. The
 design is SystemVerilog for ASAP7 at 1.0 GHz and is built as three levels: a
 bank partition placed four times, a frontend partition, and the top.
 
-![Top at the new outlines, routed (run top-eco-23, not signed off): four banks along the south, the frontend above them, M2 to M7](runs/top_eco23_routed.png)
+![Top at the new outlines, routed (run top-eco-24, not signed off): four banks along the south, the frontend above them, M2 to M7](runs/top_eco24_routed.png)
 
 ## Status
 
 The design is not signed off at this commit: the bank gives SIGNOFF PASS
 (bank-eco-21, and bank-eco-22 from an empty build folder at commit
-025ad6f, identical), the frontend fails timing and slew (frontend-eco-1),
-and the top gave SIGNOFF OPEN with every group passing but levels
-(top-eco-23). The top's RTL has changed since its layout runs (commit
-025ad6f, the reset of the `dec_` register's queue and tag), so the top's
-and the revision top's layout figures below are of the RTL before it. The
-top has not yet been built again from this RTL, and its sign-off and flat
-timing must be run again. The frontend's flow is that of frontend-eco-1
-again (commit 35afb1b), and its rebuild (frontend-route-12 and
-frontend-eco-12) repeats frontend-route-8 and frontend-eco-1 (record
-`runs/decision_reset_rebuild.rst`). The other figures below were written
-at commit 0396469, and those of top-eco-23, top-rev-23, frontend-route-9
+025ad6f, identical), the frontend fails timing and slew (frontend-eco-1,
+repeated by frontend-eco-12), and the top gives SIGNOFF OPEN with every
+group passing but levels (top-eco-24). The top of both revisions was
+built again by make from synthesis on the RTL of commit 025ad6f (the reset
+of the `dec_` register's queue and tag), with the views of bank-eco-22 and
+frontend-eco-12, and signed off again: the top (top-eco-24) and the
+revision top (top-rev-24) pass every group but levels, and flat timing on
+both fails only on the partitions' own listed misses (record
+`runs/decision_reset_rebuild.rst`). Those runs were built from the files
+of commit 83f2737, whose design, flow and constraints this commit keeps
+unchanged. The change was taken by a new
+build, not by an ECO of the routed top, so no ECO script or patch was made
+for it. The frontend's flow is that of frontend-eco-1 again (commit
+35afb1b). The other figures below were written
+at commit 0396469, and those of frontend-route-9
 and frontend-eco-8 and 9 at commits aadf2ee to 771b5cc (record
 `runs/signed_bank_top.rst`), and those of frontend-route-10 and 11,
 frontend-eco-10 and 11, frontend-grt-4 and frontend-place-8 at commits
@@ -68,9 +72,8 @@ the signed-off bank's views at commit 9ad55ff (record
   compare pins (371.9 ps), the far group of two repair nets of 15 and 11
   loads. The ECO settings were then moved to one file a level (commit
   d3a5b58), which changes no bank setting but makes make run the bank's
-  ECO stage again. The top (top-eco-23) and its flat timing use
-  bank-eco-21's views; the revision top still uses top-eco-22, which was
-  built on bank-eco-16's.
+  ECO stage again. The top (top-eco-24) and its flat timing use the
+  views and netlist of bank-eco-22, the rebuild that repeats bank-eco-21.
   The revision's decision margin stays missed on the timestamp words
   (+127.2 ps against 298.9 ps, `make check-decision-margin`).
 - The frontend (frontend-eco-1, commit c57b3b7) is routed without DRC
@@ -93,18 +96,19 @@ the signed-off bank's views at commit 9ad55ff (record
   repeats frontend-eco-1: 0 markers, setup -35.76 ps and hold -20.15 ps
   by the stage's own timing, and its sign-off gives SIGNOFF OPEN with the
   same misses, all listed.
-- The top (top-eco-23, built by make from synthesis at commit 9ad55ff on
-  the views of bank-eco-21 and frontend-eco-1) passes every group of
-  sign-off but levels, which is open while the frontend fails: setup
-  +12.96 ps at SS, hold +10.46 ps at FF, clock pin slew 43.1 ps at TT, port
-  skew at every corner, IR drop 0.60%, routing, DRC, LVS, equivalence,
-  gate-level simulation, the bench and the mutants (SIGNOFF OPEN, 28 groups
-  passing). Flat timing on it fails only on the frontend's own misses
-  (-35.7 ps setup, -20.15 ps hold); the banks read +28.08 and +0.39 ps, the
-  top +12.96 and +10.46 ps, and every path across a partition boundary
-  holds by at least 12.2 ps, so the two 1.9 ps hold misses out of the banks
-  that top-eco-22 showed with bank-eco-21's netlist are gone. top-eco-22
-  (on bank-eco-16's views) had given +19.93 ps and +13.48 ps.
+- The top (top-eco-24, built by make from synthesis on the RTL of commit
+  025ad6f with the views of bank-eco-22 and frontend-eco-12) passes every
+  group of sign-off but levels, which is open while the frontend fails:
+  setup +18.51 ps at SS, hold +12.78 ps at FF, clock pin slew 46.6 ps at
+  TT, port skew at every corner (clk 45.2 ps, aclk 49.5 ps at SS), data
+  slew 270.2 ps, IR drop 0.60%, routing, DRC, LVS, equivalence, gate-level
+  simulation, the bench and the mutants (SIGNOFF OPEN, 28 groups passing).
+  Flat timing on it fails only on the frontend's own misses (-37.1 ps
+  setup, -20.15 ps hold); the banks read +28.08 and +0.44 ps, the top
+  +18.51 and +7.44 ps, and every path across a partition boundary holds by
+  at least 7.4 ps (the frontend's `dec_tag[4]` into the east port's reset
+  register, +12.78 ps at sign-off through the frontend's view). top-eco-23,
+  on the RTL before the change, had given +12.96 and +10.46 ps.
 - The eviction revision is a stage of its own (`make bank-eco-revision`,
   record `runs/bank_eco_revision.rst`). Its pick was reworked into compare
   trees of library cells (`flow/bank_eco/`), and the changed decision
@@ -116,17 +120,18 @@ the signed-off bank's views at commit 9ad55ff (record
   worst hold path and data slew on 61 pins (508.4 ps), whose 19 nets are
   long wires from small base drivers to the edit's new loads. The
   revision's top (`make signoff-top-eco`, `signoff/top_eco.toml`) is the
-  top of top-eco-23 on bank-evict-5's views and GDS, frozen against it (0
-  cells added or moved): its sign-off passes 30 groups, frozen among them,
-  and leaves only levels open (top-rev-23, SIGNOFF OPEN). Flat timing on it
+  top of top-eco-24 on bank-evict-6's views and GDS, frozen against it (0
+  cells added or moved): its sign-off passes 29 groups, frozen among them,
+  and leaves only levels open (top-rev-24, SIGNOFF OPEN). Flat timing on it
   fails only on the revision bank's and the frontend's own misses; every
-  path across a partition boundary holds +12.4 ps of hold at least.
+  path across a partition boundary holds +7.4 ps of hold at least.
 
 ## RTL freeze
 
 The RTL is frozen again at commit 025ad6f, the last commit that changed
 `rtl/`, where the queue and tag of the top's `dec_` output register are
-reset with `dec_valid`. The partitions' RTL is unchanged since commit 68201d3, after
+reset with `dec_valid`; the top of both revisions was laid out from it
+(top-eco-24, top-rev-24). The partitions' RTL is unchanged since commit 68201d3, after
 the insert-rate and MIGRATION_IDLE changes and the kept install nets of the
 bank. From here on an RTL change needs a reason from a report, a review or
 a failing test. The bank's port trace
@@ -143,22 +148,23 @@ sign-off's, at SS for setup and at every corner for hold, with typical-only
 SRAM timing derated by 10%. The bank's rows of `runs/signoff.csv` come from
 the sign-off run of bank-eco-21 (commit 36d1fdd for its ECO stage, 5d44797
 for synthesis to route), the revision bank's from bank-evict-5, the
-frontend's from frontend-eco-1 (commit c57b3b7), the top's from the sign-off
-run of top-eco-23 (commit 9ad55ff, on bank-eco-21's views) and the revision
-top's from top-rev-23 (see Status).
+frontend's from frontend-eco-1 (commit c57b3b7; frontend-eco-12 wrote the
+same), the top's from the sign-off run of top-eco-24 (the files of commit
+83f2737, on the RTL of 025ad6f) and the revision top's from top-rev-24
+(see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS | slack >= 0 | bank +28.08 ps; frontend -35.76 ps (fail, 22 endpoints); top +12.96 ps; revision bank -425.8 ps (fail, 211 endpoints) | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5 (`signoff run`) |
-| Hold slack, every corner | slack >= 0 | bank +0.45 ps at FF; frontend -20.16 ps at FF (fail, 2 endpoints); top +10.46 ps at FF; revision bank -2.19 ps at FF (fail, 1 endpoint) | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5 |
-| Data slew | sign-off's bar (320 ps) | bank 275.9 ps (371.9 ps on 9 pins in bank-eco-20); frontend 424 ps, 44 pins (fail); top 277.8 ps (348.7 ps on 1 pin in top-eco-20); revision bank 508.4 ps, 61 pins (fail) | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5 |
-| Clock pin slew at TT | at most 60 ps | bank 48.5 ps (63.5 ps on 9 pins in bank-eco-16); frontend: no pin over; top 43.1 ps | bank-eco-21, frontend-eco-1, top-eco-23 |
-| Port skew of the top, every corner | at most 50 ps | met, clk 36.8 ps at SS (111.3 ps on one register in top-eco-18); aclk 74.5 ps against its 100 ps | top-eco-23 |
-| IR drop of the top | at most 1% | 0.60% (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-23 |
+| Setup slack at SS | slack >= 0 | bank +28.08 ps; frontend -35.76 ps (fail, 22 endpoints); top +18.51 ps; revision bank -425.8 ps (fail, 211 endpoints) | bank-eco-21, frontend-eco-1, top-eco-24, bank-evict-5 (`signoff run`) |
+| Hold slack, every corner | slack >= 0 | bank +0.45 ps at FF; frontend -20.16 ps at FF (fail, 2 endpoints); top +12.78 ps at FF; revision bank -2.19 ps at FF (fail, 1 endpoint) | bank-eco-21, frontend-eco-1, top-eco-24, bank-evict-5 |
+| Data slew | sign-off's bar (320 ps) | bank 275.9 ps (371.9 ps on 9 pins in bank-eco-20); frontend 424 ps, 44 pins (fail); top 270.2 ps (348.7 ps on 1 pin in top-eco-20); revision bank 508.4 ps, 61 pins (fail) | bank-eco-21, frontend-eco-1, top-eco-24, bank-evict-5 |
+| Clock pin slew at TT | at most 60 ps | bank 48.5 ps (63.5 ps on 9 pins in bank-eco-16); frontend: no pin over; top 46.6 ps | bank-eco-21, frontend-eco-1, top-eco-24 |
+| Port skew of the top, every corner | at most 50 ps | met, clk 45.2 ps at SS (111.3 ps on one register in top-eco-18); aclk 49.5 ps against its 100 ps | top-eco-24 |
+| IR drop of the top | at most 1% | 0.60% (24.0% in top-trial-9 before the rows were cut 1.35 um from the partitions) | top-eco-24 |
 | Utilization (plan formula) | bank 56%, frontend 62% | bank 58.1%, frontend 62.6%, routed | bank-eco-21, frontend-eco-1 |
 | Outline (locked goals) | bank at most 15,400 um2, frontend at most 6,970 um2 | bank 14,499.9 um2, frontend 6,925.7 um2 | bank-eco-21, frontend-eco-1 |
 | Channels between partitions | at most 10 um | 5.92 um between banks, 9.858 um below the frontend | top-eco-18 |
-| Top global route | no overflow | CUGR 204 wire overflow in its own count (fail; 211 in top-eco-15, 232 in top-eco-14); the router ends with 13 markers and the ECO stage's reroute with none; routing check passes | top-eco-23 |
+| Top global route | no overflow | CUGR 228 wire overflow in its own count (fail; 204 in top-eco-23, 232 in top-eco-14); the router ends with 12 markers and the ECO stage's reroute with none; routing check passes | top-eco-24 |
 | Hold buffers in the bank's tree step | (cause of area and hold risk) | 1,167 (6,808 in bank-cts-6) | bank-route-8 |
 | Decision margin for the revision (specification, section 12) | the pick's rise plus 20 ps on each decision group | 8 of 9 groups met; timestamp words +127.2 ps against 298.9 ps (fail) | bank-eco-21 (`make check-decision-margin`) |
 | Revision cells added plus moved | at most 250 a bank | 231 added, 0 moved (sign-off goal passes) | bank-evict-5 |
@@ -167,14 +173,15 @@ top's from top-rev-23 (see Status).
 | Lookup latency | at most 14 cycles | 10 cycles | bench run `workload` |
 | Bank cells | about 20,000 (locked ceiling 40,000) | 23,154 after synthesis | bank-eco-16 |
 | Frontend cells | about 20,000 (locked ceiling 40,000) | 23,476 after synthesis | frontend-eco-1 |
-| Top cells of its own | about 10,000 (locked ceiling 20,000) | 7,966 after synthesis | top-eco-14 |
+| Top cells of its own | about 10,000 (locked ceiling 20,000) | 8,190 after synthesis (7,966 in top-eco-14, before the `dec_` register's reset) | top-eco-24 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | top 28 of 30, 20 of 20; revision 29 of 30, 19 of 20; bank's own draw passes | `make ci-function` and the revision's draw at commit c22a697; bank-eco-16 |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | `make ci-coverage` |
-| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS; frontend: fails slack and electrical; top: SIGNOFF OPEN, every group but levels; revision bank: fails slack and electrical; revision top: SIGNOFF OPEN, every group but levels | bank-eco-21, frontend-eco-1, top-eco-23, bank-evict-5, top-rev-23 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS; frontend: fails slack and electrical; top: SIGNOFF OPEN, every group but levels; revision bank: fails slack and electrical; revision top: SIGNOFF OPEN, every group but levels | bank-eco-21, frontend-eco-1, top-eco-24, bank-evict-5, top-rev-24 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
-commit 98f65bf, which holds the frontend's new placement, passed on this
-machine beside other runs (and at fb48672 and 86720fd). The later commits
+commit aae25b3, which holds the RTL of commit 025ad6f and the frontend's
+flow of commit 35afb1b, passed on this machine beside other runs (and at
+98f65bf, fb48672 and 86720fd). The later commits
 change the records, the README and the pending list.
 
 The insert figures come from `make bench` at commit e270256; the burst
@@ -225,11 +232,13 @@ Closed:
   48.5 ps at TT, IR drop 0.85%, DRC and LVS clean, 58.1% utilization, an
   SLVT share of 8.6% and every scan chain shifting. The ECO stage buffers
   the far loads of slow nets of more than four loads (`ECO_BUFFER_FAR`).
-- The top's own checks pass at sign-off (top-eco-23, built from synthesis
-  on the views of bank-eco-21 and frontend-eco-1): every group but levels,
-  with the late repair's halfway buffer for nets over 300 ps
-  (`ECO_LATE_DATA_SLEW`). Flat timing on it holds every path across a
-  partition boundary (hold +12.2 ps at least).
+- The top's own checks pass at sign-off (top-eco-24, built from synthesis
+  on the RTL of commit 025ad6f and the views of bank-eco-22 and
+  frontend-eco-12): every group but levels, with the late repair's halfway
+  buffer for nets over 300 ps (`ECO_LATE_DATA_SLEW`). Flat timing on it
+  holds every path across a partition boundary (hold +7.4 ps at least).
+  The revision top on it (top-rev-24) passes every group but levels,
+  frozen among them.
 - The frontend at its new outline meets its outline goal (6,925.7 um2) and
   utilization (62.6% routed), with 0 DRC markers and every scan chain
   shifting (frontend-eco-1).
@@ -306,11 +315,6 @@ Open:
   rebuild (frontend-route-12, frontend-eco-12) gives the same figures at
   sign-off (SIGNOFF OPEN, `runs/decision_reset_rebuild.rst`). The top's levels check stays open
   while the frontend fails.
-- The top on the RTL of commit 025ad6f. The top's and the revision top's
-  layout, sign-off and flat timing have not been run again since the
-  `dec_` register's change; their figures here (top-eco-23, top-rev-23)
-  are of the RTL before it. The top was being built on the views of
-  bank-eco-22 and frontend-eco-12 when this was written.
 - The decision margin, missed by three attempts and listed with its best
   figure: the base bank keeps +125.7 ps of routed setup slack on the
   timestamp words of `d_write` against the 298.9 ps that the specification's
@@ -320,14 +324,14 @@ Open:
   reworked into compare trees (278.9 ps added, 299.6 ps before). The rise
   comes from the macros' paths through the pick (194.7 ps) and the
   `now_tick` path through the wrap test.
-- The top's global route: CUGR counts 204 of wire overflow on top-eco-23
-  (211 on top-eco-15, 232 on top-eco-14); the router ends with 13 markers,
+- The top's global route: CUGR counts 228 of wire overflow on top-eco-24
+  (204 on top-eco-23, 232 on top-eco-14); the router ends with 12 markers,
   all routed clean by the ECO stage's reroute.
 - Flat timing across the levels (`make check-flat-timing-slow` and
-  `-fast` on top-eco-23 with bank-eco-21 and frontend-eco-1) fails on the
-  frontend's own setup (-35.7 ps) and hold (-20.15 ps) misses only. The
-  banks read +28.08 ps and +0.39 ps as they do alone, the top +12.96 ps and
-  +10.46 ps, and every path across a partition boundary at least +12.2 ps
+  `-fast` on top-eco-24 with bank-eco-22 and frontend-eco-12) fails on the
+  frontend's own setup (-37.1 ps) and hold (-20.15 ps) misses only. The
+  banks read +28.08 ps and +0.44 ps as they do alone, the top +18.51 ps and
+  +7.44 ps, and every path across a partition boundary at least +7.4 ps
   of hold.
 - The eviction revision is not signed off. bank-evict-5 (on the signed-off
   bank-eco-21) added 231 cells and moved none, routed without markers and
@@ -357,7 +361,7 @@ Open:
   Simulated beside the revision over the seven bank runs, the stash-load
   mutant changed no bank output in any cycle while it loaded entries in up
   to 284 cycles a run, and `queue_error[0]` was never raised. The
-  revision's top on top-eco-23 and bank-evict-5 (top-rev-23, `make
+  revision's top on top-eco-24 and bank-evict-6 (top-rev-24, `make
   signoff-top-eco`) passes every group of its sign-off but levels, frozen
   among them; flat timing on the revision fails on the revision bank's own
   setup and hold and the frontend's. The revision bank's slew and hold
