@@ -195,7 +195,7 @@ ci-early: bank-place frontend-place
 	signoff run signoff/frontend.toml --early $(BUILD)/frontend/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-frontend
 	signoff run signoff/top.toml --early $(BUILD)/top/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-top
 
-ci: ci-function ci-coverage ci-bank-place check-floorplan-bank bank-trace-check ci-early
+ci: ci-function ci-coverage commit-credit ci-bank-place check-floorplan-bank bank-trace-check ci-early
 
 # ------------------------------------------------------------- sign-off ---
 # Every level to GDS, the partitions' views, then the command at every level,

@@ -26,6 +26,10 @@ module batzen_bank_responder
   output logic [1:0]             rsp_credit,
   output logic                   bank_ready,
 
+  // While high, the write buffer is taken not to drain, so that no credit
+  // comes back; the credits are returned when it falls, at most two a cycle
+  input  logic                   credit_hold,
+
   output int                     protocol_errors
 );
 
@@ -99,7 +103,7 @@ module batzen_bank_responder
   // Operations
   // --------------------------------------------------------------------------
   // Every write returns its credit with its response, which is the earliest
-  // return that the bank bus allows.
+  // return that the bank bus allows, unless the credits are held.
   function automatic response_t decide();
     response_t response;
     int        flow;
@@ -177,6 +181,22 @@ module batzen_bank_responder
   response_t pipe [LATENCY];
   int        credits;
   int        init_count;
+  int        withheld;
+  int        returned;
+
+  // Every write here goes to a way or is decided at once, so a credit may
+  // come back at its response or at any later drain (Batzen-FST
+  // Specification, section 3.4). A bank whose macros are read in every
+  // cycle never drains, which the hold stands for.
+  always_comb begin
+    returned = 0;
+    if (!credit_hold) begin
+      returned = int'(pipe[LATENCY-1].credit) + withheld;
+      if (returned > 2) begin
+        returned = 2;
+      end
+    end
+  end
 
   initial begin
     protocol_errors = 0;
@@ -191,6 +211,7 @@ module batzen_bank_responder
         pipe[s] <= '0;
       end
       credits    <= CREDITS;
+      withheld   <= 0;
       init_count <= 0;
       bank_ready <= 1'b0;
       for (int f = 0; f < FLOWS; f++) begin
@@ -206,7 +227,7 @@ module batzen_bank_responder
         $display("responder: request while bank_ready is low");
         protocol_errors++;
       end
-      if (req_valid && req_op != OP_LOOKUP && credits == 0) begin
+      if (req_valid && req_op != OP_LOOKUP && credits <= 0) begin
         $display("responder: write request without a credit");
         protocol_errors++;
       end
@@ -215,7 +236,8 @@ module batzen_bank_responder
       for (int s = 1; s < LATENCY; s++) begin
         pipe[s] <= pipe[s-1];
       end
-      credits <= credits - int'(req_valid && req_op != OP_LOOKUP) + int'(pipe[LATENCY-1].credit);
+      credits  <= credits - int'(req_valid && req_op != OP_LOOKUP) + returned;
+      withheld <= withheld + int'(pipe[LATENCY-1].credit) - returned;
     end
   end
 
@@ -225,6 +247,6 @@ module batzen_bank_responder
   assign rsp_slot      = pipe[LATENCY-1].slot;
   assign rsp_migrating = pipe[LATENCY-1].migrating;
   assign rsp_status    = pipe[LATENCY-1].status;
-  assign rsp_credit    = pipe[LATENCY-1].credit;
+  assign rsp_credit    = 2'(returned);
 
 endmodule

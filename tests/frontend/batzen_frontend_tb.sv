@@ -3,7 +3,10 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module batzen_frontend_tb;
+module batzen_frontend_tb #(
+  // The pending buffer's depth, 8 to 24 (Batzen-FST Specification, section 1)
+  parameter int PENDING_DEPTH = 8
+);
   import batzen_pkg::*;
 
   localparam int  BANKS          = 4;
@@ -101,8 +104,11 @@ module batzen_frontend_tb;
   logic [BANKS-1:0][1:0]             rsp_credit;
   logic [BANKS-1:0]                  bank_ready;
   int                                bank_errors [BANKS];
+  logic [BANKS-1:0]                  credit_hold = '0;
 
-  batzen_frontend dut (
+  batzen_frontend #(
+    .PENDING_DEPTH (PENDING_DEPTH)
+  ) dut (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (1'b0),
@@ -217,6 +223,7 @@ module batzen_frontend_tb;
       .rsp_status      (rsp_status[b]),
       .rsp_credit      (rsp_credit[b]),
       .bank_ready      (bank_ready[b]),
+      .credit_hold     (credit_hold[b]),
       .protocol_errors (bank_errors[b])
     );
   end
@@ -628,6 +635,25 @@ module batzen_frontend_tb;
             $display("  events: lookups %0d hits %0d commits %0d, drains %0d by report and %0d by idle (either rule)",
                      count.lookup - marked.lookup, count.hit - marked.hit, count.commit - marked.commit,
                      count.drain_report - marked.drain_report, count.drain_idle - marked.drain_idle);
+          end
+        end
+
+        // A bank's credits held and returned: see the responder
+        "hold", "release": begin
+          code = $fscanf(fd, "%d", value[0]);
+          wait_quiet();
+          credit_hold[int'(value[0])] = word == "hold";
+          $display("  bank %0d credits %0s", value[0], word == "hold" ? "held" : "released");
+        end
+
+        // Commits dispatched since the mark, for a commit that must wait
+        "commits": begin
+          code = $fscanf(fd, "%d", value[0]);
+          wait_quiet();
+          if (count.commit - marked.commit != value[0]) begin
+            fail($sformatf("%0d commits since mark, expected %0d", count.commit - marked.commit, value[0]));
+          end else begin
+            $display("  commits since mark: %0d", count.commit - marked.commit);
           end
         end
 

@@ -4,7 +4,7 @@
 # =============================================================================
 """Write the frontend testbench scripts with results from the reference model.
 
-Usage: frontend_cases.py OUTPUT_DIR [stale_long] [steer_report]
+Usage: frontend_cases.py OUTPUT_DIR [stale_long] [steer_report] [commit_credit]
 """
 
 import copy
@@ -40,12 +40,16 @@ class Script:
         self.used_keys = set()
 
     # Keys ------------------------------------------------------------------
-    def new_key(self):
+    def new_key(self, bank=None):
+        """A key not used before, in the given bank if one is named."""
         while True:
             key = self.random.getrandbits(bm.KEY_BITS)
-            if key not in self.used_keys:
-                self.used_keys.add(key)
-                return key
+            if key in self.used_keys:
+                continue
+            if bank is not None and self.model.hasher.place(key)[0] != bank:
+                continue
+            self.used_keys.add(key)
+            return key
 
     @property
     def newest(self):
@@ -160,6 +164,18 @@ class Script:
                          in enumerate(self.model.migrations)
                          if migration.state == bm.OPEN and migration.stale)
         self.emit("entries", f"{open_mask:02x}", f"{stale_mask:02x}")
+
+    def hold(self, bank):
+        """The bank returns no credit until release."""
+        self.emit("hold", bank)
+
+    def release(self, bank):
+        self.emit("release", bank)
+
+    def commits(self, number):
+        """Commits seen since the mark, where the model has already
+        committed (it has no credits)."""
+        self.emit("commits", number)
 
     def end(self):
         self.emit("end")
@@ -411,7 +427,67 @@ def steer_report():
     return script
 
 
-BUILDERS = {"stale_long": stale_long, "steer_report": steer_report}
+# -----------------------------------------------------------------------------
+# Commit waiting for a credit
+# -----------------------------------------------------------------------------
+def commit_credit():
+    """A flow drains while its bank holds no credit: its commit waits for a
+    credit and then goes ahead of the bank's pending inserts (Batzen-FST
+    Specification, section 4.3). The bank's responder flags a write without
+    a credit, and the bench counts the commits while the credits are held."""
+    script = Script(seed=30)
+    script.config(1000, 0)
+    bank = 2
+    flow_key = script.new_key(bank)
+    old_queue, new_queue = 0x0C1, 0x0C2
+    spent = [script.new_key(bank) for _ in range(3)]
+    waiting = [script.new_key(bank) for _ in range(2)]
+    other = script.new_key((bank + 1) % 4)
+
+    script.say("install_and_open")
+    script.mark()
+    script.insert(flow_key, old_queue)
+    script.settle()
+    last = script.lookup(flow_key)
+    assert script.update(flow_key, new_queue) == "opened"
+    script.settle()
+    script.check()
+    script.entries()
+
+    # Three inserts spend the bank's credits, two more wait for one, and an
+    # insert to another bank still goes
+    script.say("credits_spent")
+    script.mark()
+    script.hold(bank)
+    for number, key in enumerate(spent + waiting):
+        script.insert(key, 0x0D0 + number)
+    script.insert(other, 0x0E0)
+    script.settle()
+
+    # The drain leaves the flow's commit without a credit
+    script.say("drain_without_credit")
+    drained = script.report(old_queue, last)
+    assert drained
+    script.settle(100)
+    script.commits(0)
+    script.release(bank)
+    script.settle()
+    script.check()
+    script.entries()
+
+    script.say("lookups_after_release")
+    script.mark()
+    assert script.model.peek(flow_key) == new_queue
+    for key in [flow_key] + spent + waiting + [other]:
+        script.lookup(key)
+    script.settle()
+    script.check()
+    script.end()
+    return script
+
+
+BUILDERS = {"stale_long": stale_long, "steer_report": steer_report,
+            "commit_credit": commit_credit}
 
 
 def main():

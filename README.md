@@ -207,9 +207,17 @@ Closed:
   sign-off runs `insert_burst` beside `starvation`), the bank's own
   testbench (`tests/bank/`), and a frontend testbench (`tests/frontend/`)
   with `make stale-long` (the migration table's stale rule past 2^22 and
-  2^23 lookups on the RTL, outside CI) and `make steer-report` (a drain
-  report from three cycles before to two cycles after a steer of its flow).
-  All pass on the RTL.
+  2^23 lookups on the RTL, outside CI), `make steer-report` (a drain
+  report from three cycles before to two cycles after a steer of its flow)
+  and `make commit-credit` (in CI, with the frontend built at pending
+  depths 8 and 24: a migrating flow drains while its bank returns no
+  credit, and its commit must wait for one; the bank responder's credit
+  count and the bench's commit count check it at the frontend's ports).
+  All pass on the RTL. `make commit-credit` fails at both depths, on the
+  responder's credit count and on the commit count, when the migration
+  table's commit eligibility takes any bank's credit instead of its own
+  bank's (`entry_bank & credit_ok_next` made `entry_bank | credit_ok_next`,
+  run on a copy of the RTL).
 - The utilization check holds a routed layout at or above its target and
   at most 4 points over it; it fails on the layouts of the second pass.
 - The ECO revision's design and sources: the review cases E1 to E4 settled
@@ -411,9 +419,10 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, coverage of every level, the bank through placement with its placement check, the floorplan check, the bank trace check, and the early constraint check of every level |
+| `make ci` | the test command: lock, design, bench and mutants through `signoff`, coverage of every level, the frontend bench's `commit-credit` run at pending depths 8 and 24, the bank through placement with its placement check, the floorplan check, the bank trace check, and the early constraint check of every level |
 | `make signoff` | every level to GDS, the partitions' views, `signoff run` whole at every level (`--record`, one run at a time), `make checks`, `make check-flat-timing` and `make handoff`, and the eviction revision of the bank and its top with their sign-off, scan shift and flat timing checks, in three branches side by side (bank, frontend, then top); fails at the end if a step failed, listing the steps in `build/signoff/failed.txt` |
 | `make ci-coverage` | `signoff run --only coverage` at every level |
+| `make commit-credit`, `make steer-report`, `make stale-long` | runs of the frontend testbench (`tests/frontend/`), the first at pending depths 8 and 24, the others at 8 |
 | `make views` | the partitions' abstract LEF and Liberty views, one corner a session, from their final databases |
 | `make check-flat-timing` | flat timing across the levels in `sta`, one corner a session |
 | `make power-sources` | regenerates `signoff/top.power.toml`, the top's feed points on its M7 straps |
