@@ -179,10 +179,10 @@ same), the top's from the sign-off run of top-eco-24 (the files of commit
 | Sign-off (`signoff run`) | SIGNOFF PASS at every level | bank: SIGNOFF PASS; frontend: fails slack and electrical; top: SIGNOFF OPEN, every group but levels; revision bank: fails slack and electrical; revision top: SIGNOFF OPEN, every group but levels | bank-eco-21, frontend-eco-1, top-eco-24, bank-evict-5, top-rev-24 |
 
 A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
-commit aae25b3, which holds the RTL of commit 025ad6f and the frontend's
-flow of commit 35afb1b, passed on this machine beside other runs (and at
-98f65bf, fb48672 and 86720fd). The later commits
-change the records, the README and the pending list.
+commit aaf3823, which holds the RTL of commit 025ad6f, the frontend's
+flow of commit 35afb1b and the frontend bench's `commit-credit` run,
+passed on this machine in 28 minutes (and at aae25b3, 98f65bf, fb48672
+and 86720fd). The later commits change the README only.
 
 The insert figures come from `make bench` at commit e270256; the burst
 figure is the run `insert_burst`, which also runs in sign-off's bench
