@@ -184,10 +184,11 @@ module batzen_bank_responder
   int        withheld;
   int        returned;
 
-  // Every write here goes to a way or is decided at once, so a credit may
-  // come back at its response or at any later drain (Batzen-FST
-  // Specification, section 3.4). A bank whose macros are read in every
-  // cycle never drains, which the hold stands for.
+  // A write that posts a buffer entry returns its credit at the entry's
+  // drain, which a bank whose macros are read in every cycle puts off
+  // (Batzen-FST Specification, section 3.4); the hold stands for that. It
+  // holds every credit, so a script sends only posting writes (inserts
+  // into a free way) to a bank while its credits are held.
   always_comb begin
     returned = 0;
     if (!credit_hold) begin

@@ -431,10 +431,11 @@ def steer_report():
 # Commit waiting for a credit
 # -----------------------------------------------------------------------------
 def commit_credit():
-    """A flow drains while its bank holds no credit: its commit waits for a
-    credit and then goes ahead of the bank's pending inserts (Batzen-FST
-    Specification, section 4.3). The bank's responder flags a write without
-    a credit, and the bench counts the commits while the credits are held."""
+    """A flow drains while its bank holds no credit, and its commit waits
+    for one (Batzen-FST Specification, section 4.3). The bank's responder
+    flags a write without a credit, and the bench counts the commits while
+    the credits are held. The order of the commit against the bank's
+    waiting inserts once the credits are back is not checked."""
     script = Script(seed=30)
     script.config(1000, 0)
     bank = 2
