@@ -182,7 +182,8 @@ A whole CI run (`.ci/run`, with an empty home) from a fresh clone of
 commit aaf3823, which holds the RTL of commit 025ad6f, the frontend's
 flow of commit 35afb1b and the frontend bench's `commit-credit` run,
 passed on this machine in 28 minutes (and at aae25b3, 98f65bf, fb48672
-and 86720fd). The later commits change the README only.
+and 86720fd). The later commits change the README and two comments of
+the frontend bench.
 
 The insert figures come from `make bench` at commit e270256; the burst
 figure is the run `insert_burst`, which also runs in sign-off's bench
